@@ -165,6 +165,7 @@ module sru
   logic                  lane_wait;
   logic                  src_need;
   logic                  slot_wait;
+  logic                  stall_ahead;
   logic                  stall_upscale;
   logic                  stall_lane;
   logic                  stall_window;
@@ -183,6 +184,7 @@ module sru
     .src_count     (src_count),
     .src_pop       (src_pop),
     .slot_wait     (slot_wait),
+    .stall_ahead   (stall_ahead),
     .stall_upscale (stall_upscale),
     .stall_lane    (stall_lane),
     .stall_window  (stall_window),
@@ -261,13 +263,15 @@ module sru
   );
 
   sru_sram_256x128 u_bnd_rows (
-    .clk     (clk),
-    .test_en (scan_en),
-    .ce      (bnd_mem_ce),
-    .we      (bnd_mem_we),
-    .addr    (bnd_mem_addr),
-    .wdata   (bnd_mem_wdata),
-    .rdata   (bnd_mem_rdata)
+    .clk         (clk),
+    .test_en     (scan_en),
+    .stall       (1'b0),
+    .stall_ahead (1'b0),
+    .ce          (bnd_mem_ce),
+    .we          (bnd_mem_we),
+    .addr        (bnd_mem_addr),
+    .wdata       (bnd_mem_wdata),
+    .rdata       (bnd_mem_rdata)
   );
 
   // WINDOW
@@ -312,13 +316,15 @@ module sru
   );
 
   sru_sram_256x128 u_win_rows (
-    .clk     (clk),
-    .test_en (scan_en),
-    .ce      (win_mem_ce),
-    .we      (win_mem_we),
-    .addr    (win_mem_addr),
-    .wdata   (win_mem_wdata),
-    .rdata   (win_mem_rdata)
+    .clk         (clk),
+    .test_en     (scan_en),
+    .stall       (stall_window),
+    .stall_ahead (stall_ahead),
+    .ce          (win_mem_ce),
+    .we          (win_mem_we),
+    .addr        (win_mem_addr),
+    .wdata       (win_mem_wdata),
+    .rdata       (win_mem_rdata)
   );
 
   // BOX SUMS
@@ -391,23 +397,27 @@ module sru
   );
 
   sru_sram_256x128 u_sgr0_a (
-    .clk     (clk),
-    .test_en (scan_en),
-    .ce      (sgr_a_ce),
-    .we      (sgr_a_we),
-    .addr    (sgr_a_addr),
-    .wdata   (sgr_a_wdata),
-    .rdata   (sgr_a_rdata)
+    .clk         (clk),
+    .test_en     (scan_en),
+    .stall       (stall_sgr[0]),
+    .stall_ahead (stall_ahead),
+    .ce          (sgr_a_ce),
+    .we          (sgr_a_we),
+    .addr        (sgr_a_addr),
+    .wdata       (sgr_a_wdata),
+    .rdata       (sgr_a_rdata)
   );
 
   sru_sram_256x128 u_sgr0_b (
-    .clk     (clk),
-    .test_en (scan_en),
-    .ce      (sgr_b_ce),
-    .we      (sgr_b_we),
-    .addr    (sgr_b_addr),
-    .wdata   (sgr_b_wdata),
-    .rdata   (sgr_b_rdata)
+    .clk         (clk),
+    .test_en     (scan_en),
+    .stall       (stall_sgr[0]),
+    .stall_ahead (stall_ahead),
+    .ce          (sgr_b_ce),
+    .we          (sgr_b_we),
+    .addr        (sgr_b_addr),
+    .wdata       (sgr_b_wdata),
+    .rdata       (sgr_b_rdata)
   );
 
   // UNIT SUMS

@@ -521,11 +521,15 @@ module sru_sgr
     end
   end
 
-  // Memory ports; the owner keeps enables low in reset.
+  // Memory ports; the owner keeps enables low in reset. A stall shows the last read's address, for
+  // the memory wrapper to repeat that read in the stall's last cycle.
   always_comb begin
     a_ce = (read | write) & ~stall & ~rst;
     a_we = write;
     a_addr = write ? write_word_q : read_addr;
+    if (stall) begin
+      a_addr = read_word_q - 8'd1;
+    end
     a_wdata = '0;
     a_wdata[0 +: $bits(stored_m_t)] = hold_write_m_q;
     a_wdata[64 +: $bits(stored_m_t)] = update_m;

@@ -2,6 +2,8 @@
 module sru_sram_256x128 (
   input  logic         clk,
   input  logic         test_en,
+  input  logic         stall,        // owner's stall copy, tied low for an owner outside the stall
+  input  logic         stall_ahead,  // the next cycle is stalled
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -15,32 +17,40 @@ module sru_sram_256x128 (
 
   logic [BITS-1:0] macro_rdata;
   logic read_q;
+  logic repeat_read;
+
+  // REPEATED READ
+  // A read whose next cycle is stalled is captured only after the stall. The flag holds through the
+  // stall, and the last stalled cycle reads the word again, at the address that the owner shows
+  // while stalled.
+  assign repeat_read = read_q & stall & ~stall_ahead;
 
   // MACRO
   fakeram_256x128 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
-    .we_in   (we),
+    .we_in   (we & ~repeat_read),
     .wd_in   (wdata),
     .clk     (clk),
-    .ce_in   (ce)
+    .ce_in   (ce | repeat_read)
   );
 
   // READ FLAG
-  // No reset port: the flag follows ce, which the owner holds low in reset.
+  // No reset port: the flag follows ce, which the owner holds low in reset, and the stall, which
+  // is low in reset.
   always_ff @(posedge clk) begin
-    read_q <= ce & ~we;
+    read_q <= (ce & ~we) | (read_q & stall);
   end
 
   // CAPTURE
-  // The macro output is valid for one cycle only, so each lane loads behind a gate opened by the read flag.
+  // The macro output is valid for one cycle only, so each lane loads in the unstalled cycle after a read.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_capture
     logic gclk;
     logic [LANE_BITS-1:0] capture_q;
 
     sru_clock_gate u_gate (
       .clk     (clk),
-      .en      (read_q),
+      .en      (read_q & ~stall),
       .test_en (test_en),
       .gclk    (gclk)
     );

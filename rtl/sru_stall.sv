@@ -11,6 +11,7 @@ module sru_stall #(
   input  logic       src_pop,
   input  logic       slot_wait,    // the next window column starts a unit whose slot is busy
 
+  output logic       stall_ahead,    // decode for the next cycle, for the memories' repeated reads
   output logic       stall_upscale,
   output logic       stall_lane,     // second upscaler copy, only for the lane wait decode
   output logic       stall_window,
@@ -40,6 +41,7 @@ module sru_stall #(
     end
   end
 
+  assign stall_ahead = stall_next;
   assign stall_upscale = stall_q[0];
   assign stall_window = stall_q[1];
   assign stall_box = stall_q[2];

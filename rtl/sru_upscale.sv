@@ -311,7 +311,9 @@ module sru_upscale
   // INTAKE
   // Group 0 is lane 0 on the reconstruction buffer, group 1 lanes 1 and 2 on the boundary reader.
   // Each group keeps up to two lookahead words of the current row and preloads the next row once the
-  // current row's words are all taken. The intake also runs in stalled cycles, so a wait for words ends.
+  // current row's words are all taken. In a stalled cycle a group takes words only while it lacks one
+  // that the next executing column needs, so that a wait for words ends and every other stall holds
+  // the intake.
   logic [1:0] group_has_word;
   logic [1:0] group_pop;
   logic [1:0] group_lack;
@@ -323,7 +325,8 @@ module sru_upscale
   logic [1:0] group_preload_first;
   logic [1:0] group_preload_real;
   logic [1:0] group_preload_last;
-  logic [1:0] group_preload_step;
+  logic [1:0] group_preload_offer;     // a preload step, before the stall holds the intake
+  logic [1:0] group_open;
   logic [1:0] group_row_last;
   logic [2:0] group_preload_slot [2];
   logic [1:0] group_preload_skip;
@@ -357,10 +360,12 @@ module sru_upscale
     logic        fill_drop;
     logic        preload_busy;
     logic        preload_pop;
-    logic        preload_virtual;
+    logic        preload_offer;
     logic        preload_step;
     logic        shift_take;
     logic        do_shift;
+    logic        need;
+    logic        intake_open;
     logic        active;
     logic        intake_clk;
 
@@ -371,13 +376,19 @@ module sru_upscale
     logic [1:0]  ahead_count_d;
     logic        preload_done_d;
 
+    // The lack decoded below, for a stalled cycle without intake, from registers alone.
+    assign need = e_valid_q
+                & ((e_shift_q & row_active_q & shift_real_q & (ahead_count_q == 2'd0))
+                 | (e_turn_q & ((row_active_q & row_real_q) | (next_active_q & ~preload_done_q))));
+    assign intake_open = ~stall_lane | need;
+
     assign row_more = row_active_q & row_real_q;
-    assign fill_ahead = row_more & group_has_word[g] & (ahead_count_q != 2'd2);
-    assign fill_drop = row_more & group_has_word[g] & (ahead_count_q == 2'd2) & drain;
+    assign fill_ahead = row_more & group_has_word[g] & (ahead_count_q != 2'd2) & intake_open;
+    assign fill_drop = row_more & group_has_word[g] & (ahead_count_q == 2'd2) & drain & intake_open;
     assign preload_busy = ~row_more & next_active_q & ~preload_done_q;
-    assign preload_pop = preload_busy & preload_real_q & group_has_word[g];
-    assign preload_virtual = preload_busy & ~preload_real_q;
-    assign preload_step = preload_pop | preload_virtual;
+    assign preload_pop = preload_busy & preload_real_q & group_has_word[g] & intake_open;
+    assign preload_offer = preload_busy & (~preload_real_q | group_has_word[g]);
+    assign preload_step = preload_offer & intake_open;
     assign do_shift = execute & e_shift_q & row_active_q;
     assign shift_take = do_shift & shift_real_q;
     assign active = ~stall | fill_ahead | fill_drop | preload_step | rst;
@@ -503,7 +514,8 @@ module sru_upscale
     assign group_preload_first[g] = (preload_word_q == 9'd0);
     assign group_preload_real[g] = preload_real_q;
     assign group_preload_last[g] = preload_last_q;
-    assign group_preload_step[g] = preload_step;
+    assign group_preload_offer[g] = preload_offer;
+    assign group_open[g] = intake_open;
     assign group_row_last[g] = row_last_q;
     assign group_preload_slot[g] = preload_slot_q[2:0];
     assign group_preload_skip[g] = preload_slot_q[8];
@@ -779,7 +791,7 @@ module sru_upscale
         always_comb begin
           load[half] = 1'b0;
           data[half] = filled_word;
-          if (group_preload_step[G]) begin
+          if (group_preload_offer[G]) begin
             if (group_preload_skip[G]) begin
               load[half] = (S == 0) & group_preload_real[G];
             end else if (group_preload_slot[G] == 3'(S)) begin
@@ -796,9 +808,10 @@ module sru_upscale
         end
       end
 
+      // The loads are decoded from the offered step, and the gate alone applies the stall.
       sru_clock_gate u_preload_gate (
         .clk     (clk),
-        .en      (|load),
+        .en      ((|load) & group_open[G]),
         .test_en (test_en),
         .gclk    (preload_clk)
       );

@@ -304,11 +304,14 @@ module sru_window
   assign shifted = {in_up0, stored[59:10]};
 
   // The last pair reads word 0 for the following row, which only finds it written back because the
-  // row holds at least four columns.
+  // row holds at least four columns. A stall after a read shows the read's address again, for the
+  // memory wrapper to repeat it in the stall's last cycle.
+  logic [7:0] read_word;
+
+  assign read_word = ({col_q[8:1], 1'b1} == last_pair_col) ? 8'd0 : 8'((col_q >> 1) + 9'd1);
   assign mem_ce = consume & paired;
   assign mem_we = pair_second;
-  assign mem_addr = pair_second ? 8'(col_q >> 1)
-                  : (col_q + 9'd1 == last_pair_col) ? 8'd0 : 8'((col_q >> 1) + 9'd1);
+  assign mem_addr = (pair_second & ~stall) ? 8'(col_q >> 1) : read_word;
   assign mem_wdata = {8'd0, shifted, pending_q};
 
   logic hold_clk;
