@@ -34,12 +34,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SRU_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDFL* ICG*
 
 # FLOORPLAN
-# floorplan.tcl redraws the outline from these on the row and track grids. The aspect ratio
-# is height over width, for a core of 1.5:1.
-export CORE_UTILIZATION  = 53
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN       = 2.16
-export FOOTPRINT_TCL     = $(FLOW_ROOT)/flow/floorplan.tcl
+# The outline was fixed at RTL freeze, so that no later netlist can move it. It was drawn for
+# 53% starting utilization at 1.5:1 on the row, M4 track and reserved M7 grids, which
+# floorplan.tcl checks it against.
+export DIE_AREA      = 0 0 221.184 146.880
+export CORE_AREA     = 2.16 2.16 219.024 144.720
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 
 export HOLD_ROOM_BUFFERS = 5
 export HOLD_ROOM_FILL    = 0.5

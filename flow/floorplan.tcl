@@ -25,37 +25,32 @@ proc lcm {a b} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # OUTLINE
-# Cells and macros of the netlist over the target utilization, at the target aspect ratio.
+# The flow has drawn the fixed outline. Its width is a whole number of sites and reserved M7
+# periods, so the pattern of bus tracks is the same at both edges, and its height a whole number
+# of rows and M4 tracks, so the macros flush with the north and south edges have their pins on
+# track.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set core_target [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 set site       [[lindex [$block getRows] 0] getSite]
 set m4         [$tech findLayer M4]
 set m7         [$tech findLayer M7]
 set m7_pitch   [$m7 getPitch]
 set bus_pitch  [expr {3 * $m7_pitch}]
+set x_step     [lcm [$site getWidth] $bus_pitch]
+set y_step     [lcm [$site getHeight] [$m4 getPitch]]
 
-# The die width steps by whole sites and whole reserved M7 periods, so the pattern of bus
-# tracks is the same at both edges. The height steps by rows and M4 tracks, so the macros
-# flush with the north and south edges have their pins on track.
-set x_step [lcm [$site getWidth] $bus_pitch]
-set y_step [lcm [$site getHeight] [$m4 getPitch]]
-set margin [round_to [expr {$::env(CORE_MARGIN) * $dbu}] $y_step]
-
-set core_height [round_to [expr {sqrt($core_target * $::env(CORE_ASPECT_RATIO))}] $y_step]
-set die_width   [round_to [expr {$core_target / $core_height + 2 * $margin}] $x_step]
-set die_height  [expr {$core_height + 2 * $margin}]
-set core_width  [expr {$die_width - 2 * $margin}]
-
-initialize_floorplan \
-  -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
-  -core_area [list [microns $margin] [microns $margin] \
-    [microns [expr {$die_width - $margin}]] [microns [expr {$die_height - $margin}]]] \
-  -site [$site getName]
+set die        [$block getDieArea]
+set die_width  [$die dx]
+set die_height [$die dy]
+set margin     [expr {[[$block getCoreArea] xMin] - [$die xMin]}]
+if {[$die xMin] != 0 || [$die yMin] != 0 || $die_width % $x_step != 0 || $margin % $y_step != 0
+    || ($die_height - 2 * $margin) % $y_step != 0} {
+  error "the outline [microns $die_width] x [microns $die_height] um is off the site, track and bus grids"
+}
 
 set core [$block getCoreArea]
 puts [format "Floorplan: core %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
@@ -64,8 +59,6 @@ puts [format "Floorplan: core %.3f x %.3f um, utilization %.2f%%, aspect %.3f" \
   [expr {double([$core dx]) / [$core dy]}]]
 
 # TRACKS
-source $::env(MAKE_TRACKS)
-
 # One M7 track in three, counted from the die's west edge, carries the encoder core's buses
 # overhead: the router gets the other two as interleaved sets at three times the pitch.
 set grid       [$block findTrackGrid $m7]

@@ -2,6 +2,8 @@
 set target_utilization 53.0
 set utilization_tolerance 1.0       ;# percentage points
 set target_aspect 1.5               ;# core width over height
+set frozen_die {0 0 221.184 146.880} ;# outline fixed at RTL freeze, um
+set frozen_core {2.16 2.16 219.024 144.720}
 set aspect_tolerance 0.02           ;# relative
 set min_layer M2
 set max_layer M7
@@ -145,8 +147,24 @@ if {[catch {netlist_area [setting CHECK_NETLIST] [$block getName]} start_area]} 
     [format "netlist %.1f um2 in core %.1f um2 is %.2f%% (target %.1f%% +- %.1f)" \
       $start_area $core_area $start_utilization $target_utilization $utilization_tolerance]
 }
-verdict utilization_setting [expr {abs([setting CORE_UTILIZATION] - $target_utilization) < 0.01}] \
-  "CORE_UTILIZATION = [setting CORE_UTILIZATION]"
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc same_box {a b} {
+  foreach x $a y $b {
+    if {$x eq "" || $y eq "" || abs($x - $y) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set outline_figures [format "die {%s} core {%s} um, DIE_AREA {%s} CORE_AREA {%s}" \
+  [box_microns $die] [box_microns $core] [setting DIE_AREA] [setting CORE_AREA]]
+verdict outline [expr {[same_box [box_microns $die] $frozen_die] && [same_box [box_microns $core] $frozen_core]
+                       && [same_box [setting DIE_AREA] $frozen_die] && [same_box [setting CORE_AREA] $frozen_core]}] \
+  "$outline_figures (fixed: die {$frozen_die} core {$frozen_core})"
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -160,8 +178,6 @@ set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect / $target_aspect - 1.0) <= $aspect_tolerance}] \
   [format "core %.3f x %.3f um, %.3f:1 (target %.2f:1 +- %.0f%%)" \
     $core_width $core_height $aspect $target_aspect [expr {100 * $aspect_tolerance}]]
-verdict aspect_setting [expr {abs(1.0 / [setting CORE_ASPECT_RATIO] / $target_aspect - 1.0) <= 0.001}] \
-  "CORE_ASPECT_RATIO = [setting CORE_ASPECT_RATIO] (height over width)"
 
 # TRACING
 proc driving_port {net} {

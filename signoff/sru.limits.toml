@@ -82,3 +82,7 @@ load_ff = 8
 [[goal]]
 figure = "bench_upscaled_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 32500
