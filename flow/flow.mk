@@ -177,39 +177,80 @@ $(FLOW_DIR)/7_eco_report.log: $(FLOW_DIR)/7_eco.def $(FLOW_REPORT_SCRIPTS)
 # VIEWS
 # The hand-off views are written from the ECO's layout, each corner's Liberty and SPEF in a
 # session of its own, from the functional SDC without its set_driving_cell lines. The timing
-# model would otherwise count the driving cell into every arc from the clock port. The slow
-# session also writes that SDC out as read, with its budgets on the clock tree's registers.
-VIEW_DIR     ?= $(FLOW_ROOT)/build/views
-VIEW_CORNERS := slow typical fast
-VIEW_SDC     := $(FLOW_DIR)/sru_views.sdc
-FLOW_PNR_VIEW = $(FLOW_PNR_ECO) VIEW_ODB=$(FLOW_ECO)/6_final.odb VIEW_DIR=$(VIEW_DIR)
+# model would otherwise count the driving cell into every arc from the clock port. The hand-off
+# SDCs are the committed ones, rewritten for the block's boundary.
+VIEW_DIR       ?= $(FLOW_ROOT)/build/views
+VIEW_WORK      := $(VIEW_DIR)/work
+VIEW_CORNERS   := slow typical fast
+VIEW_MODES     := func shift
+VIEW_THREADS   := 4
+VIEW_MODEL_SDC := $(VIEW_WORK)/sru_model.sdc
+VIEW_FILES     := sru.gds sru.lef sru.v $(foreach mode,$(VIEW_MODES),sru_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),sru_$(corner).lib sru_$(corner).spef)
 
-views: $(VIEW_DIR)/sru.lef $(VIEW_DIR)/sru.v $(VIEW_DIR)/sru.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/sru_$(corner).lib $(VIEW_DIR)/sru_$(corner).spef)
+# The sessions log to VIEW_WORK, so that the layout's folder is only read.
+FLOW_PNR_VIEW = $(FLOW_PNR_ECO) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(VIEW_WORK) \
+  VIEW_ODB=$(FLOW_ECO)/6_final.odb VIEW_DIR=$(VIEW_DIR)
 
-$(VIEW_SDC): $(FLOW_SDC)
+.PHONY: views-check
+
+views: $(VIEW_WORK)/checked
+
+$(VIEW_MODEL_SDC): $(FLOW_SDC)
+	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/sru_%.lib: $(FLOW_DIR)/7_eco.def $(VIEW_SDC) $(FLOW_ROOT)/flow/view_timing.tcl
-	mkdir -p $(VIEW_DIR)
-	$(FLOW_PNR_VIEW) CORNERS=$* VIEW_SDC=$(VIEW_SDC) \
+$(VIEW_DIR)/sru_%.lib: $(FLOW_DIR)/7_eco.def $(VIEW_MODEL_SDC) $(FLOW_ROOT)/flow/view_timing.tcl
+	$(FLOW_PNR_VIEW) CORNERS=$* VIEW_SDC=$(VIEW_MODEL_SDC) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/view_timing.tcl RUN_LOG_NAME_STEM=view_$* run \
-	  > $(VIEW_DIR)/sru_$*.log 2>&1
+	  > $(VIEW_WORK)/sru_$*.log 2>&1
 
 $(VIEW_DIR)/sru_%.spef: $(VIEW_DIR)/sru_%.lib
 	@test -f $@
 
-$(VIEW_DIR)/sru.sdc: $(VIEW_DIR)/sru_slow.lib
-	@test -f $@
-
 $(VIEW_DIR)/sru.lef: $(FLOW_DIR)/7_eco.def $(FLOW_ROOT)/flow/view_abstract.tcl
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(VIEW_WORK)
 	$(FLOW_PNR_VIEW) RUN_SCRIPT=$(FLOW_ROOT)/flow/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract run \
-	  > $(VIEW_DIR)/sru_lef.log 2>&1
+	  > $(VIEW_WORK)/sru_lef.log 2>&1
 
 $(VIEW_DIR)/sru.v: $(FLOW_DIR)/7_eco.v
-	mkdir -p $(VIEW_DIR)
+	mkdir -p $(@D)
 	cp $< $@
+
+$(VIEW_DIR)/sru.gds: $(FLOW_DIR)/7_eco.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/sru_$(mode).sdc): $(VIEW_DIR)/sru_%.sdc: \
+  $(FLOW_ROOT)/constraints/sru_%.sdc $(FLOW_ROOT)/flow/view_sdc.tcl
+	mkdir -p $(@D)
+	tclsh $(FLOW_ROOT)/flow/view_sdc.tcl $< $@
+
+# READ-BACK
+# Every view is read once as the encoder core would read it, in one session of the open tools.
+# views-check runs it on VIEW_DIR as it stands, without building anything.
+VIEW_CHECK_LOG = $(VIEW_WORK)/check_views.log
+
+define view_check
+	@mkdir -p $(VIEW_WORK); status=0; \
+	VIEW_DIR=$(VIEW_DIR) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_RTL=$(FLOW_ROOT)/rtl/sru.sv \
+	  VIEW_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
+	  VIEW_PYTHON=$(or $(PYTHON_EXE),python3) \
+	  $(FLOW_OPENROAD) -exit -no_init -no_splash -threads $(VIEW_THREADS) \
+	  $(FLOW_ROOT)/scripts/check_views.tcl > $(VIEW_CHECK_LOG) 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO) |^check_views:' $(VIEW_CHECK_LOG) || true; \
+	if ! grep -qE '^check_views: [0-9]+ checks, 0 failed$$' $(VIEW_CHECK_LOG); then \
+	  echo "FAIL read-back: no passing verdict, see $(VIEW_CHECK_LOG)"; status=1; \
+	fi; \
+	exit $$status
+endef
+
+$(VIEW_WORK)/checked: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(FLOW_ROOT)/scripts/check_views.tcl
+	$(view_check)
+	touch $@
+
+views-check:
+	$(view_check)
 
 # CHECKS AND REPORTS
 # These run in openroad itself, with the flow's variables in the environment.

@@ -22,6 +22,16 @@ set_propagated_clock [all_clocks]
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $stem.lib
 report_clock_latency -digits 1
 
-if {$corner eq "slow"} {
-  write_sdc $::env(VIEW_DIR)/$::env(DESIGN_NAME).sdc
+# The SRAMs have only a typical view, which every corner reads, so each model is marked as an
+# estimate.
+set file [open $stem.lib]
+set text [read $file]
+close $file
+set at [string first "library (" $text]
+if {$at < 0} {
+  error "no library group in $stem.lib"
 }
+set note "/* Estimate: the SRAMs inside have a typical view only, which stands in at every corner. */\n"
+set file [open $stem.lib w]
+puts -nonewline $file "[string range $text 0 $at-1]$note[string range $text $at end]"
+close $file

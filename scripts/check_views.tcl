@@ -1,0 +1,805 @@
+# TARGETS
+set outline {221.184 146.880}        ;# die, um, fixed at RTL freeze
+set top_layer M7
+set bus_share 3                      ;# one M7 track in this many is the encoder core's
+set corners {slow typical fast}
+set min_m7_cover 0.99                ;# share of M7 outside the reserved tracks that OBS must block
+
+set pin_sides {
+  west  {rec_* bnd_* src_*}
+  east  {res_* s_axi_*}
+  south {clk rst_n axi_clk axi_rst_n scan_*}
+}
+
+set port_clocks {
+  clk     {rec_* bnd_* src_* res_* rst_n scan_*?[0-6]?}
+  axi_clk {s_axi_* axi_rst_n scan_*?7?}
+}
+
+# Clock periods and port budgets (max, min) of each mode, in ps
+set modes {
+  func {
+    clocks  {clk 943 axi_clk 1886}
+    budgets {
+      {rec_* bnd_*}           {clk 380 0}
+      {src_*}                 {clk 470 0}
+      {res_*}                 {clk 420 0}
+      {s_axi_*}               {axi_clk 940 0}
+      {scan_*}                {clk 0 0}
+    }
+    scan_en 0
+  }
+  shift {
+    clocks  {clk 5000 axi_clk 5000}
+    budgets {
+      {scan_*?[0-6]?}                  {clk 2000 0}
+      {scan_*?7?}                      {axi_clk 2000 0}
+      {rec_* bnd_* src_* res_* s_axi_*} {clk 0 0}
+    }
+    scan_en 1
+  }
+}
+
+set failures 0
+set checks 0
+
+proc verdict {name passed figures} {
+  global failures checks
+  incr checks
+  if {$passed} {
+    puts "PASS $name: $figures"
+  } else {
+    puts "FAIL $name: $figures"
+    incr failures
+  }
+}
+
+# A check that stops on an error fails with the error as its figure.
+proc check {name script} {
+  if {[catch {uplevel #0 $script} message]} {
+    verdict $name 0 "cannot check: [lindex [split $message "\n"] 0]"
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc expected_side {name} {
+  dict for {side patterns} $::pin_sides {
+    if {[matches $name $patterns]} {
+      return $side
+    }
+  }
+  return none
+}
+
+proc expected_clock {name} {
+  dict for {clock patterns} $::port_clocks {
+    if {[matches $name $patterns]} {
+      return $clock
+    }
+  }
+  return none
+}
+
+# Names and directions of two port lists, compared bit by bit
+proc compare_ports {reference ports} {
+  set faults {}
+  dict for {name direction} $reference {
+    if {![dict exists $ports $name]} {
+      lappend faults "$name missing"
+    } elseif {[dict get $ports $name] ne $direction} {
+      lappend faults "$name [dict get $ports $name] (RTL $direction)"
+    }
+  }
+  dict for {name direction} $ports {
+    if {![dict exists $reference $name]} {
+      lappend faults "$name not in the RTL"
+    }
+  }
+  return $faults
+}
+
+proc port_figures {ports faults} {
+  set text "[dict size $ports] bits, [llength $faults] differences"
+  if {[llength $faults]} {
+    append text ": [join [lrange $faults 0 7] {, }]"
+  }
+  return $text
+}
+
+proc bits {name msb lsb} {
+  if {$msb eq ""} {
+    return [list $name]
+  }
+  set names {}
+  set step [expr {$msb >= $lsb ? -1 : 1}]
+  for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Runs a command with its report caught, and fails on an error or a warning in it.
+proc without_warnings {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $command} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR)[^\n]*} $text]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings, first [lindex $warnings 0]"
+  }
+}
+
+set view_dir [setting VIEW_DIR]
+proc view {name} {
+  set path [file join $::view_dir $name]
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+# RTL PORTS
+# The ANSI port list of rtl/sru.sv; a port without a direction takes the one before it.
+proc rtl_ports {path} {
+  set text [read_text $path]
+  regsub -all {//[^\n]*} $text {} text
+  regsub -all {/\*.*?\*/} $text {} text
+  set start [string first "module sru" $text]
+  set end [string first ");" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no module sru in $path"
+  }
+  set ports {}
+  set direction ""
+  foreach item [split [string range $text $start $end] ","] {
+    if {[regexp {\m(input|output|inout)\M(.*)$} $item -> direction rest]} {
+      set range ""
+      if {[regexp {\[([^\]]*)\]} $rest -> range] && ![regexp {^\s*(\d+)\s*:\s*(\d+)\s*$} $range]} {
+        error "cannot read the range \[$range\] in $path"
+      }
+    } elseif {$direction eq ""} {
+      continue
+    }
+    if {![regexp {([A-Za-z_][A-Za-z0-9_]*)\s*\)?\s*$} $item -> name]} {
+      error "cannot read the port in '[string trim $item]'"
+    }
+    lassign [split $range ":"] msb lsb
+    foreach bit [bits $name [string trim $msb] [string trim $lsb]] {
+      dict set ports $bit $direction
+    }
+  }
+  if {![dict size $ports]} {
+    error "no ports in $path"
+  }
+  return $ports
+}
+
+set rtl {}
+check rtl_ports {
+  set rtl [rtl_ports [setting VIEW_RTL]]
+  verdict rtl_ports 1 "[dict size $rtl] port bits in [file tail [setting VIEW_RTL]]"
+}
+if {![dict size $rtl]} {
+  puts "check_views: $checks checks, [incr failures] failed"
+  exit 1
+}
+
+# LEF
+set master NULL
+set supply {}
+check lef_read {
+  foreach lef [setting VIEW_LEFS] {
+    read_lef $lef
+  }
+  without_warnings [list read_lef [view sru.lef]]
+  set db     [ord::get_db]
+  set tech   [$db getTech]
+  set dbu    [$tech getDbUnitsPerMicron]
+  set master [$db findMaster sru]
+  if {$master == "NULL"} {
+    error "no macro sru in sru.lef"
+  }
+  verdict lef_read [expr {[$master getType] eq "BLOCK"}] \
+    "[llength [setting VIEW_LEFS]] kit LEFs, then macro sru of class [$master getType]"
+}
+
+if {$master == "NULL"} {
+  foreach name {lef_pins lef_outline lef_supply lef_top_layer lef_obstructions lef_reserved_tracks lef_pin_sides} {
+    verdict $name 0 "not checked, because sru.lef could not be read"
+  }
+} else {
+  set lef_ports {}
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type in {POWER GROUND}} {
+      dict set supply [$mterm getName] $mterm
+    } else {
+      dict set lef_ports [$mterm getName] [string tolower [$mterm getIoType]]
+    }
+  }
+
+  check lef_pins {
+    set faults [compare_ports $rtl $lef_ports]
+    verdict lef_pins [expr {![llength $faults]}] [port_figures $lef_ports $faults]
+  }
+
+  check lef_outline {
+    lassign [$master getOrigin] origin_x origin_y
+    set width  [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    verdict lef_outline [expr {abs($width - [lindex $outline 0]) < 0.0005 && abs($height - [lindex $outline 1]) < 0.0005
+                               && $origin_x == 0 && $origin_y == 0}] \
+      [format "%.3f x %.3f um at (%.3f, %.3f) (fixed %.3f x %.3f)" $width $height \
+        [microns $origin_x] [microns $origin_y] {*}$outline]
+  }
+
+  # Every shape of the macro, as {owner layer box}
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [$box getTechLayer] $box]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes [list OBS [$box getTechLayer] $box]
+  }
+
+  set m7 [$tech findLayer $top_layer]
+  set top_level [$m7 getRoutingLevel]
+
+  check lef_supply {
+    set figures {}
+    set passed [expr {[dict exists $supply VDD] && [dict exists $supply VSS]}]
+    foreach {name type} {VDD POWER VSS GROUND} {
+      if {![dict exists $supply $name]} {
+        lappend figures "no $name"
+        continue
+      }
+      set mterm [dict get $supply $name]
+      set lefts {}
+      set widths {}
+      set layers {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend layers [[$box getTechLayer] getName]
+          if {[$box getTechLayer] == $m7} {
+            lappend lefts [$box xMin]
+            lappend widths [$box getDX]
+          }
+        }
+      }
+      set lefts [lsort -integer -unique $lefts]
+      set steps {}
+      foreach a [lrange $lefts 0 end-1] b [lrange $lefts 1 end] {
+        lappend steps [expr {$b - $a}]
+      }
+      set steps [lsort -integer -unique $steps]
+      set widths [lsort -integer -unique $widths]
+      if {[$mterm getSigType] ne $type || ![llength $lefts] || [lsort -unique $layers] ne [list $top_layer]} {
+        set passed 0
+      }
+      lappend figures [format "%s (%s) %d shapes on %s, %s um wide, every %s um from %.3f um" $name \
+        [$mterm getSigType] [llength $lefts] [join [lsort -unique $layers] /] \
+        [join [lmap width $widths {format %.3f [microns $width]}] /] \
+        [join [lmap step $steps {format %.3f [microns $step]}] /] \
+        [expr {[llength $lefts] ? [microns [lindex $lefts 0]] : 0}]]
+    }
+    verdict lef_supply $passed [join $figures {; }]
+  }
+
+  proc above_top {layer top_level} {
+    if {[$layer getType] eq "ROUTING"} {
+      return [expr {[$layer getRoutingLevel] > $top_level}]
+    }
+    if {[$layer getType] eq "CUT"} {
+      set upper [$layer getUpperLayer]
+      return [expr {$upper != "NULL" && [$upper getRoutingLevel] > $top_level}]
+    }
+    return 0
+  }
+
+  check lef_top_layer {
+    set high {}
+    foreach shape $shapes {
+      lassign $shape owner layer
+      if {[above_top $layer $top_level]} {
+        dict incr high "$owner on [$layer getName]"
+      }
+    }
+    verdict lef_top_layer [expr {![dict size $high]}] \
+      "[llength $shapes] shapes, [tcl::mathop::+ 0 {*}[dict values $high]] above $top_layer[expr {[dict size $high] ? ": [join [lrange [dict keys $high] 0 7] {, }]" : ""}]"
+  }
+
+  check lef_obstructions {
+    set blocked {}
+    foreach shape $shapes {
+      lassign $shape owner layer
+      if {$owner eq "OBS" && [$layer getType] eq "ROUTING"} {
+        dict set blocked [$layer getRoutingLevel] 1
+      }
+    }
+    set open {}
+    for {set level 1} {$level <= $top_level} {incr level} {
+      if {![dict exists $blocked $level]} {
+        lappend open [[$tech findRoutingLayer $level] getName]
+      }
+    }
+    verdict lef_obstructions [expr {![llength $open]}] \
+      "OBS on routing layers [join [lmap level [lsort -integer [dict keys $blocked]] {[$tech findRoutingLayer $level] getName}] {, }][expr {[llength $open] ? ", none on [join $open {, }]" : ""}]"
+  }
+
+  # RESERVED M7 TRACKS
+  # The kit's first M7 track lies at its track offset from the die's west edge, and every third
+  # track from there is reserved. Each must keep room for a wire and its spacing on both sides.
+  check lef_reserved_tracks {
+    set tracks [read_text [setting VIEW_TRACKS]]
+    if {![regexp "make_tracks\\s+$top_layer\\s+-x_offset\\s+(\\S+)\\s+-x_pitch\\s+(\\S+)" $tracks -> offset pitch]} {
+      error "no $top_layer track offset in [setting VIEW_TRACKS]"
+    }
+    set offset [expr {round($offset * $dbu)}]
+    set pitch  [expr {round($pitch * $dbu)}]
+    if {$pitch != [$m7 getPitch]} {
+      error "track pitch [microns $pitch] um differs from the layer's [microns [$m7 getPitch]] um"
+    }
+    set period [expr {$bus_share * $pitch}]
+    set clear  [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set reserved [expr {($width - $offset) / $period + 1}]
+
+    set closed {}
+    set covered 0.0
+    foreach shape $shapes {
+      lassign $shape owner layer box
+      if {$layer != $m7} {
+        continue
+      }
+      if {$owner eq "OBS"} {
+        set covered [expr {$covered + double([$box getDX]) * [$box getDY]}]
+      }
+      set first [expr {max(0, ([$box xMin] - $offset - $clear) / $period)}]
+      for {set index $first} {$index < $reserved} {incr index} {
+        set x [expr {$offset + $index * $period}]
+        if {$x - $clear >= [$box xMax]} {
+          break
+        }
+        if {[$box xMin] < $x + $clear && [$box xMax] > $x - $clear} {
+          dict set closed [format %.3f [microns $x]] $owner
+        }
+      }
+    }
+    set free_area [expr {(double($width) - $reserved * 2 * $clear) * $height}]
+    set cover [expr {$covered / $free_area}]
+    verdict lef_reserved_tracks [expr {![dict size $closed] && $cover >= $min_m7_cover}] \
+      [format "%d reserved tracks every %.3f um from %.3f um, %d closed%s; OBS blocks %.2f%% of %s elsewhere (at least %.0f%%)" \
+        $reserved [microns $period] [microns $offset] [dict size $closed] \
+        [expr {[dict size $closed] ? " ([join [lrange [dict keys $closed] 0 5] {, }])" : ""}] \
+        [expr {100 * $cover}] $top_layer [expr {100 * $min_m7_cover}]]
+  }
+
+  check lef_pin_sides {
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set wrong {}
+    set groups {}
+    foreach mterm [$master getMTerms] {
+      set name [$mterm getName]
+      if {[dict exists $supply $name]} {
+        continue
+      }
+      set sides {}
+      set layers {}
+      set directions {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend layers [[$box getTechLayer] getName]
+          lappend directions [[$box getTechLayer] getDirection]
+          if {[$box xMin] <= 0} { lappend sides west }
+          if {[$box xMax] >= $width} { lappend sides east }
+          if {[$box yMin] <= 0} { lappend sides south }
+          if {[$box yMax] >= $height} { lappend sides north }
+        }
+      }
+      set sides [lsort -unique $sides]
+      set expected [expected_side $name]
+      set direction [expr {$expected in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+      if {$sides ne [list $expected] || [lsort -unique $directions] ne [list $direction]} {
+        lappend wrong "$name ([join $sides /] on [join [lsort -unique $layers] /], expected $expected on a [string tolower $direction] layer)"
+      }
+      if {![regexp {^(rec|bnd|src|res|s_axi)_} $name -> group]} {
+        regsub {\[\d+\]$} $name {} group
+      } else {
+        append group _*
+      }
+      dict lappend groups "$group [join $sides /] [join [lsort -unique $layers] /]" $name
+    }
+    foreach key [lsort [dict keys $groups]] {
+      puts "INFO pin map $key: [llength [dict get $groups $key]] pins"
+    }
+    verdict lef_pin_sides [expr {![llength $wrong]}] \
+      "[dict size $lef_ports] signal pins, [llength $wrong] off their die edge or its layer direction[expr {[llength $wrong] ? ": [join [lrange $wrong 0 7] {, }]" : ""}]"
+  }
+}
+
+# LIBERTY
+# Each corner's model, its ports against the RTL and the clock of every timing arc. Bits with no
+# arc are listed, because the interface leaves some unused.
+foreach corner $corners {
+  check "lib_$corner" {
+    set path [view sru_$corner.lib]
+    set read_fault ""
+    catch {without_warnings [list read_liberty $path]} read_fault
+    set library [sta::find_liberty sru_$corner]
+    if {$library eq "NULL" || $library eq ""} {
+      error "no library sru_$corner in $path"
+    }
+    set cell [$library find_liberty_cell sru]
+    if {$cell eq "NULL" || $cell eq ""} {
+      error "no cell sru in $path"
+    }
+    set lib_ports {}
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      if {[$port is_pwr_gnd]} {
+        continue
+      }
+      if {[$port is_bus]} {
+        set members [$port member_iterator]
+        while {[$members has_next]} {
+          set member [$members next]
+          dict set lib_ports [$member name] [get_property $port direction]
+        }
+        $members finish
+      } else {
+        dict set lib_ports [$port name] [get_property $port direction]
+      }
+    }
+    $ports finish
+    set faults [compare_ports $rtl $lib_ports]
+
+    # Related clocks, from the text, pin by pin
+    set text [read_text $path]
+    set related {}
+    set pin ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        dict set related $pin {}
+      } elseif {$pin ne "" && [regexp {related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> clock]} {
+        dict lappend related $pin $clock
+      }
+    }
+    set wrong_clock {}
+    set no_arc {}
+    dict for {pin clocks} $related {
+      if {$pin in {clk axi_clk}} {
+        continue
+      }
+      set clocks [lsort -unique $clocks]
+      if {![llength $clocks]} {
+        lappend no_arc $pin
+      } elseif {$clocks ne [list [expected_clock $pin]]} {
+        lappend wrong_clock "$pin ([join $clocks /])"
+      }
+    }
+    set estimate [regexp {/\*[^*]*Estimate} $text]
+    puts "INFO lib_$corner bits without arcs: [join $no_arc { }]"
+    verdict "lib_$corner" [expr {$read_fault eq "" && ![llength $faults] && [dict size $related] == [dict size $lib_ports]
+                               && ![llength $wrong_clock] && $estimate}] \
+      "[expr {$read_fault eq "" ? "" : "read with $read_fault; "}][port_figures $lib_ports $faults]; [expr {[dict size $lib_ports] - [llength $no_arc]}] with arcs, [llength $wrong_clock] on the wrong clock[expr {[llength $wrong_clock] ? " ([join [lrange $wrong_clock 0 5] {, }])" : ""}], [llength $no_arc] without; estimate note [expr {$estimate ? "present" : "missing"}]"
+
+    # Insertion delay, from the clock tree tables at the smallest input transition
+    foreach clock {clk axi_clk} {
+      set delays {}
+      foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "pin\\(\"$clock\"\\).*?timing_type : $type;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[-0-9.e\]+)," $text -> delay]} {
+          error "no $type table for $clock in $path"
+        }
+        lappend delays $delay
+      }
+      puts [format "INFO lib_%s %s insertion delay %s ps (min, max rise, smallest input transition)" $corner $clock [join $delays { to }]]
+    }
+  }
+}
+
+# NETLIST
+check netlist_ports {
+  set text [read_text [view sru.v]]
+  set start [string first "module sru " $text]
+  if {$start < 0} {
+    set start [string first "module sru(" $text]
+  }
+  set end [string first "endmodule" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no module sru in sru.v"
+  }
+  set body [string range $text $start $end]
+  set netlist_ports {}
+  foreach {- direction msb lsb names} [regexp -all -inline {(?n)^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);} $body] {
+    foreach name [split $names ","] {
+      foreach bit [bits [string trim $name] $msb $lsb] {
+        dict set netlist_ports $bit $direction
+      }
+    }
+  }
+  set scan_flops [regexp -all {(?n)^\s*SDFH\w+\s} $body]
+  set faults [compare_ports $rtl $netlist_ports]
+  verdict netlist_ports [expr {![llength $faults] && $scan_flops > 0}] \
+    "[port_figures $netlist_ports $faults]; $scan_flops scan flops"
+}
+
+# SPEF
+# The header and the port section of each corner's parasitics, and an end to the last net.
+foreach corner $corners {
+  check "spef_$corner" {
+    set path [view sru_$corner.spef]
+    set file [open $path]
+    set design ""
+    set names {}
+    set spef_ports {}
+    set section ""
+    set nets 0
+    while {[gets $file line] >= 0} {
+      if {[string match {\*D_NET *} $line]} {
+        set nets 1
+        break
+      }
+      if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} {
+        continue
+      }
+      if {[regexp {^\*(NAME_MAP|PORTS|POWER_NETS|GROUND_NETS)\s*$} $line -> section]} {
+        continue
+      }
+      if {$section eq "NAME_MAP" && [regexp {^(\*\d+)\s+(\S+)} $line -> index name]} {
+        dict set names $index [string map {\\ {}} $name]
+      } elseif {$section eq "PORTS" && [regexp {^(\S+)\s+([IOB])\M} $line -> name direction]} {
+        if {[dict exists $names $name]} {
+          set name [dict get $names $name]
+        }
+        dict set spef_ports [string map {\\ {}} $name] [dict get {I input O output B inout} $direction]
+      }
+    }
+    seek $file [expr {max(0, [file size $path] - 4096)}]
+    set tail [string trim [read $file]]
+    close $file
+    set ended [regexp {\n\*END$} $tail]
+    set faults [compare_ports $rtl $spef_ports]
+    verdict "spef_$corner" [expr {$design eq "sru" && ![llength $faults] && $nets && $ended}] \
+      "design '$design', ports [port_figures $spef_ports $faults], nets [expr {$nets ? "follow" : "missing"}], [expr {$ended ? "complete" : "cut short"}]"
+  }
+}
+
+# GDS
+check gds_top {
+  set path [view sru.gds]
+  set script {
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+for cell in layout.top_cells():
+    box = cell.dbbox()
+    print(cell.name, "%.3f" % box.width(), "%.3f" % box.height())
+}
+  set tops [split [string trim [exec -ignorestderr [setting VIEW_PYTHON] -c $script $path]] "\n"]
+  set names [lmap top $tops {lindex $top 0}]
+  verdict gds_top [expr {$names eq {sru}}] \
+    "top cells [join $names {, }][expr {[llength $tops] == 1 ? " ([lindex $tops 0 1] x [lindex $tops 0 2] um)" : ""}]"
+}
+
+# WRAPPER
+# One sru as a black box, each pin on a port of its own name, so that the hand-off SDCs apply as
+# they stand.
+set linked 0
+check wrapper_link {
+  set wrapper [file join $view_dir sru_wrapper.v]
+  set declarations {}
+  set connections {}
+  set buses {}
+  dict for {bit direction} $rtl {
+    if {[regexp {^(\w+)\[(\d+)\]$} $bit -> name index]} {
+      dict lappend buses $name $index
+      dict set bus_directions $name $direction
+    } else {
+      lappend declarations "  $direction $bit;"
+      lappend connections ".${bit}(${bit})"
+    }
+  }
+  dict for {name indices} $buses {
+    set indices [lsort -integer $indices]
+    lappend declarations "  [dict get $bus_directions $name] \[[lindex $indices end]:[lindex $indices 0]\] $name;"
+    lappend connections ".${name}(${name})"
+  }
+  set names [lmap connection $connections {regsub {^\.(\w+)\(.*$} $connection {\1}}]
+  set file [open $wrapper w]
+  puts $file "module sru_wrapper ([join $names {, }]);"
+  puts $file [join $declarations "\n"]
+  puts $file "  sru u_sru ([join $connections {, }]);"
+  puts $file "endmodule"
+  close $file
+
+  without_warnings [list read_verilog $wrapper]
+  without_warnings {link_design sru_wrapper}
+  set block [ord::get_db_block]
+  set instances [$block getInsts]
+  set connected {}
+  foreach iterm [[lindex $instances 0] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net != "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $name] >= 0} {
+      dict set connected $name 1
+    }
+  }
+  set open {}
+  foreach bit [dict keys $rtl] {
+    if {![dict exists $connected $bit]} {
+      lappend open $bit
+    }
+  }
+  set linked [expr {[llength $instances] == 1}]
+  verdict wrapper_link [expr {$linked && ![llength $open]}] \
+    "[llength $instances] instance of [[[lindex $instances 0] getMaster] getName], [llength [$block getBTerms]] ports, [llength $open] port bits not on a pin of their name[expr {[llength $open] ? ": [join [lrange $open 0 7] {, }]" : ""}]"
+}
+
+# CONSTRAINTS
+# Each mode is read and written back out at once, as the timer understood it, to compare its
+# clocks, case analysis, exceptions and port budgets with the interface's. The scenes follow
+# both reads, because the timer cannot return to a mode read before.
+set read_modes {}
+dict for {mode targets} $modes {
+  if {!$linked} {
+    verdict "sdc_$mode" 0 "not checked, because the wrapper did not link"
+    continue
+  }
+  check "sdc_$mode" {
+    without_warnings [list read_sdc -mode $mode [view sru_$mode.sdc]]
+    if {[sta::cmd_mode_name] ne $mode} {
+      error "the timer is in mode [sta::cmd_mode_name], not $mode"
+    }
+    lappend read_modes $mode
+    sta::update_generated_clks
+    set faults {}
+    set clock_figures {}
+    dict for {clock period} [dict get $targets clocks] {
+      set found [get_clocks -quiet $clock]
+      if {![llength $found]} {
+        lappend faults "no clock $clock"
+        continue
+      }
+      set actual [get_property $found period]
+      lappend clock_figures "$clock [format %g $actual] ps"
+      if {abs($actual - $period) > 0.01} {
+        lappend faults "$clock period $actual (target $period)"
+      }
+    }
+
+    set written [file join $view_dir work sru_${mode}_read.sdc]
+    file mkdir [file dirname $written]
+    write_sdc $written
+    set delays {}
+    set case ""
+    set exceptions 0
+    set loads {}
+    foreach line [split [read_text $written] "\n"] {
+      if {[regexp {^set_(input|output)_delay\s} $line]} {
+        if {![regexp {^set_\w+_delay\s+(\S+)\s.*-clock\s+\[get_clocks \{(\w+)\}\].*\[get_ports \{([^\}]+)\}\]} $line -> delay clock ports]} {
+          error "cannot read '$line' in $written"
+        }
+        set sides [regexp -all -inline {\-(?:min|max)\M} $line]
+        foreach port $ports {
+          foreach side [expr {[llength $sides] ? [string map {- {}} $sides] : {min max}}] {
+            dict set delays $port $side [list $clock [expr {double($delay)}]]
+          }
+        }
+      } elseif {[regexp {^set_case_analysis\s+(\S+)\s+\[get_ports \{scan_en\}\]} $line -> case]} {
+      } elseif {[regexp {^set_(false_path|max_delay|min_delay|multicycle_path)\M} $line]} {
+        incr exceptions
+      } elseif {[regexp {^set_load\s.*\[get_ports \{([^\}]+)\}\]} $line -> ports]} {
+        foreach port $ports {
+          dict set loads $port 1
+        }
+      }
+    }
+    if {$case ne [dict get $targets scan_en]} {
+      lappend faults "scan_en held at '$case' (target [dict get $targets scan_en])"
+    }
+    set stated [regexp -all -line {^set_(false_path|max_delay|min_delay|multicycle_path)\M} [read_text [view sru_$mode.sdc]]]
+    if {$exceptions != $stated} {
+      lappend faults "$exceptions exceptions written back of $stated"
+    }
+    set outputs [dict keys [dict filter $rtl value output]]
+    foreach port $outputs {
+      if {![dict exists $loads $port]} {
+        lappend faults "$port has no load"
+      }
+    }
+
+    set budgeted 0
+    dict for {port direction} $rtl {
+      if {$port in {clk axi_clk scan_en rst_n axi_rst_n}} {
+        continue
+      }
+      set target ""
+      foreach {patterns budget} [dict get $targets budgets] {
+        if {[matches $port $patterns]} {
+          set target $budget
+          break
+        }
+      }
+      if {$target eq ""} {
+        lappend faults "$port has no budget here"
+        continue
+      }
+      lassign $target clock max min
+      foreach side {max min} value [list $max $min] {
+        if {![dict exists $delays $port $side]} {
+          lappend faults "$port has no $side delay"
+        } elseif {[lindex [dict get $delays $port $side] 0] ne $clock
+                  || abs([lindex [dict get $delays $port $side] 1] - $value) > 0.01} {
+          lappend faults "$port $side [join [dict get $delays $port $side] { }] (target $clock $value)"
+        } else {
+          incr budgeted
+        }
+      }
+    }
+    verdict "sdc_$mode" [expr {![llength $faults]}] \
+      "[join $clock_figures {, }], scan_en at $case, $exceptions exceptions, loads on [dict size $loads] of [llength $outputs] outputs, $budgeted port delays as budgeted, [llength $faults] faults[expr {[llength $faults] ? ": [join [lrange $faults 0 5] {, }]" : ""}]"
+  }
+}
+
+foreach mode $read_modes {
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty sru_$corner
+  }
+}
+
+# Worst slack through the ports with ideal clocks at the wrapper, for the record
+foreach mode $read_modes {
+  foreach corner $corners {
+    foreach side {max min} {
+      set ends [lmap end [find_timing_paths -scenes ${mode}_$corner -path_delay $side -group_path_count 1] {
+        list [get_property $end slack] [get_full_name [get_property $end endpoint]]
+      }]
+      lassign [lindex [lsort -real -index 0 $ends] 0] slack endpoint
+      puts [format "INFO timing %s_%s %s: %d path groups, worst slack %s ps%s" $mode $corner \
+        [expr {$side eq "max" ? "setup" : "hold"}] [llength $ends] \
+        [expr {[llength $ends] ? [format %.1f $slack] : "none"}] [expr {[llength $ends] ? " at $endpoint" : ""}]]
+    }
+  }
+}
+
+# VERDICT
+puts "check_views: $checks checks, $failures failed"
+exit [expr {$failures > 0}]
