@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - Wording corrected. The overflow bound is unaffected.
      - none needed
+   * - G1
+     - The plan's rule that every stall-driven gate opens only when not stalled or in reset would keep the intake from taking the word that ends a wait for reconstruction words, and the block would hang at the first empty buffer.
+     - serious
+     - The plan states the intake's own enable, "not stalled, or the lane group lacks a word that the next executing column needs, or in reset", which the RTL had.
+     - every run with gaps (``gaps``, ``random``, ``backpressure``); bench hold assertions
+   * - G2
+     - The plan said a stalled window shows the word of its current pair, which is the word it writes back. A repeated read of that word would load the wrong pair into the capture, and the candidate's "word before its read pointer" would be word 255 if the pointer wrapped at the row end.
+     - serious
+     - The plan now derives both addresses from the state that the read leaves: the window shows the next pair's word (word 0 at the row's last pair), and the candidate's pointer always moves to one past the last read. The RTL did so.
+     - ``gaps``, ``random`` (records bit-exact), bench capture-hold assertion, which fails in ``backpressure`` and ``gaps`` with the change undone
+   * - G3
+     - The plan gated the memories' chip enables by the stall, which forbids the repeated read in the stall's last cycle, so a word read before a one-cycle stall would be lost.
+     - moderate
+     - The plan states the macro's chip enable as the owner's stall-gated enable or the repeated read.
+     - as G2
+   * - G4
+     - With the lane intake held in a stall, a boundary reader running outside the stall could read a new pair over one that the lanes had not taken yet.
+     - moderate
+     - None needed in the RTL. The reader issues a read only once its last pair is taken or parked in its hold register, and the plan now says so.
+     - ``edges``, ``random``; bench hold assertion on the parked boundary word

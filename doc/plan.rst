@@ -251,9 +251,11 @@ Every pipeline register, memory access and accumulator freezes in the same cycle
 - the next stripe edge's four boundary rows are not all written when the boundary lanes are about to read them;
 - the next unit's slot is still being solved when its first row starts.
 
-The input buffers, the boundary-row writer, the segment update, the solver and the result buffer are outside the stall, so each of these waits ends by itself. A full result stream therefore stops the solver at once and freezes the pipeline in the cycle in which it needs a slot that the solver has not yet freed, which is the architecture's answer to the requirement that a full result stream freeze the pipeline: freezing it in the same cycle as the result stream fills would hang the block (design review, finding 4). The slot stall starts at the first strip column of the unit whose slot is busy. The stall for a cycle is decoded in the cycle before from registered state, assuming no arrival. Each skid buffer holds three words and its ready is registered, and a buffer that holds two or more words never stalls the next cycle, so a sustained stream shows no gaps.
+The input buffers, the boundary-row writer, the segment update, the solver and the result buffer are outside the stall, so each of these waits ends by itself. The upscaler's word intake (lookahead words of the current row and the preload of the next) is stalled too, except that in a stalled cycle a lane group still takes words while it lacks one that the next executing column needs. That lack is decoded from registers alone, so a wait for reconstruction or boundary words ends, while every other stall (a busy slot, the source stream, the other lane group) holds the intake. A full result stream therefore stops the solver at once and freezes the pipeline in the cycle in which it needs a slot that the solver has not yet freed, which is the architecture's answer to the requirement that a full result stream freeze the pipeline: freezing it in the same cycle as the result stream fills would hang the block (design review, finding 4). The slot stall starts at the first strip column of the unit whose slot is busy. The stall for a cycle is decoded in the cycle before from registered state, assuming no arrival. Each skid buffer holds three words and its ready is registered, and a buffer that holds two or more words never stalls the next cycle, so a sustained stream shows no gaps.
 
-The stall register is replicated, one copy per region (upscaler, window, box sums, Wiener, each candidate, unit sums), each placed in its region. Each copy drives the enables of its region's clock gates, one gate for at most 64 registers. A gate's enable is "not stalled, or in reset", so that synchronous resets reach every gated register.
+The stall register is replicated, one copy per region (upscaler, window, box sums, Wiener, each candidate, unit sums), each placed in its region. Each copy drives the enables of its region's clock gates, one gate for at most 64 registers. A gate's enable is "not stalled, or in reset", so that synchronous resets reach every gated register. The gates of the upscaler's word intake add "or the lane group lacks a word that the next executing column needs", so that in a stalled cycle the intake loads only to end a wait for words. The input buffers' entries load on arrival in any cycle and shift as the intake takes words. The decode for the next cycle also goes, unregistered, to the pipeline's memory wrappers (see "Memories").
+
+At least 80% of flip-flops sit behind gates that the stall shuts. The rest run on their own handshakes or enables: the input buffers, which load on arrival, the boundary-row writer, the capture of the boundary-row and unit-sum memories (both read outside the stall), the slot bookkeeping, the solver, the result buffer, the AXI registers and the synchronizers.
 
 Memories
 --------
@@ -272,7 +274,14 @@ The block is built with one candidate (CANDIDATES = 1). The first synthesis of t
 
 Every macro is single-ported. The row memories pack two columns a word and alternate a read and a write-back, which gives one column a cycle. A row of odd length keeps its last column in registers.
 
-Read data is valid only in the cycle after a read. Each wrapper captures it in a register that loads only in the cycle after a read and holds through any number of stall cycles. The write and chip enables of the pipeline's memories are gated by the stall. The project's own behavioural models of the macros replace a word on a write and give undefined read data after any cycle without a read.
+Read data is valid only in the cycle after a read. Each wrapper captures it in a register that loads only in the cycle after a read and holds until the next read. The owners' write and chip enables of the pipeline's memories are gated by the stall.
+
+The window-row memory and the self-guided A and B memories capture only in an unstalled cycle. When a read is followed by a stall, the wrapper keeps its read flag through the stall and reads the same word again in the stall's last cycle, which it knows from the stall decode for the next cycle, so the capture loads in the first unstalled cycle exactly as it would have without the stall. The macro's chip enable is therefore "the owner reads or writes and is not stalled, or the read flag is held and the next cycle is not stalled", and its write enable is low in the repeated read. While stalled, the owner shows the address of its last read, derived from the state that the read left:
+
+- the window unit reads in the first column of each pair the word of the next pair (word 0 for the row's last pair), and a stall after that read freezes it in the pair's second column, where it shows that same word instead of the word it writes back;
+- the candidate's read pointer moves to one past each read's address, modulo 256, and only on a read, so the pointer less one is the last read's address.
+
+The pipeline never writes these memories in a stall, so the repeated read returns the same word. The boundary-row and unit-sum memories are read outside the stall, by the boundary writer's merge and by the solver, so their captures load after every read. The boundary reader issues a read only once the lanes have taken its last captured pair or it has parked the remaining word in its hold register, so a held lane intake never lets a read overwrite a word that has not been taken. The project's own behavioural models of the macros replace a word on a write and give undefined read data after any cycle without a read.
 
 Clocks, resets and modes
 ------------------------
@@ -293,7 +302,7 @@ Floorplan
 
 The RTL was frozen at commit b2dbb8e. Its synthesis gives 16,248 um2 of cells and macros (7,174 um2 of SRAM), so at 53% and 1.5:1 the core is 216.864 x 142.560 um and the die 221.184 x 146.880 um (32,488 um2), with the width stepped to whole sites and whole periods of the M7 tracks and the height to whole rows. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
-The outline is derived from the first synthesis at 53% starting utilization, counting cells and macros over the core, with an aspect of 1.5:1. Data flows west to east in five bands:
+The outline is fixed from the freeze on. The flow takes the die and core as settings instead of sizing them from the netlist again, so that a closure change cannot move the macro's edges, pins or reserved tracks under the encoder core's plan. The floorplan check compares the layout with the fixed outline and reports the starting utilization that a new netlist gives in it (52.99% after the gating change of commit f8e4e58, against the 53% target with one point of tolerance). Data flows west to east in five bands:
 
 - west: skid buffers along the west pins, the upscaler, and ``u_bnd_rows`` against the north edge with its pins facing west into the upscaler;
 - window: ``u_win_rows`` against the north edge, back to back with ``u_bnd_rows``, pins facing east into the window unit;
@@ -315,6 +324,6 @@ The reference model (model/sru_model.sv) is an untimed SystemVerilog package tha
 
 The sign-off mutation check passes with 28 of 30 mutants caught over all modules and 20 of 20 in control logic. Two mutants survive and no test can catch them, because neither changes an output under legal use:
 
-- the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset;
+- the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the testbench asserts in every run that the state is never entered;
 - the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take.
 
