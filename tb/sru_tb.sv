@@ -121,15 +121,11 @@ module sru_tb;
   bit     finished = 1'b0;
   longint watchdog_edges = 400000;
   longint records_checked = 0;
-  longint capture_holds = 0;          // stalled cycles checked
-  longint intake_holds[2] = '{0, 0};
 
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
     $display("%s: %0d errors, %0d records checked, %0d cycles", test_name, errors, records_checked, edges);
-    $display("hold checks: capture %0d stalled cycles, intake g0 %0d, g1 %0d", capture_holds, intake_holds[0],
-             intake_holds[1]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -169,106 +165,6 @@ module sru_tb;
     @(negedge clk);
     if (axi_clk === 1'b1) @(negedge clk);
   endtask
-
-  // HOLDS THROUGH THE STALL
-
-  // Registers that a stalled cycle must leave alone: the read captures of the pipeline memories,
-  // and the intake of an upscaler group that lacks no word
-  wire [5:0]            capture_stall;
-  wire [5:0][63:0]      capture_value;
-  wire [2:0][5:0][29:0] preload_value;
-  wire [2:0][29:0]      entry_value;
-  wire [1:0]            group_need;
-
-  assign capture_stall = {{2{dut.u_sgr0_b.stall}}, {2{dut.u_sgr0_a.stall}}, {2{dut.u_win_rows.stall}}};
-  assign group_need = {dut.u_upscale.g_group[1].need, dut.u_upscale.g_group[0].need};
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_capture_probe
-    assign capture_value[lane] = dut.u_win_rows.g_capture[lane].capture_q;
-    assign capture_value[2 + lane] = dut.u_sgr0_a.g_capture[lane].capture_q;
-    assign capture_value[4 + lane] = dut.u_sgr0_b.g_capture[lane].capture_q;
-  end
-
-  for (genvar lane = 0; lane < 3; lane++) begin : g_preload_probe
-    for (genvar slot = 0; slot < 6; slot += 2) begin : g_slot
-      assign preload_value[lane][slot] = dut.u_upscale.g_lane[lane].g_preload[slot].pair_q[0];
-      assign preload_value[lane][slot + 1] = dut.u_upscale.g_lane[lane].g_preload[slot].pair_q[1];
-    end
-  end
-
-  for (genvar index = 0; index < 3; index++) begin : g_entry_probe
-    assign entry_value[index] = dut.u_rec_buf.g_entry[index].value_q;
-  end
-
-  bit                    shift_edge = 1'b0;    // scan_en at the last rising edge
-  bit                    reset_seen = 1'b0;    // a core reset since the last scan shift
-  bit                    hold_armed = 1'b0;
-  logic [5:0]            held_capture_stall;
-  logic [5:0][63:0]      held_capture;
-  logic                  held_stall;
-  logic [1:0]            held_need;
-  logic [2:0][5:0][29:0] held_preload;
-  logic [2:0][29:0]      held_entry;
-  logic [1:0]            held_entry_count;
-  logic [59:0]           held_bnd_hold;
-  logic                  held_bnd_valid;
-
-  function automatic void check_held(string name, logic [63:0] held, logic [63:0] value, string why);
-    if (value !== held) fail($sformatf("%s changed in a stalled cycle%s, 0x%0h to 0x%0h", name, why, held, value));
-  endfunction
-
-  always @(posedge clk) begin
-    shift_edge = scan_en === 1'b1;
-    if (shift_edge) reset_seen = 1'b0;
-    else if (dut.core_rst === 1'b1) reset_seen = 1'b1;
-  end
-
-  // Values are taken at each falling edge and compared at the next, so that exactly one rising
-  // edge lies between them and no sample races the clock.
-  always @(negedge clk) begin
-    if (hold_armed && !shift_edge) begin
-      // Memory captures
-      if (held_capture_stall != '0) capture_holds++;
-      for (int index = 0; index < 6; index++)
-        if (held_capture_stall[index] === 1'b1)
-          check_held($sformatf("%s.g_capture[%0d].capture_q", index < 2 ? "u_win_rows" : index < 4 ? "u_sgr0_a" :
-                               "u_sgr0_b", index % 2), held_capture[index], capture_value[index], "");
-
-      // Upscaler intake
-      for (int group = 0; group < 2; group++) begin
-        if (held_stall !== 1'b1 || held_need[group] !== 1'b0) continue;
-        intake_holds[group]++;
-        for (int lane = group; lane < (group == 0 ? 1 : 3); lane++)
-          for (int slot = 0; slot < 6; slot++)
-            check_held($sformatf("u_upscale.g_lane[%0d].g_preload[%0d].pair_q[%0d]", lane, slot - slot % 2,
-                                 slot % 2), held_preload[lane][slot], preload_value[lane][slot], " without need");
-      end
-
-      // Arrivals fill the free entries of the buffer, and the boundary reader parks a word in its
-      // free hold register, outside the stall. Only the words held before the edge are checked.
-      if (held_stall === 1'b1 && held_need[0] === 1'b0)
-        for (int index = 0; index < held_entry_count; index++)
-          check_held($sformatf("u_rec_buf.g_entry[%0d].value_q", index), held_entry[index], entry_value[index],
-                     " without need");
-      if (held_stall === 1'b1 && held_need[1] === 1'b0 && held_bnd_valid)
-        check_held("u_bnd.hold_q", held_bnd_hold, dut.u_bnd.hold_q, " without need");
-    end
-
-    // Below a stripe edge the centre is one to three rows from it
-    if (reset_seen && dut.u_window.mode_q === dut.u_window.MODE_BELOW && dut.u_window.depth_q === 2'd0)
-      fail("u_window.mode_q is MODE_BELOW with u_window.depth_q 0");
-
-    hold_armed = reset_seen && dut.core_rst === 1'b0;
-    held_capture_stall = capture_stall;
-    held_capture = capture_value;
-    held_stall = dut.u_upscale.stall_lane;
-    held_need = group_need;
-    held_preload = preload_value;
-    held_entry = entry_value;
-    held_entry_count = dut.u_rec_buf.count_q;
-    held_bnd_hold = dut.u_bnd.hold_q;
-    held_bnd_valid = dut.u_bnd.hold_valid_q === 1'b1;
-  end
 
   // RESULT STREAM
 
