@@ -62,4 +62,12 @@ module sru_sram_256x128 (
     assign rdata[lane*LANE_BITS +: LANE_BITS] = capture_q;
   end
 
+  // CHECKS
+  // A stalled cycle leaves the captured word as it was.
+  always_ff @(posedge clk) begin
+    if (!test_en && !$past(test_en) && $past(stall)) begin
+      assert (rdata === $past(rdata));
+    end
+  end
+
 endmodule

@@ -327,6 +327,7 @@ module sru_upscale
   logic [1:0] group_preload_last;
   logic [1:0] group_preload_offer;     // a preload step, before the stall holds the intake
   logic [1:0] group_open;
+  logic [1:0] group_need;
   logic [1:0] group_row_last;
   logic [2:0] group_preload_slot [2];
   logic [1:0] group_preload_skip;
@@ -480,6 +481,16 @@ module sru_upscale
       end
     end
 
+    // A stalled cycle in which the group lacks no word leaves its intake as it was.
+    always_ff @(posedge clk) begin
+      if (!test_en && !$past(test_en) && !$past(rst) && !$past(column_start | setup_done)
+          && $past(stall_lane & ~need)) begin
+        assert (row_word_q === $past(row_word_q) && shift_word_q === $past(shift_word_q)
+                && preload_word_q === $past(preload_word_q) && preload_slot_q === $past(preload_slot_q)
+                && ahead_count_q === $past(ahead_count_q) && preload_done_q === $past(preload_done_q));
+      end
+    end
+
     // The group's state next cycle once more, from the decode's copy of the stall.
     logic       lane_turn;
     logic       lane_take;
@@ -516,6 +527,7 @@ module sru_upscale
     assign group_preload_last[g] = preload_last_q;
     assign group_preload_offer[g] = preload_offer;
     assign group_open[g] = intake_open;
+    assign group_need[g] = need;
     assign group_row_last[g] = row_last_q;
     assign group_preload_slot[g] = preload_slot_q[2:0];
     assign group_preload_skip[g] = preload_slot_q[8];
@@ -829,6 +841,13 @@ module sru_upscale
 
       assign preload_q[slot] = pair_q[0];
       assign preload_q[slot+1] = pair_q[1];
+
+      // A stalled cycle in which the group lacks no word leaves the preload as it was.
+      always_ff @(posedge clk) begin
+        if (!test_en && !$past(test_en) && $past(stall_lane & ~group_need[G])) begin
+          assert (pair_q[0] === $past(pair_q[0]) && pair_q[1] === $past(pair_q[1]));
+        end
+      end
     end
 
     // WINDOW

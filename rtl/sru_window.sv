@@ -233,6 +233,14 @@ module sru_window
     end
   end
 
+  // Below an edge the centre is one to three rows from it, and the depth is taken from the same
+  // count, so the window never enters that mode at depth 0.
+  always_ff @(posedge clk) begin
+    if (!test_en && !rst && col_end && !column_start) begin
+      assert (!((n_mode == MODE_BELOW) && (n_depth == 2'd0)));
+    end
+  end
+
   always_ff @(posedge row_clk) begin
     if (column_start) begin
       top_q <= 3'd6;
