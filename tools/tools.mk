@@ -126,6 +126,7 @@ $(SIM_DIR)/passed: $(SIM_DIR)/inputs.sha256
 	    $${run//,/ } +period_ns=$(CLOCK_PERIOD_NS) 2>&1 | tee $$log; \
 	  grep -qx 'BENCH PASS' $$log; \
 	  if grep -q 'BENCH FAIL' $$log; then exit 1; fi; \
+	  if grep -q 'ProcAssertFail' $$log; then exit 1; fi; \
 	done
 	touch $@
 
