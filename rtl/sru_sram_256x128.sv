@@ -59,15 +59,14 @@ module sru_sram_256x128 (
       capture_q <= macro_rdata[lane*LANE_BITS +: LANE_BITS];
     end
 
-    assign rdata[lane*LANE_BITS +: LANE_BITS] = capture_q;
-  end
-
-  // CHECKS
-  // A stalled cycle leaves the captured word as it was.
-  always_ff @(posedge clk) begin
-    if (!test_en && !$past(test_en) && $past(stall)) begin
-      assert (rdata === $past(rdata));
+    // The capture loads only at the end of an unstalled cycle.
+    always_ff @(posedge gclk) begin
+      if (!test_en) begin
+        assert (stall !== 1'b1);
+      end
     end
+
+    assign rdata[lane*LANE_BITS +: LANE_BITS] = capture_q;
   end
 
 endmodule

@@ -481,13 +481,10 @@ module sru_upscale
       end
     end
 
-    // A stalled cycle in which the group lacks no word leaves its intake as it was.
-    always_ff @(posedge clk) begin
-      if (!test_en && !$past(test_en) && !$past(rst) && !$past(column_start | setup_done)
-          && $past(stall_lane & ~need)) begin
-        assert (row_word_q === $past(row_word_q) && shift_word_q === $past(shift_word_q)
-                && preload_word_q === $past(preload_word_q) && preload_slot_q === $past(preload_slot_q)
-                && ahead_count_q === $past(ahead_count_q) && preload_done_q === $past(preload_done_q));
+    // The intake state moves in a stalled cycle only while the group lacks a word.
+    always_ff @(posedge intake_clk) begin
+      if (!test_en && !rst && !column_start && !setup_done) begin
+        assert ((stall_lane & ~need) !== 1'b1);
       end
     end
 
@@ -842,10 +839,10 @@ module sru_upscale
       assign preload_q[slot] = pair_q[0];
       assign preload_q[slot+1] = pair_q[1];
 
-      // A stalled cycle in which the group lacks no word leaves the preload as it was.
-      always_ff @(posedge clk) begin
-        if (!test_en && !$past(test_en) && $past(stall_lane & ~group_need[G])) begin
-          assert (pair_q[0] === $past(pair_q[0]) && pair_q[1] === $past(pair_q[1]));
+      // The preload loads in a stalled cycle only while the group lacks a word.
+      always_ff @(posedge preload_clk) begin
+        if (!test_en) begin
+          assert ((stall_lane & ~group_need[G]) !== 1'b1);
         end
       end
     end
