@@ -1,49 +1,309 @@
 Integration notes
 =================
 
-``sru`` is delivered as a flat hard macro with its GDS, LEF abstract, Liberty views for each corner, gate-level netlist, SPEF and constraints. These notes give what the encoder core needs to place and connect it. The ports and their behaviour are in doc/interface.rst.
+``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 943 ps, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Clocks
-------
+Layout figures in these notes are measured on the ECO layout of commit 98500d9 unless another run is named.
 
-- ``clk`` runs at 1.06 GHz (943 ps). ``axi_clk`` is ``clk`` divided by 2 in the encoder core, and every rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path in one core period and has no synchronizer between them.
-- Both clock pins enter on the south edge. The block's own trees are balanced against each other at the registers that cross between the domains. The insertion delays of the routed block are given by its Liberty views.
-- In scan shift both clocks run at 200 MHz from the tester.
+Placement
+---------
 
-Resets
-------
+The die is 221.184 x 146.880 um (32,488 um2), with the block's core inside a 2.16 um margin on every side (216.864 x 142.560 um). The margin is the smallest step that holds whole rows (0.27 um) and whole M4 tracks (0.048 um). The width is 128 steps of 1.728 um, each a whole number of sites (0.054 um), M5 tracks (0.048 um) and reserved M7 periods (0.192 um), and the height is 68 steps of 2.16 um. The outline has been fixed since the RTL freeze (the plan, section "Floorplan").
 
-``rst_n`` and ``axi_rst_n`` are active low and are synchronized inside the block by two plain flip-flops each, so both may be driven from any source, in any phase. Their minimum lengths and effects are in doc/interface.rst. After scan shift both resets must be applied before functional use.
+We recommend placing the origin of the macro on a multiple of 1.728 um in x and 2.16 um in y of the core's grid. With the kit's track offsets (0.012 um on M4 and M5, 0.016 um on M7) every signal pin then lies on a core track, the reserved M7 tracks fall on the core's bus tracks (one M7 track in three from the core's first), and the outline lies on whole sites and rows.
 
-Streams
--------
+Orientation
+~~~~~~~~~~~
 
-The reconstruction and boundary inputs are budgeted for CDEF sitting next to the block's west edge (380 ps of the period outside the block). The source input is budgeted for frame fetch across the core (470 ps outside). The result stream leaves on the east edge with 420 ps outside, and AXI4-Lite with 940 ps outside in the ``axi_clk`` period.
+Only the orientations that keep the layers' directions can be used, because the pins lie on M4 and M5 and the reserved tracks on M7, each in its preferred direction. We recommend R0, the orientation that the pins were planned for and the only one that was built and checked.
 
-The three input streams are independent, and an upstream block must never hold one stream back until another is accepted. Boundary rows of a stripe edge are accepted only after the window has left the previous edge (doc/interface.rst, "Input streams").
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 14 48
+
+   * - Orientation
+     - West pins (input streams)
+     - East pins (results, AXI)
+     - South pins (clocks, resets, scan)
+     - Notes
+   * - R0
+     - west
+     - east
+     - south
+     - Recommended.
+   * - MY
+     - east
+     - west
+     - south
+     - The core's data flow must then run east to west. At every x that keeps the reserved M7 tracks on the core's bus tracks, the 21 south pins lie half an M5 pitch (0.024 um) off the core's M5 tracks.
+   * - MX
+     - west
+     - east
+     - north
+     - The clock, reset and scan pins face north. The M4 pins lie on the core's tracks only if the origin is moved by 0.024 um in y, for example to a multiple of 2.16 um plus 1.08 um.
+   * - R180
+     - east
+     - west
+     - north
+     - Both of the above. Not recommended.
+
+R90, R270, MX90 and MY90 turn the layers and cannot be used.
+
+Keep-out
+~~~~~~~~
+
+The core must leave a placement halo of 0.54 um on each side of the outline. It needs no routing keep-out.
+
+- The abstract blocks M1 to M6 over the whole outline, and the signal pins are stubs of 0.024 x 0.084 um at the die edge, so a pin can be reached only along its layer from outside. The core's rows must stop short of the outline so that their M1 and M2 rails keep their spacing to the obstruction and each pin's wire has room to drop to the cell that drives or receives it.
+- 0.54 um is ten sites and two rows. The block keeps the same halo around its SRAMs, whose pins are the same M4 stubs, and its router finished them without a violation.
+- M7 needs no more room. The abstract's M7 strips stop 0.048 um from each reserved track (half the 0.032 um wire plus the 0.032 um spacing of M7), so core wires on the same M7 lattice can run next to the west and east edges.
+
+Position in the core
+~~~~~~~~~~~~~~~~~~~~
+
+The block is placed where its data flow runs west to east through the encoder core, and the port budgets of its constraints assume these neighbours.
+
+- CDEF sits against the west edge. It drives the reconstruction and boundary streams with 380 ps of the 943 ps period outside the block, enough for a register and a short wire.
+- Frame fetch drives the source stream from further away, with 470 ps outside.
+- The consumer of the result records (420 ps outside) and the AXI4-Lite interconnect (940 ps outside in the 1,886 ps ``axi_clk`` period) sit on the east side.
+- The clock divider, the reset controls and the scan controller sit to the south.
 
 Pins
 ----
 
-========== ====================================================================
-Edge       Pins
-========== ====================================================================
-west       ``rec_*``, ``bnd_*``, ``src_*``
-east       ``res_*``, ``s_axi_*``
-south      ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``, ``scan_en``,
-           ``scan_in[7:0]``, ``scan_out[7:0]``
-========== ====================================================================
+Every signal pin is a 0.024 x 0.084 um stub that touches its edge and lies on a track of its layer. The M4 pins are centred on y = 0.012 + k x 0.048 um and the M5 pins on x = 0.012 + k x 0.048 um from the macro's origin. No pin lies on the north edge, and nothing of the block lies above M7. The table is measured from the pins of the ECO layout of commit 98500d9 (295 signal pins and the two supply nets).
 
-Layers and power
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 7 8 8 50
 
-- The block uses M1 to M7. M8 and M9 above it belong to the encoder core.
-- The outline is 221.184 x 146.880 um (32,488 um2), with the core 216.864 x 142.560 um inside a 2.16 um margin.
-- One M7 track in three, counted from the die's west edge, is left free over the whole block for the core's buses. The abstract leaves those tracks open.
-- The supply pins are the block's M7 straps, at most 96 nm wide, between the reserved tracks. The core connects to them from M8.
-- The block's own static IR drop, measured from its M7 pins with 2.5 mW added to each SRAM, is 0.69% (4.8 mV) in the first whole sign-off run (runs/signoff-1.rst), within the 3% per rail of the specification. It is an estimate, because the SRAMs have only a typical view. The core's drop in M8 and M9 adds to it, so the core's grid must be budgeted for the remaining 2.3%.
+   * - Port group
+     - Side
+     - Layer
+     - Inputs
+     - Outputs
+     - Place along the edge (um)
+   * - ``bnd_*``
+     - west
+     - M4
+     - 33
+     - 1
+     - y 112.080 to 127.944
+   * - ``rec_*``
+     - west
+     - M4
+     - 33
+     - 1
+     - y 49.680 to 65.544
+   * - ``src_*``
+     - west
+     - M4
+     - 33
+     - 1
+     - y 33.360 to 49.224
+   * - ``res_*``
+     - east
+     - M4
+     - 1
+     - 65
+     - y 59.760 to 90.984
+   * - ``s_axi_*``
+     - east
+     - M4
+     - 65
+     - 41
+     - y 2.160 to 59.304
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 89.052
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 109.212
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 121.692
+   * - ``axi_rst_n``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 126.012
+   * - ``axi_clk``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 132.252
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 8
+     - 8
+     - x 14.652 to 206.652, in pairs with ``scan_out[k]`` 0.48 um east of ``scan_in[k]``
+   * - ``VDD``
+     - over the core
+     - M7
+     - 41 straps
+     -
+     - x 3.728 + k x 5.376, y 2.151 to 144.729
+   * - ``VSS``
+     - over the core
+     - M7
+     - 41 straps
+     -
+     - x 3.536 + k x 5.376, y 2.151 to 144.729
+
+Reserved M7 tracks
+------------------
+
+One M7 track in three, counted from the die's west edge, is left to the encoder core's buses over the whole height of the block. M7 runs north to south at a pitch of 0.064 um, and the kit's first M7 track lies 0.016 um from the west edge. The reserved tracks are therefore at x = 0.016 + k x 0.192 um for k = 0 to 1,151, the last at 221.008 um, and the core may use all 1,152 of them.
+
+- The block's router has only the two other tracks of each period, at 0.080 and 0.144 um plus multiples of 0.192 um. In the ECO layout of commit 98500d9 none of the 3,347 vertical M7 signal segments lies on a reserved track, and the power straps sit on router tracks.
+- The abstract cuts its M7 obstruction into 1,152 strips, each from 0.048 um east of a reserved track to 0.048 um west of the next. Each reserved track keeps a window of 0.096 um, room for one wire of the minimum width (0.032 um) with its spacing on either side, so a bus wire on these tracks must have the minimum width.
+- Nothing of the block lies on M8 or M9, so the core may route both over the whole block.
+
+Power
+-----
+
+The supply pins are the block's M7 straps. Each net has 41 straps of 0.032 um, the width that M7 allows in the 0.096 um between two reserved tracks, at a pitch of 5.376 um (28 reserved periods). They run north to south from y = 2.151 to 144.729 um, over the block's core only. The ``VDD`` straps lie at x = 3.728 + k x 5.376 um and each ``VSS`` strap 0.192 um west of its ``VDD`` strap, in the neighbouring gap. Inside the block the straps feed M6 and M5 straps about 5.4 um apart and the M1 and M2 rails of each row.
+
+The core's grid reaches the straps from M8. M8 runs east to west, so each M8 strap crosses all the M7 straps whatever its pitch, and the core drops V7 cuts onto the straps of its net where they cross. A V7 cut is 0.032 um, as wide as the strap, and the kit asks for no M7 enclosure across it, so one column of cuts fits. M9 runs north to south like the straps and reaches them only through M8, so its pitch need not follow the straps. The pitch of M8 over the block sets how far the block's current runs along the narrow straps (the kit's M7 is 0.401 ohm per square, 12.5 ohm per um of strap). We estimate that for 60 mW of block power, shared evenly among the 41 straps of a net, an M8 pitch of 10.8 um per net adds about 0.4% of the supply midway between two M8 straps, and a pitch of 5.4 um about 0.1%. We therefore ask for an M8 pitch of at most 10.8 um per net over the block.
+
+The block's own static IR drop in sign-off run signoff-4 (runs/signoff-3.rst) is 0.71% (4.97 mV) on the worse rail, against the specification's 3% per rail. In the same run the block draws 55.9 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 2.29% of the supply.
+
+Clocks
+------
+
+``clk`` runs at 943 ps (1.06 GHz). ``axi_clk`` comes from a divide by 2 of ``clk`` in the encoder core, and each of its rising edges is aligned with every other rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path and has no synchronizer between them, so the alignment at the pins is a requirement.
+
+The crossing paths set the skew allowed between the two pins. In the ECO layout of commit 98500d9 the flow's report gives a worst hold slack at FF of 32.5 ps from ``clk`` to ``axi_clk`` (33 endpoints) and 32.8 ps from ``axi_clk`` to ``clk`` (137 endpoints), and worst setup slacks at SS of 557.2 and 389.3 ps, so hold sets the bound. A late ``axi_clk`` takes from the first hold slack and a late ``clk`` from the second. A second extraction of the same layout in a separate timing session gave 26.8 and 31.8 ps at FF. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
+
+The block's clock trees are balanced against each other at the crossing registers. In the same layout ``clk`` reaches the flip-flops 186 to 227 ps after its pin at SS (mean 204 ps) and ``axi_clk`` 210 to 216 ps (mean 214 ps). The Liberty views carry these delays in the timing of the ports.
+
+In scan shift both clocks run at 200 MHz from the tester, in phase and at the same rate.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each reaches only the first stage of a two-flop synchronizer of plain flip-flops in its domain, so either can be driven from any source and in any phase of the clocks. Assertion and release both take effect two edges late. A reset ends on the second edge of its domain's clock after the pin rises. The interface specification, section "Clocks and resets", gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 14 24
+
+   * - Reset
+     - What it does alone
+     - Minimum length
+     - First access after it
+   * - ``rst_n``
+     - Ends the running column and empties the input buffers, pipeline, unit slots, solver and result buffer. The stream ready outputs and ``res_valid`` are low from the second ``clk`` edge after the fall until the reset has ended. A START not yet taken is dropped. The configuration registers keep their values. A record that was leaving is abandoned, so the result consumer must be reset with ``rst_n``.
+     - 8 ``clk`` cycles
+     - Any transfer in the ``clk`` cycle after the reset ends.
+   * - ``axi_rst_n``
+     - Returns the RW registers to their reset values and drops the AXI ready and valid outputs. A column already taken runs to its end and sends its records. A START not yet taken is dropped. RECORDS, SPAN_CYCLES and STATUS are kept. A write accepted on the first two ``axi_clk`` edges after the fall may still take effect.
+     - 4 ``axi_clk`` cycles
+     - Any AXI transfer in the ``axi_clk`` cycle after the reset ends.
+   * - both
+     - Resets both domains, in either order of assertion and release. The block is then in its reset state whatever it was doing. Both are required after scan shift.
+     - as above
+     - As above, for each domain.
+
+Shorter pulses are not supported.
+
+Streams
+-------
+
+A transfer takes place on a rising edge of ``clk`` where valid and ready are both high. A source never withdraws valid or changes data before the transfer. ``rec_ready``, ``bnd_ready`` and ``src_ready`` come from registers and do not depend on the valid inputs.
+
+The three input streams are independent. The block never makes one stream wait for a transfer on another beyond its own buffering, except as the rules below state, and the upstream blocks must never hold one stream back until another has been accepted.
+
+- No word of a column is accepted before its START has been taken, and no word beyond the column's last is accepted until the next START has been taken.
+- The boundary rows of a column's first stripe edge are accepted once the column has started.
+- The boundary rows of each later edge are accepted only after the window has left the previous edge (after centre row ``e+2`` of that edge), because the block stores one edge's rows at a time.
+
+Each input stream has a three-word skid buffer with a registered ready, and the buffers go on accepting while the pipeline waits. Within a column the block forms one upscaled sample every ``clk`` cycle, across row starts, stripe edges and plane edges, as long as every stream delivers in time and the result stream takes records. A row of ``N = AL + W + AR`` cycles needs ``ceil(U/3)`` reconstruction words and ``ceil(W/3)`` source words, and a column takes ``H + 3`` row times and a few cycles to start and drain. On the bench's sustained workload the block makes 1000 upscaled samples per 1000 cycles (``bench_upscaled_per_kcycle`` in the record of sign-off run signoff-2). In the chip the rate of each column can be read back from SPAN_CYCLES (the interface specification, section "Throughput").
+
+The result stream sends one record of four 64-bit beats per restoration unit, beat 0 first. Records of a column leave in unit-row order and, within a unit row, in unit-column order, and records of successive columns leave in the order of their STARTs. ``res_data`` holds its value while ``res_valid`` is high and ``res_ready`` is low. A consumer that holds ``res_ready`` low stops the solver at once, and the pipeline and then the input streams stop only when the next unit needs a slot that the solver has not yet freed. No record is lost. The record layout is given in the interface specification, section "Result stream".
 
 Scan
 ----
 
-Eight chains: chains 0 to 6 in the ``clk`` domain and chain 7 in the ``axi_clk`` domain, so no chain crosses clocks. Chains start at ``scan_in[k]`` and end at ``scan_out[k]``. The kit's scan flip-flops have only an inverted output, so a chain may invert. Chains 0 to 6 hold 1,673 or 1,674 flip-flops each and chain 7 holds 212. ``scan_en`` holds every clock gate open through its test enable.
+The block has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses clocks. ``scan_en`` high shifts the chains and holds the clock gates open through their test enable. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side on the south edge. In functional mode ``scan_en`` must be low. The four reset synchronizer flip-flops stay off the chains. The kit's scan flip-flops have only an inverted output and the chains hold no inverter, so a chain inverts when it holds an odd number of flip-flops. The chains below are measured on the ECO layout of commit 98500d9 and hold 11,926 of the block's 11,930 flip-flops.
+
+====== =========== ============ ================================
+Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
+====== =========== ============ ================================
+0      ``clk``     1,673        inverted
+1      ``clk``     1,673        inverted
+2      ``clk``     1,674        same
+3      ``clk``     1,673        inverted
+4      ``clk``     1,674        same
+5      ``clk``     1,673        inverted
+6      ``clk``     1,674        same
+7      ``axi_clk`` 212          same
+====== =========== ============ ================================
+
+To return from shift to functional mode, ``scan_en`` is taken low and both resets are applied for their minimum lengths before the first functional transfer.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the ECO layout into build/views and ends by reading each of them back once, as an integrator would, failing on any mismatch of pins, layers or reserved tracks. Each Liberty view and its SPEF are written in a separate session, so that each model keeps the clock-to-output of its corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - View
+     - Corner
+     - File under build/views
+     - Rests on
+   * - GDS
+     -
+     - ``sru.gds``
+     - The merged ECO layout that sign-off checks for DRC and LVS. The kit's SRAMs have no layout, so their five cells are empty and the chip's merge must supply them.
+   * - LEF abstract
+     -
+     - ``sru.lef``
+     - The ECO layout. M1 to M6 are blocked over the outline and M7 in strips that leave the reserved tracks open. ``VDD`` and ``VSS`` are the M7 straps.
+   * - Liberty
+     - SS, 0.63 V, 100 C
+     - ``sru_slow.lib``
+     - The routed ECO layout with its extracted parasitics and propagated clocks. The SRAMs are timed on their typical view with a 10% derate, so the figures are estimates.
+   * - Liberty
+     - TT, 0.70 V, 25 C
+     - ``sru_typical.lib``
+     - As for SS.
+   * - Liberty
+     - FF, 0.77 V, 0 C
+     - ``sru_fast.lib``
+     - As for SS.
+   * - Netlist
+     -
+     - ``sru.v``
+     - The flat ECO netlist with the scan chains stitched, without fill cells.
+   * - SPEF
+     - SS, TT, FF
+     - ``sru_slow.spef``, ``sru_typical.spef``, ``sru_fast.spef``
+     - Extraction of the routed ECO layout with the kit's rules. The kit has one set of rules, so the three files carry the same parasitics.
+   * - SDC
+     - func
+     - ``sru_func.sdc``
+     - The block's functional constraints as the core applies them at the block's boundary, with the port budgets stated against ``clk`` and ``axi_clk`` at the pins.
+   * - SDC
+     - shift
+     - ``sru_shift.sdc``
+     - The block's shift constraints, stated the same way.
+
+The hand-off SDCs hold the clocks, the port budgets, the mode's case analysis, the loads and the exceptions with their reasons. They leave out the block's derates and clock propagation, which the core's own flow sets. The Liberty views are written in functional mode, where ``scan_in`` is a false path, so they carry no timing for ``scan_in``, and shift timing at the pins rests on ``scan_out`` alone.
+
+The read-back check also times the wrapper from the views, with ideal clocks at its ports and the hand-off SDCs. At FF it reads a hold slack of -24.2 ps at ``s_axi_bvalid`` in functional mode and -20.8 ps at ``scan_out[7]`` in shift, from the views' early clock-to-output arcs. These come from a check without the core's clock tree and are estimates, not sign-off figures, and we have not traced them further. The core's flow must time these outputs with its own propagated clocks at the block's pins and repair hold on its side where they miss.

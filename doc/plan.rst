@@ -322,8 +322,12 @@ Verification
 
 The reference model (model/sru_model.sv) is an untimed SystemVerilog package that computes every record of a processing column from its configuration and input rows, written from this note. The self-checking testbench drives the ports as doc/interface.rst specifies and compares every record with the model.
 
-The sign-off mutation check passes with 28 of 30 mutants caught over all modules and 20 of 20 in control logic. Two mutants survive and no test can catch them, because neither changes an output under legal use:
+The RTL also asserts, in every RTL run, the rules that the ports cannot show: a capture of the window-row or self-guided memories never loads at the end of a stalled cycle, the upscaler's intake state and preload never load at the end of a stalled cycle in which their lane group lacks no word, and the window never enters the below-edge mode at depth 0. Each assertion sits at the gated clock of the registers that it protects. Both simulators report them on copies of the RTL with the gating change undone (runs/gating-1.rst).
 
-- the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the testbench asserts in every run that the state is never entered;
-- the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take.
+The sign-off mutation check (commit 6e1677e) passes with 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The mutants run on netlists, which hold no assertions. Four survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
+
+- the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the RTL asserts in every run that the state is never entered;
+- the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take;
+- the window-row capture's stall term stuck at 0 makes the capture load again in stalled cycles, where nothing reads it, and the repeated read restores the word before the stall ends, so only power changes; the RTL assertion on the capture reports it in RTL runs;
+- the intake's lack decode with its lookahead-count term stuck at 1 lets the reconstruction intake take lookahead words in stalls caused elsewhere, which changes the cycles in which the block accepts reconstruction words, which the interface leaves free, and never the words' use; the RTL assertion uses the same decode, so this weakness of the checks stays open.
 

@@ -77,3 +77,33 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 18,102
      - signoff-2.rst
 
+   * - gating-1
+     - 98500d9
+     - ECO on the routed layout, fixed outline
+     - +25.2 (flow, routed), +34.8 (flow, ECO)
+     - 0
+     - +6.5 (flow, routed), +7.6 (flow, ECO)
+     - none
+     - 0 (router)
+     - 17,753
+     - gating-1.rst
+   * - signoff-3
+     - 98500d9
+     - make signoff from a clean checkout
+     - +39.9
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 17,753
+     - signoff-3.rst
+   * - signoff-4
+     - 6e1677e
+     - whole sign-off run, recorded, on signoff-3's layout
+     - +39.9
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 17,753
+     - signoff-3.rst
