@@ -252,6 +252,17 @@ $(VIEW_WORK)/checked: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(FLOW_ROOT)/scrip
 views-check:
 	$(view_check)
 
+# Slack through the ports of each view, one corner a session, for the integration notes.
+.PHONY: views-timing
+
+views-timing: $(VIEW_WORK)/checked
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(VIEW_DIR) VIEW_TECH_LEF=$(firstword $(LAYOUT_LEFS)) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    $(FLOW_OPENROAD) -exit -no_init -no_splash -threads 2 $(FLOW_ROOT)/scripts/time_views.tcl \
+	    > $(VIEW_WORK)/timing_$${mode}_$$corner.log 2>&1 || { echo "FAIL timing $$mode $$corner"; exit 1; }; \
+	  grep -E '^(TIMING|FAIL) ' $(VIEW_WORK)/timing_$${mode}_$$corner.log; \
+	done; done
+
 # CHECKS AND REPORTS
 # These run in openroad itself, with the flow's variables in the environment.
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def

@@ -779,27 +779,6 @@ dict for {mode targets} $modes {
   }
 }
 
-foreach mode $read_modes {
-  foreach corner $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty sru_$corner
-  }
-}
-
-# Worst slack through the ports with ideal clocks at the wrapper, for the record
-foreach mode $read_modes {
-  foreach corner $corners {
-    foreach side {max min} {
-      set ends [lmap end [find_timing_paths -scenes ${mode}_$corner -path_delay $side -group_path_count 1] {
-        list [get_property $end slack] [get_full_name [get_property $end endpoint]]
-      }]
-      lassign [lindex [lsort -real -index 0 $ends] 0] slack endpoint
-      puts [format "INFO timing %s_%s %s: %d path groups, worst slack %s ps%s" $mode $corner \
-        [expr {$side eq "max" ? "setup" : "hold"}] [llength $ends] \
-        [expr {[llength $ends] ? [format %.1f $slack] : "none"}] [expr {[llength $ends] ? " at $endpoint" : ""}]]
-    }
-  }
-}
-
 # VERDICT
 puts "check_views: $checks checks, $failures failed"
 exit [expr {$failures > 0}]
