@@ -306,4 +306,4 @@ Hand-off views
 
 The hand-off SDCs hold the clocks, the port budgets, the mode's case analysis, the loads and the exceptions with their reasons. They leave out the block's derates and clock propagation, which the core's own flow sets. The Liberty views are written in functional mode, where ``scan_in`` is a false path, so they carry no timing for ``scan_in``, and shift timing at the pins rests on ``scan_out`` alone.
 
-The read-back check also times the wrapper from the views, with ideal clocks at its ports and the hand-off SDCs. At FF it reads a hold slack of -24.2 ps at ``s_axi_bvalid`` in functional mode and -20.8 ps at ``scan_out[7]`` in shift, from the views' early clock-to-output arcs. These come from a check without the core's clock tree and are estimates, not sign-off figures, and we have not traced them further. The core's flow must time these outputs with its own propagated clocks at the block's pins and repair hold on its side where they miss.
+``make views-timing`` times a wrapper around the macro with ideal clocks at its ports and the hand-off SDCs, one Liberty view to a session. On the views of the ECO layout of commit 98500d9 the worst slacks through the ports are +125.9 ps of setup at SS (``src_valid``) and +17.7 ps of hold at FF (``s_axi_awaddr[5]``) in functional mode, and +73.0 ps of hold at FF (``scan_out[7]``) in shift. They are estimates, because the views rest on typical-only SRAM views, and the core's own clock arrival at the pins takes from them. A session that loads all three views at once gave -24.2 ps of hold at FF at ``s_axi_bvalid``, because one corner's clock-to-output then stands in for another's, so the views must be timed one corner at a time.

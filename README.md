@@ -38,9 +38,11 @@ The requirement's size of about 50,000 cells was an estimate made before trial s
 
 Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating (82.8%), the hand-off views with their read-back check (`make views`), the integration notes, and a whole sign-off run that passes with every own script.
 
-Open:
+Open: nothing. signoff/pending is empty.
+
+Known weaknesses, none of them a miss of a target:
 - Four mutants survive that no test at the ports can catch. Two of them came with the gating change and change only when registers load in stalls; one of those is reported by an RTL assertion in RTL runs, and the other (the intake's lack decode made too generous) by nothing. doc/plan.rst, "Verification", gives each.
-- The read-back of the views, timed with ideal clocks at a wrapper's ports, reads -24.2 ps of hold at FF at `s_axi_bvalid` and -20.8 ps at `scan_out[7]` (estimates outside sign-off, not traced further; doc/integration.rst, "Hand-off views").
+- Timing of the views in a wrapper (`make views-timing`) uses ideal clocks at the wrapper's ports and typical-only SRAM views, so its slacks (+17.7 ps of hold at FF, the least) are estimates; the core's clock arrival at the pins takes from them (runs/views-1.rst).
 
 ## Documents
 
@@ -58,4 +60,5 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, Verilat
 
     make ci          # the test command: bench, coverage, mutants, flow to placement, equivalence, early sign-off, floorplan check
     make signoff     # every stage to the ECO layout, the whole sign-off run and the project's own checks
-    make views       # GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/views
+    make views       # GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/views, read back once
+    make views-timing  # slack through the ports of each view, one corner a session
