@@ -39,4 +39,5 @@ signoff: $(SYNTH_DIR)/sru.v $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds
 	status=0; \
 	$(SIGNOFF_RUN) --out build/signoff-full || status=1; \
 	$(MAKE) -k scan-shift reset_x check-layout || status=1; \
+	$(MAKE) flow-check CHECK_DEF=$(FLOW_DIR)/7_eco.def CHECK_DIR=$(abspath build/check-eco) || status=1; \
 	exit $$status

@@ -213,6 +213,34 @@ proc driving_port {net} {
   return ""
 }
 
+# A routed layout has wires. Items that judge room left for later stages say so instead.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+puts "INFO layout [expr {$routed ? {routed} : {not routed}}]"
+
+# Every point of a net's routed wire, with the layer it lies on.
+proc wire_points {wire} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set opcode [$decoder next]} {$opcode != 12} {set opcode [$decoder next]} {
+    if {$opcode == 4 || $opcode == 5} {
+      lappend points [list [$decoder getLayer] {*}[$decoder getPoint]]
+    } elseif {$opcode == 6 || $opcode == 7} {
+      set via [expr {$opcode == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+      foreach via_box [$via getBoxes] {
+        lappend points [list [$via_box getTechLayer] {}]
+      }
+    }
+  }
+  return $points
+}
+
 # MACROS
 set hold_buffer [$db findMaster [lindex [setting HOLD_BUF_CELL] 0]]
 set buffer_area [expr {double([$hold_buffer getWidth]) * [$hold_buffer getHeight]}]
@@ -305,9 +333,16 @@ foreach {unit master_name edge orient} $macro_plan {
   } else {
     set fill 1.0
   }
-  verdict "hold room $unit" [expr {$depth >= $needed && $fill <= [setting HOLD_ROOM_FILL]}] \
-    [format "%.3f um deep on the pin side (needs %.3f for %d inputs), %.0f%% filled (at most %.0f%%)" \
-      [microns $depth] [microns $needed] $inputs [expr {100 * $fill}] [expr {100 * [setting HOLD_ROOM_FILL]}]]
+  # Hold repair and fill cells take the room after placement, so its fill is judged before routing.
+  if {$routed} {
+    verdict "hold room $unit" [expr {$depth >= $needed}] \
+      [format "%.3f um deep on the pin side (needs %.3f for %d inputs), %.0f%% filled after routing (the fill is judged on the placed layout)" \
+        [microns $depth] [microns $needed] $inputs [expr {100 * $fill}]]
+  } else {
+    verdict "hold room $unit" [expr {$depth >= $needed && $fill <= [setting HOLD_ROOM_FILL]}] \
+      [format "%.3f um deep on the pin side (needs %.3f for %d inputs), %.0f%% filled (at most %.0f%%)" \
+        [microns $depth] [microns $needed] $inputs [expr {100 * $fill}] [expr {100 * [setting HOLD_ROOM_FILL]}]]
+  }
 }
 
 set intruders 0
@@ -410,8 +445,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire != "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[above_top [$shape getTechLayer] $top_level]} {
+    foreach point [wire_points $wire] {
+      if {[above_top [lindex $point 0] $top_level]} {
         incr high_shapes
       }
     }
@@ -473,6 +508,31 @@ foreach x $free {
 verdict m7_tracks [expr {[llength $tracks] > 0 && $on_reserved == 0 && $missing == 0 && $patterns == 2 && [lsort -unique $steps] eq [list [expr {3 * $pitch}]]}] \
   [format "%d router tracks in %d sets at %s um, %d of %d reserved positions used, %d other positions missing" \
     [llength $tracks] $patterns [join [lmap step [lsort -unique $steps] {microns $step}] /] $on_reserved [llength $reserved] $missing]
+
+# A routed wire point on M7 at a reserved track's x would take the track from the buses.
+set reserved_set [dict create]
+foreach x $reserved {
+  dict set reserved_set $x 1
+}
+set m7_points 0
+set m7_taken 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire == "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach point [wire_points $wire] {
+    lassign $point layer x
+    if {$layer == $m7 && $x ne ""} {
+      incr m7_points
+      if {[dict exists $reserved_set $x]} {
+        incr m7_taken
+      }
+    }
+  }
+}
+verdict m7_wires [expr {$m7_taken == 0 && ($m7_points > 0 || !$routed)}] \
+  "$m7_taken of $m7_points routed M7 wire points on a reserved track[expr {$routed ? {} : { (not routed)}}]"
 
 set strap_faults 0
 set straps 0
