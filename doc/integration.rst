@@ -3,7 +3,7 @@ Integration notes
 
 ``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 943 ps, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Layout figures in these notes are measured on the ECO layout of commit 98500d9 unless another run is named.
+Layout figures in these notes are measured on the ECO layout of commit 98500d9 unless another run is named. Release 1.0 (commit ca66042) rebuilds that netlist and layout unchanged.
 
 Placement
 ---------

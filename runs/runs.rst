@@ -107,3 +107,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 17,753
      - signoff-3.rst
+   * - release-1.0
+     - ca66042
+     - make signoff from a clean checkout, views, release run
+     - +39.9
+     - 0
+     - +7.5
+     - none
+     - 0
+     - 17,753
+     - release-1.0.rst

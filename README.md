@@ -4,39 +4,39 @@
 
 ![Routed layout](doc/img/sru_final.png)
 
-One whole sign-off run on this layout gives **SIGNOFF PASS**, and every one of the project's own scripts passes, so the block meets every target of its specification (runs/signoff-3.rst). signoff/pending is empty.
+**Release 1.0 is commit ca66042.** One `make signoff` from a clean checkout of it gives **SIGNOFF PASS**, every one of the project's own scripts passes, and the release run of the sign-off command passes too (runs/release-1.0.rst). The block meets every target of its specification and is signed off. signoff/pending is empty.
 
 ## Targets and results
 
-Layout figures come from the layout that one `make signoff` built from a clean checkout of commit 98500d9 (run signoff-3), judged by the sign-off command with the sources of commit 6e1677e (run signoff-4, which renewed runs/signoff.csv). The synthesized netlist of the two commits is the same file. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates.
+Figures come from release 1.0 (commit ca66042, run release-1.0), which rebuilt from a clean checkout the same netlist and layout as runs signoff-3 and signoff-4. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 943 ps | slack >= 0 | +39.9 ps (TT +188.5, FF +246.5) | signoff-4 |
-| Hold at SS and FF | slack >= 0 | +15.4 ps at SS, +7.5 ps at FF, shift +7.5 ps | signoff-4 |
-| AXI clock 1886 ps, generated from clk | met in one core period | met; crossing hold at FF +32.5 and +32.8 ps | signoff-4, gating-1 |
-| Scan shift at 200 MHz | met | setup +862 ps, hold +7.5 ps; all 8 chains shift | signoff-4, signoff-3 scan-shift check |
-| Port delays (380, 470, 420, 940 ps) | met | met, port skew 14.1 ps | signoff-4 |
-| Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | signoff-4, workload run |
-| Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass in both simulators | signoff-4, `make sim` |
-| Static IR drop per rail | within 3% | 0.71% VDD (4.97 mV), 0.65% VSS, estimate | signoff-4 |
-| SLVT share | at most 28% of cells | 4.5% | own check on the ECO layout, signoff-3 |
-| Flops behind stall-driven clock gates | at least 80% | 82.8% (9,876 of 11,930) | own check on the ECO layout, signoff-3 |
-| Outline, starting utilization, aspect | about 1.5:1 at 53% | fixed 221.184 x 146.880 um die (32,488 um2), 52.99%, 1.52:1 | floorplan check, signoff-4 goal |
-| Inputs west, results and AXI east | as the plan | every floorplan check passes | floorplan check |
-| M1 to M7, one M7 track in three reserved | as the plan | no signal on a reserved track, nothing above M7 | floorplan check, view read-back |
-| DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | signoff-4 |
-| Size | about 50,000 cells plus five SRAMs | 64,501 cells after synthesis, five SRAMs | signoff-4 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | signoff-4 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | signoff-4 |
-| Four-state reset | no control output unknown after reset | 780 checks pass | own check, signoff-3 |
-| Power on the sustained workload, TT | reported | 55.9 mW, estimate | signoff-4 |
+| Setup at SS 0.63 V 100 C, 943 ps | slack >= 0 | +39.9 ps (TT +188.5, FF +246.5) | release-1.0 |
+| Hold at SS and FF | slack >= 0 | +15.4 ps at SS, +7.5 ps at FF, shift +7.5 ps | release-1.0 |
+| AXI clock 1886 ps, generated from clk | met in one core period | met; crossing hold at FF +32.5 and +32.8 ps | release-1.0, gating-1 |
+| Scan shift at 200 MHz | met | setup +862 ps, hold +7.5 ps; all 8 chains shift | release-1.0, scan-shift check |
+| Port delays (380, 470, 420, 940 ps) | met | met, port skew 14.1 ps | release-1.0 |
+| Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | release-1.0, workload run |
+| Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass in both simulators | release-1.0, `make sim` |
+| Static IR drop per rail | within 3% | 0.71% VDD (4.97 mV), 0.65% VSS, estimate | release-1.0 |
+| SLVT share | at most 28% of cells | 4.5% | own check on the ECO layout, release-1.0 |
+| Flops behind stall-driven clock gates | at least 80% | 82.8% (9,876 of 11,930) | own check on the ECO layout, release-1.0 |
+| Outline, starting utilization, aspect | about 1.5:1 at 53% | fixed 221.184 x 146.880 um die (32,488 um2), 52.99%, 1.52:1 | floorplan check, release-1.0 goal |
+| Inputs west, results and AXI east | as the plan | every floorplan check passes | floorplan check on the ECO layout, release-1.0 |
+| M1 to M7, one M7 track in three reserved | as the plan | no signal on a reserved track, nothing above M7 | floorplan check, view read-back, release-1.0 |
+| DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | release-1.0 |
+| Size | about 50,000 cells plus five SRAMs | 64,501 cells after synthesis, five SRAMs | release-1.0 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | release-1.0 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 19 of 20 | release-1.0 |
+| Four-state reset | no control output unknown after reset | 780 checks pass | own check, release-1.0 |
+| Power on the sustained workload, TT | reported | 55.9 mW, estimate | release-1.0 |
 
 The requirement's size of about 50,000 cells was an estimate made before trial synthesis. One candidate is the nearest setting of the sizing parameter, and the plan's corrected size for it is 64,500 cells (doc/plan.rst, "Memories"), which the block meets.
 
 ## What is closed and open
 
-Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating (82.8%), the hand-off views with their read-back check (`make views`), the integration notes, and a whole sign-off run that passes with every own script.
+Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating (82.8%), the hand-off views with their read-back check (`make views`), the integration notes, a whole sign-off run that passes with every own script, and release 1.0.
 
 Open: nothing. signoff/pending is empty.
 
