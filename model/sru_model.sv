@@ -90,7 +90,7 @@ package sru_model;
   localparam longint NORM_MAX = 64'sd131071;            // 2^17 - 1
   localparam longint NORM_MIN = -64'sd131072;           // -2^17
 
-  // HELPERS
+  // FUNCTIONS
 
   function automatic int clamp(int value, int low, int high);
     if (value < low)
