@@ -1005,6 +1005,74 @@ module sru_tb;
     wait_idle("wide, narrow, wide");
   endtask
 
+  // Columns that keep the left apron of the column before while the width and unit count change.
+  // Flags derived from AL alone can go stale only where a START leaves AL as it was.
+  task automatic test_widths();
+    plane_t luma;
+    plane_t luma_tall;
+    plane_t luma_small;
+    plane_t chroma;
+    int tag;
+
+    luma = make_plane(448, 24, 1'b0, 12);
+    luma_tall = make_plane(448, 58, 1'b0, 10);
+    luma_small = make_plane(40, 20, 1'b0, 14);
+    chroma = make_plane(256, 30, 1'b1, 13);
+
+    // Left edge
+    issue_column(strip_units(luma, 0, 3, 3, 0), CONTENT_NATURAL, "AL 0, 3 units", tag);
+    issue_column(strip_units(luma, 0, 1, 8, 0), CONTENT_NOISE, "AL 0, 1 unit", tag);
+    issue_column(strip_units(luma_tall, 0, 2, 12, 0), CONTENT_NATURAL, "AL 0, 2 units", tag);
+    issue_column(strip_units(luma_small, 0, 1, 5, 0), CONTENT_EXTREME, "AL 0, both edges, 40 columns", tag);
+    wait_idle("luma, left edge");
+
+    // Inside the plane, then at its right edge
+    set_gaps(10, 3);
+    issue_column(strip_units(luma, 1, 4, 6, 0), CONTENT_NATURAL, "AL 3, 4 units", tag);
+    issue_column(strip_units(luma, 2, 1, 14, 0), CONTENT_NOISE, "AL 3, 1 unit", tag);
+    issue_column(strip_units(luma_tall, 4, 3, 9, 0), CONTENT_NATURAL, "AL 3, right edge, 3 units", tag);
+    issue_column(strip_units(luma, 6, 1, 2, 0), CONTENT_NATURAL, "AL 3, right edge, 1 unit", tag);
+    wait_idle("luma, inside the plane");
+
+    // Chroma, and luma after chroma with the same apron
+    set_gaps(0, 1);
+    issue_column(strip_units(chroma, 0, 1, 10, 0), CONTENT_NATURAL, "chroma, AL 0, 1 unit", tag);
+    issue_column(strip_units(chroma, 0, 2, 4, 0), CONTENT_NOISE, "chroma, AL 0, 2 units", tag);
+    issue_column(strip_units(chroma, 0, 1, 13, 0), CONTENT_NATURAL, "chroma, AL 0, 1 unit", tag);
+    issue_column(strip_units(chroma, 1, 3, 7, 0), CONTENT_NATURAL, "chroma, AL 3, right edge, 3 units", tag);
+    issue_column(strip_units(chroma, 2, 1, 0, 0), CONTENT_EXTREME, "chroma, AL 3, 1 unit", tag);
+    issue_column(strip_units(chroma, 1, 2, 12, 0), CONTENT_NATURAL, "chroma, AL 3, 2 units", tag);
+    issue_column(strip_units(luma, 2, 1, 11, 0), CONTENT_NATURAL, "luma after chroma, AL 3, 1 unit", tag);
+    wait_idle("chroma and luma");
+
+    // First column after a reset of the core, or of both domains. The reset sets AL and W to 0, so
+    // a column at the left edge then keeps AL with a new width.
+    for (int round = 0; round < 3; round++) begin
+      case (round)
+        0:       issue_column(strip_units(luma, 1, 3, 5, 0), CONTENT_NATURAL, "AL 3 before a core reset", tag);
+        1:       issue_column(strip_units(chroma, 0, 2, 3, 0), CONTENT_NATURAL, "AL 0 before a core reset", tag);
+        default: issue_column(strip_units(chroma, 2, 1, 9, 0), CONTENT_NOISE, "AL 3 before both resets", tag);
+      endcase
+      wait_idle("column before the reset");
+      axi_align();
+      rst_n = 1'b0;
+      if (round == 2) axi_rst_n = 1'b0;
+      tick(5);
+      flush_streams();
+      tick(2);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      tick(8);
+      expect_status(32'hF, 0, "after the reset");
+      case (round)
+        0:       issue_column(strip_units(luma, 0, 1, 12, 0), CONTENT_NATURAL, "AL 0 after a core reset", tag);
+        1:       issue_column(strip_units(chroma, 0, 1, 6, 0), CONTENT_NATURAL, "AL 0 after a core reset", tag);
+        default: issue_column(strip_units(luma, 0, 3, 15, 0), CONTENT_NATURAL, "AL 0 after both resets", tag);
+      endcase
+      wait_idle("column after the reset");
+    end
+  endtask
+
   task automatic test_chroma();
     plane_t plane;
     int tag;
@@ -1623,7 +1691,10 @@ module sru_tb;
       "workload":     test_workload();
       "gaps":         test_gaps();
       "edges":        test_edges();
-      "columns":      test_columns();
+      "columns": begin
+        test_columns();
+        test_widths();
+      end
       "chroma":       test_chroma();
       "sets":         test_sets();
       "backpressure": test_backpressure();
