@@ -72,9 +72,9 @@ module sru_window
   } look_t;
 
   // Flags of a column that the stall decode and the tags need.
-  function automatic look_t look_at(input logic signed [9:0] x);
-    look_at.strip = ~x[9] & (x[8:0] < strip_cols);
-    look_at.unit_start = look_at.strip & (x[5:0] == 6'd0) & (x[8:6] <= unit_cols - 3'd1);
+  function automatic look_t look_at(input logic signed [9:0] x, input logic [8:0] cols, input logic [2:0] units);
+    look_at.strip = ~x[9] & (x[8:0] < cols);
+    look_at.unit_start = look_at.strip & (x[5:0] == 6'd0) & (x[8:6] <= units - 3'd1);
     look_at.unit = x[8:6];
   endfunction
 
@@ -381,10 +381,15 @@ module sru_window
 
     always_comb begin
       case (source)
-        4'd6: window[k] = in_up0;
+        4'd0: window[k] = stored[9:0];
+        4'd1: window[k] = stored[19:10];
+        4'd2: window[k] = stored[29:20];
+        4'd3: window[k] = stored[39:30];
+        4'd4: window[k] = stored[49:40];
+        4'd5: window[k] = stored[59:50];
         4'd7: window[k] = in_up1;
         4'd8: window[k] = in_up2;
-        default: window[k] = stored[10*source[2:0] +: 10];
+        default: window[k] = in_up0;
       endcase
     end
   end
@@ -417,7 +422,7 @@ module sru_window
   // for the current column, the one after it and the first column of the following row, so the
   // decode is a short select.
 
-  assign row_start = look_at(-10'(apron_left));
+  assign row_start = look_at(-10'(apron_left), strip_cols, unit_cols);
 
   sru_clock_gate u_look_gate (
     .clk     (clk),
@@ -431,12 +436,12 @@ module sru_window
     after_unit_first_q <= n_unit_first;
     if (column_start || (consume && row_end)) begin
       here_q <= row_start;
-      ahead_q <= look_at(-10'(apron_left) + 10'sd1);
+      ahead_q <= look_at(-10'(apron_left) + 10'sd1, strip_cols, unit_cols);
       row_end_q <= 1'b0;
       row_first_q <= 1'b1;
     end else if (consume) begin
       here_q <= ahead_q;
-      ahead_q <= look_at(x_q + 10'sd2);
+      ahead_q <= look_at(x_q + 10'sd2, strip_cols, unit_cols);
       row_end_q <= (col_q + 9'd2 == out_cols);
       row_first_q <= 1'b0;
     end
