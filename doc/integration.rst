@@ -178,6 +178,30 @@ The supply pins are the block's M7 straps. Each net has 41 straps of 0.032 um, t
 
 The core's grid reaches the straps from M8. M8 runs east to west, so each M8 strap crosses all the M7 straps whatever its pitch, and the core drops V7 cuts onto the straps of its net where they cross. A V7 cut is 0.032 um, as wide as the strap, and the kit asks for no M7 enclosure across it, so one column of cuts fits. M9 runs north to south like the straps and reaches them only through M8, so its pitch need not follow the straps. The pitch of M8 over the block sets how far the block's current runs along the narrow straps (the kit's M7 is 0.401 ohm per square, 12.5 ohm per um of strap). We estimate that for 60 mW of block power, shared evenly among the 41 straps of a net, an M8 pitch of 10.8 um per net adds about 0.4% of the supply midway between two M8 straps, and a pitch of 5.4 um about 0.1%. We therefore ask for an M8 pitch of at most 10.8 um per net over the block.
 
+The read-back of the views (``make views-check``) places the macro from the LEF abstract alone in a wrapper, with its origin at (8.64, 8.64) um, and builds such a grid over it with OpenROAD's pdngen. We chose the straps in the table as a core would lay them over the block. The M8 pitch is the largest that we ask for and a whole number of rows (2.16 um) and of M8 tracks (0.08 um). Straps of 1.6 um then take 30% of M8 over the block and leave 3.8 um between neighbours for the core's wires. M9 meets the block only through M8, so its pitch is twice that of M8. The V7 cut pitch is the cut width plus the V7 spacing (0.032 + 0.046 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 20 36 20
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Cuts to the layer below
+     - Cut pitch (um)
+   * - M8
+     - 1.6
+     - 10.8
+     - V7, onto the block's M7 straps
+     - 0.078
+   * - M9
+     - 1.6
+     - 21.6
+     - V8, onto M8
+     - 0.114
+
+Every supply strap lies inside one of the abstract's M7 strips of OBS, and pdngen still drops cuts onto each of them. On the hand-off views each ``VDD`` strap takes 273 V7 cuts (13 whole crossings of 21 cuts) and each ``VSS`` strap 277, with 4 more where an M8 strap overlaps the north end of the straps. A strap of 142.578 um meets at least 13 whole M8 straps of its net at this pitch, whatever the offset of the core's grid. ``check_power_grid`` finds the wrapper's ``VDD`` and ``VSS`` grids each in one piece. It joins all shapes of one block pin through a single node, so the read-back also fails on any strap that takes no V7 cut.
+
 The block's own static IR drop in sign-off run signoff-4 (runs/signoff-3.rst) is 0.71% (4.97 mV) on the worse rail, against the specification's 3% per rail. In the same run the block draws 55.9 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 2.29% of the supply.
 
 Clocks

@@ -779,6 +779,185 @@ dict for {mode targets} $modes {
   }
 }
 
+# SUPPLY REACH
+# The encoder core's M8 and M9 grid is built over the macro in the wrapper, from the abstract
+# alone, and drops V7 cuts from M8 onto the block's M7 supply straps. The straps lie inside the
+# abstract's M7 strips of OBS, so each one must be seen to take cuts.
+set wrapper_margin 8.64              ;# macro origin in the wrapper, 5 x 1.728 and 4 x 2.16 um
+set wrapper_site asap7sc7p5t
+set core_straps {
+  M8 {1.6 10.8 2.7}
+  M9 {1.6 21.6 5.4}
+}                                    ;# width, pitch per net and offset, um
+set core_cut_pitch 0.114             ;# V8
+set supply_cut_pitch 0.078           ;# V7 width and spacing
+
+set grid_built 0
+if {!$linked || $master == "NULL"} {
+  foreach name {grid_build supply_cuts grid_VDD grid_VSS} {
+    verdict $name 0 "not checked, because sru.lef could not be read or the wrapper did not link"
+  }
+} else {
+  check grid_build {
+    set block [ord::get_db_block]
+    set instance [$block findInst u_sru]
+    set margin [expr {round($wrapper_margin * $dbu)}]
+    set die_width [microns [expr {[$master getWidth] + 2 * $margin}]]
+    set die_height [microns [expr {[$master getHeight] + 2 * $margin}]]
+    without_warnings [list initialize_floorplan -die_area "0 0 $die_width $die_height" \
+      -core_area "0 0 $die_width $die_height" -site $wrapper_site]
+    $instance setOrigin $margin $margin
+    $instance setPlacementStatus FIRM
+
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+
+    set core_layers [dict keys $core_straps]
+    define_pdn_grid -name core -voltage_domains CORE -pins [lindex $core_layers end]
+    dict for {layer strap} $core_straps {
+      lassign $strap width pitch offset
+      add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+    }
+    add_pdn_connect -grid core -layers $core_layers -cut_pitch $core_cut_pitch
+    define_pdn_grid -name block -macro -instances u_sru -voltage_domains CORE
+    add_pdn_connect -grid block -layers [list $top_layer [lindex $core_layers 0]] -cut_pitch $supply_cut_pitch
+
+    set failed_vias [file join $view_dir work grid_failed_vias.rpt]
+    file mkdir [file dirname $failed_vias]
+    file delete $failed_vias
+    without_warnings [list pdngen -failed_via_report $failed_vias]
+    set failed [expr {[file exists $failed_vias] ? [regexp -all -line {\S} [read_text $failed_vias]] : 0}]
+
+    set straps {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} {
+            dict incr straps "$net [[$box getTechLayer] getName]"
+          }
+        }
+      }
+    }
+    set figures {}
+    dict for {layer strap} $core_straps {
+      lassign $strap width pitch
+      set counts [lmap net {VDD VSS} {expr {[dict exists $straps "$net $layer"] ? [dict get $straps "$net $layer"] : 0}}]
+      lappend figures "$layer $width um every $pitch um per net, [join $counts /] VDD/VSS straps"
+    }
+    set grid_built [expr {[tcl::mathop::* {*}[dict values $straps]] > 0 && [dict size $straps] == 4}]
+    verdict grid_build [expr {$grid_built && !$failed}] \
+      "[format "sru at (%.3f, %.3f) in a %.3f x %.3f um wrapper" $wrapper_margin $wrapper_margin $die_width $die_height]; [join $figures {; }]; $failed failed vias"
+  }
+
+  # Each V7 cut is credited to the supply pin shape that holds its M7 landing.
+  check supply_cuts {
+    if {!$grid_built} {
+      error "no grid in the wrapper"
+    }
+    set cut_layer [$m7 getUpperLayer]
+    set pins {}
+    foreach net {VDD VSS} {
+      if {![dict exists $supply $net]} {
+        error "no $net pin in sru.lef"
+      }
+      foreach mpin [[dict get $supply $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend pins [list $net [[$box getTechLayer] getName] [expr {[$box xMin] + $margin}] \
+            [expr {[$box yMin] + $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+    set cuts [lrepeat [llength $pins] 0]
+    set astray 0
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} {
+            continue
+          }
+          set via [$box getTechVia]
+          if {$via == "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lassign [$box getViaXY] x y
+          set landing {}
+          set count 0
+          foreach shape [$via getBoxes] {
+            if {[$shape getTechLayer] == $m7} {
+              set landing [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+            } elseif {[$shape getTechLayer] == $cut_layer} {
+              incr count
+            }
+          }
+          if {!$count} {
+            continue
+          }
+          lassign $landing left bottom right top
+          set index 0
+          set found -1
+          foreach pin $pins {
+            lassign $pin owner layer pin_left pin_bottom pin_right pin_top
+            if {$layer eq $top_layer && $owner eq $net && $left >= $pin_left && $right <= $pin_right
+                && $bottom >= $pin_bottom && $top <= $pin_top} {
+              set found $index
+              break
+            }
+            incr index
+          }
+          if {$found < 0} {
+            incr astray $count
+          } else {
+            lset cuts $found [expr {[lindex $cuts $found] + $count}]
+          }
+        }
+      }
+    }
+
+    set figures {}
+    set bare {}
+    foreach net {VDD VSS} {
+      set counts {}
+      foreach pin $pins count $cuts {
+        lassign $pin owner layer left
+        if {$owner ne $net} {
+          continue
+        }
+        lappend counts $count
+        if {!$count} {
+          lappend bare [format "%s %s x %.3f" $net $layer [microns [expr {$left - $margin}]]]
+        }
+      }
+      set counts [lsort -integer $counts]
+      puts [format "INFO supply_cuts %s: %d pins, %d to %d V7 cuts a pin, %d in all" $net [llength $counts] \
+        [lindex $counts 0] [lindex $counts end] [tcl::mathop::+ 0 {*}$counts]]
+      lappend figures "$net [llength $counts] pins, at least [lindex $counts 0] cuts"
+    }
+    verdict supply_cuts [expr {![llength $bare] && !$astray}] \
+      "[join $figures {, }]; [llength $bare] pins without a V7 cut[expr {[llength $bare] ? " ([join [lrange $bare 0 5] {, }])" : ""}], $astray cuts off the pins of their net; V7 pitch $supply_cut_pitch um"
+  }
+
+  # check_power_grid sees the macro's pins, but joins every shape of one supply pin through a
+  # single node, so it cannot find one strap left without cuts. supply_cuts covers that.
+  foreach net {VDD VSS} {
+    check "grid_$net" {
+      if {!$grid_built} {
+        error "no grid in the wrapper"
+      }
+      sta::redirect_string_begin
+      set failed [catch {check_power_grid -net $net} message]
+      set text [sta::redirect_string_end]
+      puts -nonewline $text
+      set open [regexp -all -inline -line {^\[WARNING PSM-\d+\][^\n]*} $text]
+      set whole [regexp "All shapes on net $net are connected" $text]
+      verdict "grid_$net" [expr {!$failed && $whole && ![llength $open]}] \
+        "check_power_grid [expr {$failed ? "failed ($message)" : "passed"}], [llength $open] warnings[expr {[llength $open] ? ", first [lindex $open 0]" : ""}]"
+    }
+  }
+}
+
 # VERDICT
 puts "check_views: $checks checks, $failures failed"
 exit [expr {$failures > 0}]
