@@ -278,6 +278,71 @@ Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
 
 To return from shift to functional mode, ``scan_en`` is taken low and both resets are applied for their minimum lengths before the first functional transfer.
 
+Spare cells
+-----------
+
+The block holds 62 groups of spare cells for a metal-only ECO. Each group has 17 gates, 2 scan flip-flops and its own TIELO and TIEHI cells, all RVT. Every spare input but the flip-flops' clock pins is tied to its group's tie cells, every output is open, and no spare is on a scan chain. The clock pins of the spare flip-flops are leaves of the ``clk`` tree, balanced with the other registers. The plan, section "Spare cells", gives the reasons for the contents, the grid and the clock pins.
+
+Each spare is named ``spare_<column>_<row>_<kind><index>`` (for example ``spare_3_5_nand2``), and its group's tie nets ``spare_<column>_<row>_tielo_net`` and ``spare_<column>_<row>_tiehi_net``. Columns 0 to 7 run west to east and rows 0 to 7 south to north. The group of column ``c`` and row ``r`` lies within a few microns of x = 13.824 + 27.648 c and y = 9.180 + 18.360 r um from the macro's origin, except where that point is on an SRAM:
+
+- ``spare_1_3`` lies south of ``u_bnd_rows``, at about (41.7, 59.0) um;
+- ``spare_1_4`` to ``spare_1_7`` lie west of ``u_bnd_rows``, at about x = 25.3 um;
+- ``spare_7_5`` lies south of ``u_unit_sums``, at about (207.4, 96.5) um;
+- column 7, rows 6 and 7, has no group.
+
+Every point of the standard-cell area is within 23.0 um of a group and within 37.1 um of a second one (Manhattan distance).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``bigbuf``
+     - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - tied high
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - tied low
+   * - ``aoi``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - tied high
+   * - ``oai``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``xor``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - D, SI and SE tied low, CLK on the ``clk`` tree
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - none
+
+An ECO takes a spare by cutting its inputs from the tie net and wiring its pins to the new nets, on the metal layers alone, and leaves the spare where it is. A spare flip-flop keeps its clock pin on the tree. It runs on the free clock and does not freeze with the stall, so a register added to the pipeline must either hold its value through a multiplexer of the group (an AOI22 and an inverter) on the stall, or have its clock pin moved to a leaf of its region's gated clock. In the layout database every spare is fixed, and every spare but the flip-flops is dont_touch, as are the tie nets. The block's own checks know the spares by their names alone, so a spare that an ECO uses keeps its name.
+
 Hand-off views
 --------------
 

@@ -317,6 +317,55 @@ Power and layers
 
 Signal routing uses M2 to M7. One M7 track in three, counted from the die's west edge, is reserved for the encoder core's buses crossing overhead. The flow removes those tracks from the router and the abstract leaves them open. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps at most 96 nm wide between reserved tracks, which are the block's supply pins. SRAM supply pins on M4 are strapped on M5. Static IR drop stays within 3% per rail with 2.5 mW added to each SRAM.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells, so that a functional ECO after tape-out can be made in metal alone. We expect such an ECO to need at most a few tens of gates and a few flip-flops in one region. Each group holds 17 gates and 2 flip-flops, and the two groups nearest any point of the standard-cell area lie within 37.1 um of it, so every region has 34 gates and 4 flip-flops within that distance.
+
+============ ========================= ===== =========================================
+Kind         Cell                      Count Inputs
+============ ========================= ===== =========================================
+``inv``      ``INVx2_ASAP7_75t_R``     2     tied low
+``buf``      ``BUFx2_ASAP7_75t_R``     2     tied low
+``bigbuf``   ``BUFx4f_ASAP7_75t_R``    1     tied low
+``nand``     ``NAND2x1_ASAP7_75t_R``   3     tied high
+``nor``      ``NOR2x1_ASAP7_75t_R``    3     tied low
+``aoi``      ``AOI22x1_ASAP7_75t_R``   2     tied high
+``oai``      ``OAI22x1_ASAP7_75t_R``   2     tied low
+``xor``      ``XOR2x2_ASAP7_75t_R``    2     tied low
+``flop``     ``SDFHx1_ASAP7_75t_R``    2     D, SI and SE tied low, CLK on ``clk``
+``tielo``    ``TIELOx1_ASAP7_75t_R``   1     (drives the low inputs)
+``tiehi``    ``TIEHIx1_ASAP7_75t_R``   1     (drives the high inputs)
+============ ========================= ===== =========================================
+
+A group takes 180 sites (2.62 um2). The flip-flop is the scan flip-flop that the design's flip-flops are swapped to, and no cell is one that the flow bars (``SRU_DONT_USE_CELLS``). The kit has no two-input multiplexer, so an AOI22 with an inverter serves as one, and an AOI22 or OAI22 with one input left on its tie serves as an AOI21 or OAI21. The inputs of the NAND2 and AOI22 gates go to the group's TIEHI and all others to its TIELO, which splits the load between the two tie cells (14 and 29 inputs). Every output is left open.
+
+Every spare is RVT. RVT is the Vt of 74% of the placed cells, so most neighbours match, and it draws no threshold implant, whereas the LVT and SLVT implants follow the kit's select-layer rules, at least 108 nm wide (ASAP7 design rule manual, section 3.7). A spare therefore never leaves a narrow implant shape beside a neighbour, and an idle spare leaks less than it would in LVT. SLVT is never used, because a cell that waits unused for the life of the product should not spend the leakage budget. A spare abuts only RVT cells and keeps one free site from any other, which the fill of the neighbour's Vt closes after routing.
+
+The die is cut into 8 x 8 tiles of 27.648 x 18.360 um (16 steps of 1.728 um by 68 rows), and each group is placed around the centre of its tile, widest cell first, on the free sites nearest the centre. Eight centres fall on an SRAM, its halo or its hold room. Each of them moves to the nearest standard-cell area, and is kept if it lands more than half a tile height (9.18 um) from every other group. The five over ``u_bnd_rows`` and the one over the south end of ``u_unit_sums`` are kept, and the two over the rest of ``u_unit_sums`` are not, which leaves 62 groups, each at most 5.8 x 3.8 um. Every point of the standard-cell area lies within 23.0 um (Manhattan distance) of a group's centre, which is the distance from a tile's centre to its corner (13.824 + 9.18 um).
+
+The 62 groups hold 1,302 cells (1,054 gates, 124 flip-flops and 124 tie cells) in 162.7 um2, 1.25% of the 12,985 um2 of rows that detailed placement leaves free. The spare flip-flops count in the stall-gated share, which falls from 82.78% to 81.93% (9,876 of 12,054 flip-flops), above the 80% target.
+
+The spares are placed after detailed placement and before the clock tree (``flow/spares.tcl``). They are fixed, so that no later legalization moves them, and the gates, tie cells and tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops are not, because the tree builder cannot connect a dont_touch sink.
+
+The spare flip-flops' clock pins are on ``clk`` before the tree is built, so the tree builder balances them with the other registers and an ECO can use one with no clock wire of its own. The other choice, clock pins tied low, was built from the same placement for comparison. Both pass the early sign-off run. After the clock tree stage, with placement parasitics, the two compare as follows:
+
+======================================== =============== =================
+Figure                                   Clock pins tied Clock pins on clk
+======================================== =============== =================
+``clk`` insertion delay, mean at SS (ps) 226.3           265.5
+Leaf buffers                             460             541
+Clock wire (um)                          21,957          23,607
+Delay buffers at the root of ``axi_clk`` 4               6
+Clock tree power, default activity (mW)  4.90            5.32
+Worst setup slack at SS (ps)             18.4            26.9
+Worst hold slack at FF (ps)              5.1             5.3
+======================================== =============== =================
+
+On ``clk`` the tree comes out about 40 ps later, with 81 more leaf buffers and 0.4 mW more power, and timing still closes. We accept that cost so that an ECO needs no change to the clock tree.
+
+The checks tell spare cells from the design's own by the instance name prefix ``spare_`` alone. The SLVT share counts spares as cells and fails on an SLVT spare. The gating share counts spare flip-flops with all others and reports them apart. The floorplan check and the scan shift simulation require every scan flip-flop except the spares on a chain, and no spare on one.
+
 Verification
 ------------
 

@@ -66,6 +66,9 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Groups of spare cells go in after detailed placement, ahead of the clock tree.
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/spares.tcl
+
 # CLOCK TREE
 # Timing is repaired in POST_CTS_TCL, after the SDC has been read again with the tree built.
 export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts_pre.tcl

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] read_design.tcl]
+
 # TARGETS
 set target_utilization 53.0
 set utilization_tolerance 1.0       ;# percentage points
@@ -597,10 +599,16 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops are scan flops that stay off every chain.
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set scan_flops [$inst getName] 0
+    if {[spare_cell [$inst getName]]} {
+      dict set spare_flops [$inst getName] 0
+    } else {
+      dict set scan_flops [$inst getName] 0
+    }
   }
 }
 
@@ -635,11 +643,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set last $object
     incr length
-    if {[dict get $scan_flops [$last getName]]} {
+    set pool [expr {[dict exists $spare_flops [$last getName]] ? "spare_flops" : "scan_flops"}]
+    if {[dict get [set $pool] [$last getName]]} {
       set fault "loops at [$last getName]"
       break
     }
-    dict set scan_flops [$last getName] 1
+    dict set $pool [$last getName] 1
     if {[driving_port [[$last findITerm CLK] getNet]] ne $domain} {
       incr foreign
     }
@@ -671,8 +680,9 @@ dict for {name on_chain} $scan_flops {
     incr unchained
   }
 }
-verdict scan_flops [expr {$unchained == 0 && $excluded_on_chain == 0 && $bad_enable == 0}] \
-  "[dict size $scan_flops] scan flops, $unchained off every chain, $excluded_on_chain synchronizer flops on a chain, $bad_enable enables not on scan_en"
+set spares_on_chain [tcl::mathop::+ 0 {*}[dict values $spare_flops]]
+verdict scan_flops [expr {$unchained == 0 && $excluded_on_chain == 0 && $bad_enable == 0 && $spares_on_chain == 0}] \
+  "[dict size $scan_flops] scan flops, $unchained off every chain, $excluded_on_chain synchronizer flops on a chain, $bad_enable enables not on scan_en, [dict size $spare_flops] spare flops, $spares_on_chain of them on a chain"
 
 dict for {domain counts} $lengths {
   if {[llength $counts] == 0} {

@@ -168,6 +168,10 @@ set flops 0
 set gated 0
 set stall_gated 0
 set roots [dict create]
+set spare_roots [dict create]
+set spare_flops 0
+set spare_gated 0
+set spare_stall 0
 set prefixes [dict create]
 set family_of [dict create]
 set gate_flops [dict create]
@@ -183,10 +187,6 @@ foreach inst [$block getInsts] {
   if {[kind [$inst getMaster]] ne "flop"} {
     continue
   }
-  set prefix [module_prefix [$inst getName]]
-  if {![dict exists $prefixes $prefix]} {
-    dict set prefixes $prefix {0 0 0}
-  }
   lassign [clock_path [[$inst findITerm CLK] getNet]] gates root
   set behind_gate [expr {[llength $gates] > 0}]
   set behind_stall 0
@@ -201,7 +201,20 @@ foreach inst [$block getInsts] {
   incr flops
   incr gated $behind_gate
   incr stall_gated $behind_stall
+
+  # Spare flops count like any other flop, and are reported apart.
+  if {[spare_cell [$inst getName]]} {
+    incr spare_flops
+    incr spare_gated $behind_gate
+    incr spare_stall $behind_stall
+    dict incr spare_roots $root
+    continue
+  }
   dict incr roots $root
+  set prefix [module_prefix [$inst getName]]
+  if {![dict exists $prefixes $prefix]} {
+    dict set prefixes $prefix {0 0 0}
+  }
   dict set prefixes $prefix [lmap total [dict get $prefixes $prefix] count [list 1 $behind_gate $behind_stall] {
     expr {$total + $count}
   }]
@@ -237,10 +250,12 @@ foreach prefix [lsort [dict keys $prefixes]] {
   lassign [dict get $prefixes $prefix] count behind_gate behind_stall
   puts [format "INFO %-14s %7d %7d %7d %6.1f%%" $prefix $count $behind_gate $behind_stall [percent $behind_stall $count]]
 }
+puts [format "INFO spare flops %d: %d behind a gate, %d behind a stall-driven gate%s" \
+  $spare_flops $spare_gated $spare_stall [join [lmap {root count} $spare_roots {format ", %d clocked from %s" $count $root}] ""]]
 puts [format "INFO gated %d of %d flops, %.2f%%" $gated $flops [percent $gated $flops]]
 
 set share [percent $stall_gated $flops]
 set passed [expr {$flops > 0 && [dict size $family_of] > 0 && $share >= $limit}]
-puts [format "%s clock_gating: %d of %d flops behind stall-driven gates, %.2f%% (at least %.0f%%)" \
-  [expr {$passed ? "PASS" : "FAIL"}] $stall_gated $flops $share $limit]
+puts [format "%s clock_gating: %d of %d flops behind stall-driven gates, %.2f%% (at least %.0f%%), %d of the flops spares" \
+  [expr {$passed ? "PASS" : "FAIL"}] $stall_gated $flops $share $limit $spare_flops]
 exit [expr {!$passed}]

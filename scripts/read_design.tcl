@@ -58,3 +58,12 @@ proc physical_only {master} {
   }
   return 1
 }
+
+# SPARE CELLS
+# Spare cells are told from the design's own cells by their instance names alone, the names that
+# flow/spares.tcl gives them.
+set ::spare_prefix spare_
+
+proc spare_cell {name} {
+  return [string match "${::spare_prefix}*" $name]
+}

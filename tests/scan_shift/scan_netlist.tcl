@@ -1,5 +1,8 @@
+source [file join [file dirname [file normalize [info script]]] .. .. scripts read_design.tcl]
+
 set out_dir $::env(SCAN_SHIFT_DIR)
 set chain_count 8
+file delete $out_dir/scan_chains.svh
 
 if {[catch {
   foreach lef $::env(SCAN_SHIFT_LEFS) {
@@ -74,8 +77,44 @@ proc next_stage {net} {
   return $found
 }
 
+# SPARE FLOPS
+# Every scan flop is on a listed chain except the spare flops, which are known by name alone and
+# must be on none.
+set listed [dict create]
+dict for {chain names} $members {
+  foreach name $names {
+    dict set listed $name $chain
+  }
+}
+set spare_flops 0
+set spares_listed {}
+set unlisted {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[spare_cell [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $listed [$inst getName]]} {
+      lappend spares_listed [$inst getName]
+    }
+  } elseif {![dict exists $listed [$inst getName]]} {
+    lappend unlisted [$inst getName]
+  }
+}
+puts "INFO $spare_flops spare flops, [llength $spares_listed] of them on a chain, [llength $unlisted] other scan flops on no chain"
+if {[llength $spares_listed]} {
+  puts "FAIL scan_shift: [llength $spares_listed] spare flops on a chain, such as [lindex $spares_listed 0]"
+}
+if {[llength $unlisted]} {
+  puts "FAIL scan_shift: [llength $unlisted] scan flops on no chain, such as [lindex $unlisted 0]"
+}
+if {[llength $spares_listed] || [llength $unlisted]} {
+  exit 1
+}
+
 set problems 0
-set header [open $out_dir/scan_chains.svh w]
+set spares_traced {}
 set length_list {}
 set invert_list {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -120,6 +159,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     incr traced
+    if {[spare_cell [$stage getName]]} {
+      lappend spares_traced [$stage getName]
+    }
     set net [[$stage findITerm QN] getNet]
     if {$net == "NULL"} {
       set end "open QN after $traced flops"
@@ -134,7 +176,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend invert_list $invert
   puts "INFO chain $chain: $length flops listed, $traced traced to $end, $inverters inverters on links, output [expr {$invert ? "inverted" : "true"}]"
 }
+if {[llength $spares_traced]} {
+  puts "FAIL scan_shift: [llength $spares_traced] spare flops wired into a chain, such as [lindex $spares_traced 0]"
+  exit 1
+}
+
+set header [open $out_dir/scan_chains.svh w]
 puts $header "localparam int CHAIN_LENGTH \[$chain_count\] = '{[join $length_list {, }]};"
 puts $header "localparam bit CHAIN_INVERTS \[$chain_count\] = '{[join $invert_list {, }]};"
+puts $header "localparam int SPARE_FLOPS = $spare_flops;"
 close $header
 puts "INFO $problems chains differ from the chain file in the layout"

@@ -151,7 +151,8 @@ module scan_shift_tb;
     if (failed != 0) begin
       $error("FAIL scan_shift: %0d of %0d chains do not shift", failed, CHAINS);
     end else begin
-      $display("PASS scan_shift: %0d chains, %0d flops, every bit out as expected", CHAINS, flops);
+      $display("PASS scan_shift: %0d chains, %0d flops, every bit out as expected, %0d spare flops off the chains",
+               CHAINS, flops, SPARE_FLOPS);
     end
     $finish;
   end
