@@ -24,7 +24,8 @@ $(SCAN_SHIFT_DIR)/cells.v: $(LAYOUT_LIBS)
 	$(YOSYS) -q -p "$(foreach lib,$(LAYOUT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 # Netlist and the length and polarity of each chain
-$(SCAN_SHIFT_DIR)/scan_chains.svh: $(SCAN_SHIFT_DEF) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_BENCH)/scan_netlist.tcl
+$(SCAN_SHIFT_DIR)/scan_chains.svh: $(SCAN_SHIFT_DEF) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_BENCH)/scan_netlist.tcl \
+  $(CHECKS_ROOT)/scripts/read_design.tcl
 	mkdir -p $(@D)
 	SCAN_SHIFT_DIR=$(@D) SCAN_SHIFT_DEF=$(SCAN_SHIFT_DEF) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) \
 	  SCAN_SHIFT_LEFS="$(LAYOUT_LEFS)" \
