@@ -91,9 +91,12 @@ export SRU_HOLD_SLACK_MARGIN  = 5
 export SRU_SETUP_SLACK_MARGIN = 10
 
 # ROUTING
-# Fill cells only, because decaps put in after routing can break the spacing to the wires. Each
-# threshold voltage needs its own, to match the implant of its neighbours. The platform adds to
-# FILL_CELLS, so flow.mk passes this list on make's command line.
+# Decaps go in before detailed routing, so that the router sees them.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/decap.tcl
+
+# Fill cells close the gaps after routing. Each threshold voltage needs its own, to match the
+# implant of its neighbours. The platform adds to FILL_CELLS, so flow.mk passes this list on
+# make's command line.
 export SRU_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # ECO

@@ -66,7 +66,12 @@ proc net_pins {block} {
   return $pins
 }
 
-remove_fillers
+# Fill cells are taken out, and decaps stay where they are.
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set instances {}
 foreach inst [$block getInsts] {
   dict set instances [$inst getName] \
@@ -99,7 +104,33 @@ foreach inst [$block getInsts] {
     lappend changed $name
   }
 }
-detailed_placement
+
+# A new or resized cell that finds no free site is given room by removing the decaps within 1 um
+# of each such cell in its own row and the rows above and below, and only those. Legalization
+# then runs once more.
+if {[catch {detailed_placement} message]} {
+  puts "ECO: $message"
+  set reach_x [$block getDbUnitsPerMicron]
+  set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes [lmap name $changed {[$block findInst $name] getBBox}]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![string match DECAP* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set decap [$inst getBBox]
+    foreach box $boxes {
+      if {[$decap xMax] > [$box xMin] - $reach_x && [$decap xMin] < [$box xMax] + $reach_x
+          && [$decap yMax] > [$box yMin] - $reach_y && [$decap yMin] < [$box yMax] + $reach_y} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+    }
+  }
+  puts "ECO: $cleared decaps removed beside [llength $changed] new or resized cells."
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $instances $name] && [$inst getPlacementStatus] eq "LOCKED"} {

@@ -88,7 +88,8 @@ $(FLOW_DIR)/3_scan_stitch.def: $(FLOW_DIR)/3_global_place.def $(FLOW_ROOT)/flow/
 	$(call flow_def,3_4_place_resized,$@)
 
 # DETAILED PLACEMENT
-$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_scan_stitch.def
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_scan_stitch.def $(FLOW_ROOT)/flow/spares.tcl \
+  $(FLOW_ROOT)/scripts/read_design.tcl
 	$(FLOW_PNR) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_def,3_place,$@)
 
@@ -120,7 +121,7 @@ $(FLOW_DIR)/sru_grt.png: $(FLOW_DIR)/5_1_grt.def $(FLOW_ROOT)/flow/picture.tcl
 
 # DETAILED ROUTE
 # Fill cells go in after routing.
-$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_1_grt.def
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_1_grt.def $(FLOW_ROOT)/flow/decap.tcl
 	$(FLOW_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call flow_def,5_route,$@)
 
@@ -262,6 +263,40 @@ views-timing: $(VIEW_WORK)/checked
 	    > $(VIEW_WORK)/timing_$${mode}_$$corner.log 2>&1 || { echo "FAIL timing $$mode $$corner"; exit 1; }; \
 	  grep -E '^(TIMING|FAIL) ' $(VIEW_WORK)/timing_$${mode}_$$corner.log; \
 	done; done
+
+# DECAP CAPACITANCE
+# The kit's decap cells, and the logic cells that take most of the block's area, are simulated
+# at TT in ngspice from a copy of the kit's extracted netlists. The copy keeps only those cells,
+# puts N in front of each transistor name for the OSDI device and drops the W parameter and the
+# extractor's $ notes, which the OSDI model does not take. A run passes when every cell of the
+# deck has a positive capacitance and its AC and ramp figures agree within 2%.
+DECAP_DIR   ?= $(FLOW_ROOT)/build/decap
+DECAP_DECK  ?= $(FLOW_ROOT)/flow/decap.sp
+DECAP_KIT   ?= $(PDK_ROOT)/asap7
+DECAP_CELLS := DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 SDFHx1 FAx1 INVx1 AO32x1
+
+# A cell's subcircuit is CELL and its parasitic parts PM_CELL%n.
+DECAP_PICK = BEGIN { split(cells, list, " "); for (i in list) wanted[list[i] "_ASAP7_75t_" vt] = 1 } \
+  tolower($$1) == ".subckt" { name = $$2; sub(/^PM_/, "", name); sub(/%.*/, "", name); keep = name in wanted } \
+  keep { print } tolower($$1) == ".ends" { keep = 0 }
+
+DECAP_JUDGE = /^CAP / { n++; print; ac = $$4; ramp = $$7 } \
+  /^CAP / && (ac !~ /^[0-9.eE+-]+$$/ || ramp !~ /^[0-9.eE+-]+$$/ || ac <= 0 || ramp <= 0 || ramp > 1.02 * ac || ramp < 0.98 * ac) { bad++ } \
+  END { if (n != expected || bad) { printf "FAIL decap-capacitance: %d of %d cells measured, %d out of bounds\n", n, expected, bad; exit 1 } \
+        printf "PASS decap-capacitance: %d cells, AC and ramp within 2%%\n", n }
+
+.PHONY: decap-capacitance
+
+decap-capacitance:
+	mkdir -p $(DECAP_DIR)
+	for vt in L R SL; do \
+	  awk -v vt=$$vt -v cells='$(DECAP_CELLS)' '$(DECAP_PICK)' $(DECAP_KIT)/netlist/asap7sc7p5t_28_$$vt.sp || exit 1; \
+	done | sed -e 's/^M/NM/' -e '/^NM/s/ W=[^ ]*//' -e 's/ *\$$[A-Za-z].*//' -e '/^+ *$$/d' > $(DECAP_DIR)/cells.sp
+	ln -sf $(DECAP_KIT)/models/ngspice/7nm_TT.pm $(DECAP_DIR)/7nm_TT.pm
+	echo 'osdi $(DECAP_KIT)/models/osdi/bsimcmg.osdi' > $(DECAP_DIR)/.spiceinit
+	cd $(DECAP_DIR) && ngspice -b $(abspath $(DECAP_DECK)) > decap.log 2>&1 \
+	  || { echo "FAIL decap-capacitance: the simulator stopped, see $(DECAP_DIR)/decap.log"; exit 1; }
+	@awk -v expected=$$(grep -c '^v' $(DECAP_DECK)) '$(DECAP_JUDGE)' $(DECAP_DIR)/decap.log
 
 # CHECKS AND REPORTS
 # These run in openroad itself, with the flow's variables in the environment.
