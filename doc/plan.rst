@@ -317,6 +317,45 @@ Power and layers
 
 Signal routing uses M2 to M7. One M7 track in three, counted from the die's west edge, is reserved for the encoder core's buses crossing overhead. The flow removes those tracks from the router and the abstract leaves them open. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps at most 96 nm wide between reserved tracks, which are the block's supply pins. SRAM supply pins on M4 are strapped on M5. Static IR drop stays within 3% per rail with 2.5 mW added to each SRAM.
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register, the clock tree, the stall copies and the window's broadcast copies switch together at the rising edge of ``clk``, so much of a cycle's charge is drawn within a quarter cycle of it. The kit's decap cells have no Liberty view, so their capacitance between VDD and VSS was simulated at TT and 0.7 V from the kit's extracted netlists (``flow/decap.sp``, ``make decap-capacitance``). An AC run at 1 GHz and a 10 mV ramp agree within 0.5%, and the Vt moves the figure by 2% at most.
+
+========== ===== ======================== ================
+Cell       Sites C (fF), LVT / RVT / SLVT fF/um2, RVT
+========== ===== ======================== ================
+DECAPx1    4     0.57 / 0.56 / 0.57       9.6
+DECAPx2    6     1.15 / 1.13 / 1.16       13.0
+DECAPx4    10    2.22 / 2.19 / 2.23       15.0
+DECAPx6    14    3.28 / 3.25 / 3.31       15.9
+DECAPx10   22    5.42 / 5.36 / 5.47       16.7
+========== ===== ======================== ================
+
+The same deck gives quiet logic cells, at rest with every input low, 9.7 (INVx1) to 15.8 fF/um2 (FAx1), and 13.3 fF/um2 over the block's combinational mix.
+
+Each rail carries the whole charge of a cycle, ``Q = P * T / V``, because VDD delivers what VSS takes back. The workload drew 55.9 mW at TT in the sign-off before the spares and decaps (runs/signoff-3.rst, signoff-4). Its 55.3 mW of switching power is 74.4 pC a cycle, and the 0.7 mW of leakage is a steady current. In the first quarter cycle (240 ps) after the edge reaches the registers we count all of the registers' charge, because they and their fanout launch on that edge, half of the clock tree's and the SRAMs' charge, which switch on both edges (the SRAM views put equal energy on each), and half of the combinational charge, which spreads over the logic depth:
+
+=============== ===== =========== ======== ===========
+Group           mW    pC a cycle  In burst pC in burst
+=============== ===== =========== ======== ===========
+registers       13.1  17.6        all      17.6
+clock tree      4.9   6.6         half     3.3
+combinational   10.4  14.0        half     7.0
+SRAMs           26.9  36.2        half     18.1
+total           55.3  74.4                 46.0
+=============== ===== =========== ======== ===========
+
+The SRAM figure holds the 2.5 mW added to each SRAM and leaves out their leakage. The block's own capacitance in the burst is that of the quiet combinational cells and their wires. About four fifths of the combinational nodes are quiet in a cycle (their 14 pC is a sixth of what every node switching once would draw), which gives 65 pF from 6,053 um2 at 13.3 fF/um2, and half of the quiet wires' 49 pF to ground faces the other rail, 20 pF. Registers and clock cells switch in the burst and are not counted, and the SRAM views give no capacitance. That is 84 pF in all.
+
+The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (1.4% on both together in signoff-4, 2.1% with the decaps and spares in signoff-11) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 46 pC / 84 pF = 0.55 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.32 nF, of which 1.23 nF is decap, about 77,000 um2 at 16 fF/um2 or 2.5 times the core.
+
+The rows left free after the clock tree, the repairs on the global routes and the spare groups (Spare cells) are 12,360 um2, 40% of the core. Later repairs need little of it: the last ECO placed 145 hold buffers and resized 4 cells (11.3 um2), and the first ECO 269 cells. Decaps therefore take at most three quarters of the free sites in every bin of 20 rows by 100 sites (5.4 x 5.4 um), and at most half in the SRAM hold rooms. That leaves 3,364 um2 free, 2,665 um2 of it in gaps of five sites or more, which fit a BUFx2.
+
+``flow/decap.tcl`` places them before detailed routing, so that the router sees them. Gaps within two rows and 1.08 um of the clock tree's buffers and gates, the stall copies, the broadcast copies and the cells on the SRAM pins are filled first, and the rest of each bin's share is spread evenly. A gap is filled from its left end with the widest decaps that fit. Each decap takes the Vt of the cell on its left, as the fill cells do, and is fixed. The ECO removes only the fill cells, and should a repair find no site, it removes the decaps within 1 um of the new cells and legalizes again.
+
+The block carries 42,881 decaps in 8,996 um2 (73% of the free area), 144 pF, and 228 pF with its own. Area limits the decap far below the need: by local charge alone the burst costs 46 pC / 228 pF = 0.20 V, 29% of VDD. That figure leaves out the charge that the top level brings in through the M7 straps during the burst. The grid's worst-node resistance (4.97 and 4.58 mV of static drop at the 80 mA average) refills the local capacitance in about 15 ps, so with a stiff supply above the block the droop is the grid's drop at the burst's mean current of 0.19 A, about 23 mV or 3.3% for both rails together, within the budget. Which of the two holds depends on the encoder core's grid and package. No dynamic drop analysis was run, because the sign-off command checks static drop only.
+
 Spare cells
 -----------
 

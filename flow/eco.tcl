@@ -66,7 +66,8 @@ proc net_pins {block} {
   return $pins
 }
 
-# Fill cells are taken out, and decaps stay where they are.
+# Fill cells are taken out, and decaps stay where they are. The placer then warns that spacer
+# cells remain (DPL-0037) and treats the decaps as fixed cells.
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
