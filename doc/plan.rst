@@ -348,7 +348,7 @@ total           55.3  74.4                 46.0
 
 The SRAM figure holds the 2.5 mW added to each SRAM and leaves out their leakage. The block's own capacitance in the burst is that of the quiet combinational cells and their wires. About four fifths of the combinational nodes are quiet in a cycle (their 14 pC is a sixth of what every node switching once would draw), which gives 65 pF from 6,053 um2 at 13.3 fF/um2, and half of the quiet wires' 49 pF to ground faces the other rail, 20 pF. Registers and clock cells switch in the burst and are not counted, and the SRAM views give no capacitance. That is 84 pF in all.
 
-The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (1.4% on both together in signoff-4, 2.1% with the decaps and spares in signoff-11) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 46 pC / 84 pF = 0.55 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.32 nF, of which 1.23 nF is decap, about 77,000 um2 at 16 fF/um2 or 2.5 times the core.
+The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (1.4% on both together in signoff-4, 2.1% with the decaps and spares in signoff-5) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 46 pC / 84 pF = 0.55 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.32 nF, of which 1.23 nF is decap, about 77,000 um2 at 16 fF/um2 or 2.5 times the core.
 
 The rows left free after the clock tree, the repairs on the global routes and the spare groups (Spare cells) are 12,360 um2, 40% of the core. Later repairs need little of it: the last ECO placed 145 hold buffers and resized 4 cells (11.3 um2), and the first ECO 269 cells. Decaps therefore take at most three quarters of the free sites in every bin of 20 rows by 100 sites (5.4 x 5.4 um), and at most half in the SRAM hold rooms. That leaves 3,364 um2 free, 2,665 um2 of it in gaps of five sites or more, which fit a BUFx2.
 
