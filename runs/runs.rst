@@ -117,3 +117,43 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 17,753
      - release-1.0.rst
+   * - flow-base
+     - c319fd6
+     - ECO on the routed layout, new window netlist, no spares or decaps
+     - +20.9 (flow, global route), +27.0 (flow, ECO)
+     - 0
+     - +8.2 (flow, global route), +8.4 (flow, ECO)
+     - 11 tracks over the adjusted capacity, all edges with free tracks
+     - 0 (router)
+     - 17,975 (flow)
+     - spares-decap-1.rst
+   * - flow-1
+     - 7d11a91
+     - ECO on the routed layout, with 62 spare groups and 42,881 decaps
+     - +22.5 (flow, global route), +32.1 (flow, ECO)
+     - 0
+     - +8.2 (flow, global route), +7.9 (flow, ECO)
+     - 9 tracks over the adjusted capacity, all edges with free tracks
+     - 0 (router)
+     - 18,183 (flow)
+     - spares-decap-1.rst
+   * - signoff-5
+     - 7d11a91
+     - whole sign-off run on flow-1's layout
+     - +38.4
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 18,056
+     - signoff-5.rst
+   * - signoff-6
+     - 7d11a91
+     - whole sign-off run, recorded, on flow-1's layout
+     - +38.4
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 18,056
+     - signoff-5.rst
