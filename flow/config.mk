@@ -103,3 +103,8 @@ export SRU_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASA
 # Endpoints under these slacks (ps) are repaired, in each mode.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 0
+
+# Skew (ps) between the clk and axi_clk pins that the crossing paths must take in hold: the 25 ps
+# that the integration notes allow, and 2 ps for the difference between the flow's extraction and
+# sign-off's. flow.mk passes it to the crossing pass alone.
+export SRU_CROSSING_SKEW = 27

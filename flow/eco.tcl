@@ -18,6 +18,17 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# In the crossing pass the paths between clk and axi_clk also keep hold against the skew that the
+# integration notes allow between the two clock pins, on top of the SDC's uncertainty. That pass
+# loads the fast corner alone, because with both corners loaded the generated clock's latency
+# mixes them and the crossings read some 13 ps better than sign-off reads them.
+if {[info exists ::env(ECO_CROSSING_SKEW)] && $::env(ECO_CROSSING_SKEW) ne ""} {
+  set crossing_uncertainty [expr {8 + $::env(ECO_CROSSING_SKEW)}]   ;# the SDC's 8 ps of hold uncertainty, plus the skew
+  set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk]
+  set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk]
+  puts "ECO: hold uncertainty between clk and axi_clk $crossing_uncertainty ps"
+}
+
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
