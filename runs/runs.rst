@@ -157,3 +157,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 18,056
      - signoff-5.rst
+   * - crossing-1
+     - 2dda9fc
+     - ECO on the routed layout, crossing pass at the fast corner
+     - +38.4 (sign-off)
+     - 0
+     - +7.4 (sign-off); crossings +26.6 and +25.3 at FF
+     - none
+     - 0 (router)
+     - not read
+     - crossing-1.rst
