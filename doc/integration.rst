@@ -3,7 +3,7 @@ Integration notes
 
 ``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 943 ps, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Layout figures in these notes are measured on the ECO layout of commit 98500d9 unless another run is named. Release 1.0 (commit ca66042) rebuilds that netlist and layout unchanged.
+Layout figures in these notes are measured on the ECO layout of release 1.1 (commit 2dda9fc, runs/release-1.1.rst) unless another run is named. Release 1.0 is commit ca66042.
 
 Placement
 ---------
@@ -167,7 +167,7 @@ Reserved M7 tracks
 
 One M7 track in three, counted from the die's west edge, is left to the encoder core's buses over the whole height of the block. M7 runs north to south at a pitch of 0.064 um, and the kit's first M7 track lies 0.016 um from the west edge. The reserved tracks are therefore at x = 0.016 + k x 0.192 um for k = 0 to 1,151, the last at 221.008 um, and the core may use all 1,152 of them.
 
-- The block's router has only the two other tracks of each period, at 0.080 and 0.144 um plus multiples of 0.192 um. In the ECO layout of commit 98500d9 none of the 3,347 vertical M7 signal segments lies on a reserved track, and the power straps sit on router tracks.
+- The block's router has only the two other tracks of each period, at 0.080 and 0.144 um plus multiples of 0.192 um. In the ECO layout none of the 6,474 routed M7 wire points lies on a reserved track, and the power straps sit on router tracks.
 - The abstract cuts its M7 obstruction into 1,152 strips, each from 0.048 um east of a reserved track to 0.048 um west of the next. Each reserved track keeps a window of 0.096 um, room for one wire of the minimum width (0.032 um) with its spacing on either side, so a bus wire on these tracks must have the minimum width.
 - Nothing of the block lies on M8 or M9, so the core may route both over the whole block.
 
@@ -202,16 +202,16 @@ The read-back of the views (``make views-check``) places the macro from the LEF 
 
 Every supply strap lies inside one of the abstract's M7 strips of OBS, and pdngen still drops cuts onto each of them. On the hand-off views each ``VDD`` strap takes 273 V7 cuts (13 whole crossings of 21 cuts) and each ``VSS`` strap 277, with 4 more where an M8 strap overlaps the north end of the straps. A strap of 142.578 um meets at least 13 whole M8 straps of its net at this pitch, whatever the offset of the core's grid. ``check_power_grid`` finds the wrapper's ``VDD`` and ``VSS`` grids each in one piece. It joins all shapes of one block pin through a single node, so the read-back also fails on any strap that takes no V7 cut.
 
-The block's own static IR drop in sign-off run signoff-4 (runs/signoff-3.rst) is 0.71% (4.97 mV) on the worse rail, against the specification's 3% per rail. In the same run the block draws 55.9 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 2.29% of the supply.
+The block's own static IR drop in release 1.1's sign-off run is 1.15% (8.0 mV) on VDD and 0.92% on VSS, against the specification's 3% per rail. In the same run the block draws 57.5 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 1.85% of the supply. The block carries 144 pF of decap cells beside its clock buffers, stall and broadcast drivers and SRAM pins (doc/plan.rst, "Decoupling capacitance"). That is far below what its clock-edge burst would need on local charge alone, so the core's grid and decap carry the burst. No dynamic drop analysis of the block was run.
 
 Clocks
 ------
 
 ``clk`` runs at 943 ps (1.06 GHz). ``axi_clk`` comes from a divide by 2 of ``clk`` in the encoder core, and each of its rising edges is aligned with every other rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path and has no synchronizer between them, so the alignment at the pins is a requirement.
 
-The crossing paths set the skew allowed between the two pins. In the ECO layout of commit 98500d9 the flow's report gives a worst hold slack at FF of 32.5 ps from ``clk`` to ``axi_clk`` (33 endpoints) and 32.8 ps from ``axi_clk`` to ``clk`` (137 endpoints), and worst setup slacks at SS of 557.2 and 389.3 ps, so hold sets the bound. A late ``axi_clk`` takes from the first hold slack and a late ``clk`` from the second. A second extraction of the same layout in a separate timing session gave 26.8 and 31.8 ps at FF. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
+The crossing paths set the skew allowed between the two pins. Timed one corner at a time on sign-off's extraction, the worst hold slack at FF is 26.6 ps from ``clk`` to ``axi_clk`` (33 endpoints) and 25.3 ps from ``axi_clk`` to ``clk`` (137 endpoints), and the flow's worst setup slacks at SS are 517.1 and 327.3 ps, so hold sets the bound (runs/crossing-1.rst). A late ``axi_clk`` takes from the first hold slack and a late ``clk`` from the second. The ECO holds both against the allowance below. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
 
-The block's clock trees are balanced against each other at the crossing registers. In the same layout ``clk`` reaches the flip-flops 186 to 227 ps after its pin at SS (mean 204 ps) and ``axi_clk`` 210 to 216 ps (mean 214 ps). The Liberty views carry these delays in the timing of the ports.
+The block's clock trees are balanced against each other at the crossing registers. In the ECO layout ``clk`` reaches the flip-flops 304.6 to 332.9 ps after its pin at SS (mean 318.1 ps) and ``axi_clk`` 330.1 to 344.7 ps (mean 341.5 ps), by the flow's report with both corners loaded. At FF the means are 152.1 and 158.1 ps. The Liberty views carry these delays in the timing of the ports.
 
 In scan shift both clocks run at 200 MHz from the tester, in phase and at the same rate.
 
@@ -395,4 +395,4 @@ Hand-off views
 
 The hand-off SDCs hold the clocks, the port budgets, the mode's case analysis, the loads and the exceptions with their reasons. They leave out the block's derates and clock propagation, which the core's own flow sets. The Liberty views are written in functional mode, where ``scan_in`` is a false path, so they carry no timing for ``scan_in``, and shift timing at the pins rests on ``scan_out`` alone.
 
-``make views-timing`` times a wrapper around the macro with ideal clocks at its ports and the hand-off SDCs, one Liberty view to a session. On the views of the ECO layout of commit 98500d9 the worst slacks through the ports are +125.9 ps of setup at SS (``src_valid``) and +17.7 ps of hold at FF (``s_axi_awaddr[5]``) in functional mode, and +73.0 ps of hold at FF (``scan_out[7]``) in shift. They are estimates, because the views rest on typical-only SRAM views, and the core's own clock arrival at the pins takes from them. A session that loads all three views at once gave -24.2 ps of hold at FF at ``s_axi_bvalid``, because one corner's clock-to-output then stands in for another's, so the views must be timed one corner at a time.
+``make views-timing`` times a wrapper around the macro with ideal clocks at its ports and the hand-off SDCs, one Liberty view to a session. On release 1.1's views the worst slacks through the ports are +111.0 ps of setup at SS (``bnd_valid``) and +29.6 ps of hold at FF (``s_axi_wstrb[1]``) in functional mode, and +84.0 ps of hold at FF (``scan_out[0]``) in shift. They are estimates, because the views rest on typical-only SRAM views, and the core's own clock arrival at the pins takes from them. A session that loads all three views at once gave -24.2 ps of hold at FF at ``s_axi_bvalid``, because one corner's clock-to-output then stands in for another's, so the views must be timed one corner at a time.
