@@ -167,3 +167,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0 (router)
      - not read
      - crossing-1.rst
+   * - release-1.1
+     - 2dda9fc
+     - make signoff from a clean checkout, views with the grid reach, release run
+     - +38.4
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 18,071
+     - release-1.1.rst
