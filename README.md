@@ -4,7 +4,7 @@
 
 ![Routed layout](doc/img/sru_final.png)
 
-**Release 1.1 is commit 2dda9fc.** One `make signoff` from a clean checkout of it gives **SIGNOFF PASS**, every one of the project's own scripts passes, `make views` builds and reads back every view, and the release run of the sign-off command passes too (runs/release-1.1.rst). The block meets every target of its specification and is signed off. signoff/pending is empty. The earlier release, 1.0, is commit ca66042 (runs/release-1.0.rst).
+**Release 1.1 is commit 2dda9fc.** One `make signoff` from a clean checkout of it gives **SIGNOFF PASS**, every one of the project's own scripts passes, `make views` builds and reads back every view, and the release run of the sign-off command passes too (runs/release-1.1.rst). The block meets every target of its specification and is signed off. signoff/pending is empty. The earlier release, 1.0, is commit ca66042 (runs/release-1.0.rst). The test command (`.ci/run`, which calls `make ci`) passes from a clean clone of commit aeec75a with an empty HOME in 6 min 32 s.
 
 ## Targets and results
 
