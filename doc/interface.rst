@@ -107,6 +107,22 @@ source               rows 0 to ``H``-1 of the full-width source, strip columns o
 
 The input buffers run outside the stall, so they go on accepting words while the pipeline waits. The three streams are independent. The block never makes acceptance of one stream wait for a transfer on another beyond its own buffering, except as stated here, and an upstream block must never hold one stream back until another has been accepted. The rows of the first stripe edge of a column are accepted once the column has started. The rows of each later stripe edge are accepted only after the window has left the previous edge (after centre row ``e+2`` of that edge has been processed), because one edge's rows are stored at a time. Words of a column are not accepted before its START has been taken, and words beyond the column's last word are not accepted until the next START is taken.
 
+Reconstruction words in a stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection holds from release 1.2. Reconstruction words pass from the three-word input buffer into the upscaler. The upscaler keeps five words of the current row around the position and takes up to two further words of the row ahead of them. Once it has taken a row's last word it takes the first ``min(B+6, ceil(U/3))`` words of the next row, where ``B = max(-4, floor((p0-6)/3))`` is the word at which every row's five words start and ``p0`` is the whole-sample part of POSITION (``POSITION >> 14``). Words before word 0 are not taken.
+
+The upscaled column due next lacks a reconstruction word in two cases:
+
+- it is the first column of a row, and the upscaler has not yet taken every word of the previous row and, for rows before ``H``, the first ``min(B+6, ceil(U/3))`` words of its own row;
+- it moves the five words on by one, the row has a word beyond them, and the upscaler holds no word ahead of them.
+
+In a cycle in which the pipeline holds, the upscaler takes a word from the input buffer exactly when the column due next lacks one and the buffer holds a word, whatever holds the pipeline (the source buffer, a busy unit slot or the boundary rows). A column that lacks words therefore takes them at one word a cycle and stops at the last one it lacks. In a stall that the reconstruction stream does not cause, the column due next lacks nothing, so the block accepts reconstruction words only until the input buffer holds three, and ``rec_ready`` then stays low until the pipeline moves again.
+
+With ``rec_valid`` held high, once the buffer has first filled it holds two words while ``rec_ready`` is high and three while it is low, and ``rec_ready`` is high exactly in the cycles after those in which the upscaler took a word. The words taken by the upscaler are then the words accepted less two or three. In a stall in which the column due next lacks nothing, ``rec_ready`` is low from the stall's second cycle to the first cycle after the stall, both included.
+
+To find the column due next, note that the window takes source word ``j`` of centre row ``c`` (strip column ``3j``) in the cycle in which the upscaler forms column ``AL + 3j + 5`` of row ``c + 3``, counted on across rows of ``N`` columns, and that both advance one column in every cycle in which the pipeline moves.
+
 Throughput
 ~~~~~~~~~~
 
@@ -158,9 +174,11 @@ The slave decodes 12-bit byte addresses of aligned 32-bit words. Every access ge
 ======= ===================== ====== ============= ===============================================================
 Address Register              Access Reset value   Fields
 ======= ===================== ====== ============= ===============================================================
-0x000   ID                    RO     0x5352_0001   block identifier and version
+0x000   ID                    RO     0x5352_0002   block identifier and version (0x5352_0001 before
+                                                   release 1.2)
 0x004   CTRL                  WO     0             bit 0 START: writing 1 requests a processing column; reads 0
-0x008   STATUS                RO     see fields    bit 0 PENDING, bit 1 RUNNING, bit 2 SOLVING, bit 3 CORE_RESET
+0x008   STATUS                RO     see fields    bit 0 PENDING, bit 1 RUNNING, bit 2 SOLVING, bit 3 CORE_RESET,
+                                                   bit 4 STALLED (from release 1.2)
 0x00C   RECORDS               RO     0             bits 15:0 records whose last beat has left since the last core
                                                    reset, wrapping
 0x010   PLANE                 RW     0             bit 0 CHROMA, bit 1 LEFT_EDGE, bit 2 RIGHT_EDGE,
@@ -187,7 +205,10 @@ PENDING    a START has been accepted and the core has not yet taken it
 RUNNING    the core is processing a column (from the take until the last pixel's statistics are stored)
 SOLVING    units are waiting for the solver, the solver is busy, or a record is waiting to leave
 CORE_RESET the core domain is in reset
+STALLED    the last column held its pipeline while its upscaled samples were under way (from release 1.2)
 ========== ==================================================================================================
+
+STALLED tells firmware whether the last column ran at one upscaled sample per cycle. It is set on a ``clk`` edge that ends a cycle in which the pipeline holds and the column's upscaled samples are under way, from the cycle after its first upscaled sample to the cycle of its last, the cycles that SPAN_CYCLES counts. STALLED is therefore 1 exactly when SPAN_CYCLES exceeds ``H * N``. The pipeline holds in a cycle when, at the edge before it, a stream that the column still needs was seen empty (the reconstruction or source buffer, or the boundary rows of the next stripe edge not yet all written), or the next unit's slot was still waiting for the solver. The slot waits when the result stream holds records back, or when a strip narrower than 64 columns outruns the solver. Holds before the first upscaled sample, while the buffers fill after the take, and after the last one do not set STALLED. It is cleared on the edge that ends the cycle in which the core takes a START, so each column starts with STALLED at 0. A core reset clears it on the edge on which CORE_RESET rises, and it stays 0 until a later column holds. In releases before 1.2 bit 4 reads 0.
 
 Configuration fields and their ranges. A column configured outside these ranges gives undefined records, but a core reset always returns the block to idle.
 
@@ -229,6 +250,9 @@ Case                                              Outcome
 ================================================= ==============================================================
 Write and read of one register in the same cycle  The read returns the value before the write. So does a
                                                   read of STATUS in the cycle that a START takes effect.
+STATUS read on the edge that sets or clears       The read returns STALLED as it was before that edge: 0 on
+STALLED                                           the edge that sets it, and the last column's value on the
+                                                  edge that ends the take (from release 1.2).
 START while PENDING is set                        Ignored. PENDING stays set and the earlier request runs once.
                                                   This includes a START in the cycle of the take.
 START while RUNNING and not PENDING               Sets PENDING. The column starts after the running one ends.

@@ -110,9 +110,26 @@ module sru_tb;
     .scan_out      (scan_out)
   );
 
-  sru_tb_source #(.NAME("rec")) u_rec (.clk(clk), .valid(rec_valid), .data(rec_data), .ready(rec_ready));
-  sru_tb_source #(.NAME("bnd")) u_bnd (.clk(clk), .valid(bnd_valid), .data(bnd_data), .ready(bnd_ready));
-  sru_tb_source #(.NAME("src")) u_src (.clk(clk), .valid(src_valid), .data(src_data), .ready(src_ready));
+  sru_tb_source #(.NAME("rec"), .STREAM(1)) u_rec (.clk(clk), .valid(rec_valid), .data(rec_data), .ready(rec_ready));
+  sru_tb_source #(.NAME("bnd"), .STREAM(2)) u_bnd (.clk(clk), .valid(bnd_valid), .data(bnd_data), .ready(bnd_ready));
+  sru_tb_source #(.NAME("src"), .STREAM(3)) u_src (.clk(clk), .valid(src_valid), .data(src_data), .ready(src_ready));
+
+  // RANDOM NUMBERS OF THE EDGE PROCESSES
+
+  localparam int RANDOM_RESULT = 0;
+  localparam int RANDOM_AXI    = 1;
+  localparam int RANDOM_PAUSE  = 2;
+
+  longint unsigned edge_random[3];
+
+  function automatic int unsigned edge_draw(int which);
+    edge_random[which] = rng_step(edge_random[which]);
+    return rng_value(edge_random[which]);
+  endfunction
+
+  function automatic bit edge_chance(int which, int percent);
+    return rng_scale(edge_draw(which), 0, 99) < percent;
+  endfunction
 
   // VERDICT
 
@@ -257,7 +274,212 @@ module sru_tb;
     res_valid_last = res_valid === 1'b1;
     res_ready_last = res_ready === 1'b1;
     res_data_last = res_data;
-    res_ready <= !res_hold && res_budget != 0 && (res_ready_percent >= 100 || rng_percent(res_ready_percent));
+    res_ready <= !res_hold && res_budget != 0 &&
+                 (res_ready_percent >= 100 || edge_chance(RANDOM_RESULT, res_ready_percent));
+  end
+
+  // RECONSTRUCTION INTAKE IN A STALL
+  // With rec_valid held high, rec_ready is high exactly in the cycle after the upscaler takes a
+  // word, and the buffer holds two words while it is high and three while it is low. The source
+  // words fix the window's column, and the upscaler runs five columns ahead of it. The stall cycles
+  // between two source words lie before the column that waited: a unit's first column, else the
+  // one that takes the second word. Only columns without a stripe edge are followed, because the
+  // boundary lanes could also hold the pipeline unseen.
+
+  bit          intake_on = 1'b0;
+  bit          intake_paced;         // source words one at a time, else source always valid
+  column_cfg_t intake_cfg;
+  longint      intake_rec_skip;      // words of earlier columns still to pass
+  longint      intake_src_skip;
+  longint      intake_cycle;
+  longint      intake_rec_seen;
+  longint      intake_src_seen;
+  bit          intake_ready[$];      // rec_ready in each cycle
+  longint      intake_accepted[$];   // words of the column accepted before each cycle
+  longint      intake_src_edge[$];   // cycle in which each source word was accepted
+  int          intake_next;          // next source word whose stall is checked
+  bit          intake_done;
+  int          intake_n;             // N
+  int          intake_row_words;
+  int          intake_src_row_words;
+  int          intake_preload;       // words of a row that its first column needs
+  longint      intake_total;
+  int          intake_stalls = 0;
+  int          intake_stall_cycles = 0;
+  int          intake_unit_stalls = 0;
+  int          intake_row_start_stalls = 0;
+  int          intake_lack_cycles = 0;
+
+  function automatic int floor_div3(int value);
+    return value >= 0 ? value / 3 : -((2 - value) / 3);
+  endfunction
+
+  // Word at which the upscaler's window starts each row
+  function automatic int first_window_word(column_cfg_t cfg);
+    return max2(-4, floor_div3((cfg.position >>> 14) - 6));
+  endfunction
+
+  // Whether the upscaler moves its window on before column 1, which comes right after a row start
+  function automatic bit shifts_at_column_one(column_cfg_t cfg);
+    int p0;
+    int p1;
+    p0 = cfg.position >>> 14;
+    p1 = (cfg.position + cfg.step) >>> 14;
+    return p0 - 3 - 3 * first_window_word(cfg) + (p1 - p0) >= 6;
+  endfunction
+
+  function automatic void intake_start(column_cfg_t cfg, bit paced, longint rec_skip, longint src_skip);
+    intake_cfg = cfg;
+    intake_paced = paced;
+    intake_rec_skip = rec_skip;
+    intake_src_skip = src_skip;
+    intake_cycle = 0;
+    intake_rec_seen = 0;
+    intake_src_seen = 0;
+    intake_ready.delete();
+    intake_accepted.delete();
+    intake_src_edge.delete();
+    intake_next = 1;
+    intake_done = 1'b0;
+    intake_n = row_columns(cfg);
+    intake_row_words = words_for(cfg.in_cols);
+    intake_src_row_words = words_for(cfg.strip_cols);
+    intake_preload = min2(first_window_word(cfg) + 6, intake_row_words);
+    intake_total = rec_words(cfg);
+    if (edge_count(cfg) != 0) fail("intake check: the column has a stripe edge");
+    intake_on = 1'b1;
+  endfunction
+
+  // Window column, counted from the column's first row, that takes source word k
+  function automatic longint source_column(int k);
+    return longint'(k / intake_src_row_words + 3) * intake_n + apron_left(intake_cfg) +
+           3 * (k % intake_src_row_words);
+  endfunction
+
+  function automatic bit unit_start_column(longint column);
+    int c;
+    int x;
+    c = int'(column / intake_n) - 3;
+    x = int'(column % intake_n) - apron_left(intake_cfg);
+    if (c < 0 || x < 0 || x >= intake_cfg.strip_cols || x % 64 != 0 || x / 64 > unit_cols(intake_cfg) - 1)
+      return 1'b0;
+    return c == 0 || ((c + intake_cfg.stripe_offset) % 64 == 0 &&
+                      (c + intake_cfg.stripe_offset) / 64 <= unit_rows(intake_cfg) - 1);
+  endfunction
+
+  function automatic bit intake_known(longint t);
+    return t >= 0 && t + 1 < intake_cycle && intake_accepted[t] >= 3 && intake_accepted[t + 1] < intake_total;
+  endfunction
+
+  function automatic longint intake_taken(longint t);
+    return intake_accepted[t] - (intake_ready[t] ? 2 : 3);
+  endfunction
+
+  // The upscaled column due next lacks a word: a row start whose words are not all taken
+  function automatic bit intake_lacks(longint held, longint t);
+    int row;
+    if (held % intake_n != 0) return 1'b0;
+    row = int'(held / intake_n);
+    if (row >= 1 && row < intake_cfg.rows)
+      return intake_taken(t) < longint'(row) * intake_row_words + intake_preload;
+    if (row == intake_cfg.rows) return intake_taken(t) < intake_total;
+    return 1'b0;
+  endfunction
+
+  function automatic string intake_state(longint held, longint t);
+    return $sformatf("upscaled row %0d column %0d next, %0d words taken, %0d accepted", held / intake_n,
+                     held % intake_n, intake_taken(t), intake_accepted[t]);
+  endfunction
+
+  function automatic longint source_used(int k);
+    return intake_paced ? intake_src_edge[k] + 2 : intake_src_edge[k + 3] - 1;
+  endfunction
+
+  // Checks the stall cycles between the use of source words k-1 and k
+  function automatic void intake_between(int k);
+    longint first;
+    longint last;
+    longint wait_column;
+    longint now;
+    longint spare;
+    longint held;
+    int stall;
+    bit pop;
+    bit lack;
+
+    first = source_column(k - 1);
+    last = source_column(k);
+    now = source_used(k - 1);
+    spare = source_used(k) - now - (last - first);
+    wait_column = last;
+    for (longint column = first + 1; column < last; column++)
+      if (unit_start_column(column)) wait_column = column;
+
+    // With source words one at a time, a unit's first column between two of them leaves it open
+    // where the pipeline waited
+    if (intake_paced && wait_column != last) return;
+    if (spare < 0) begin
+      fail($sformatf("intake check: source word %0d taken %0d cycles after word %0d, %0d columns on", k,
+                     source_used(k) - now, k - 1, last - first));
+      intake_done = 1'b1;
+      return;
+    end
+
+    for (longint column = first + 1; column <= last; column++) begin
+      held = column + 5;
+      stall = 0;
+      if (column == wait_column) begin
+        stall = int'(spare);
+        if (stall > 0) begin
+          intake_stalls++;
+          if (unit_start_column(column)) intake_unit_stalls++;
+          if (held % intake_n == 1) intake_row_start_stalls++;
+        end
+      end else begin
+        while (intake_known(now + stall + 1) && intake_lacks(held, now + stall + 1)) stall++;
+        spare -= stall;
+        if (spare < 0) begin
+          fail($sformatf("intake check: row start before source word %0d waited beyond the cycles seen", k));
+          intake_done = 1'b1;
+          return;
+        end
+      end
+      for (longint t = now + 1; t <= now + stall; t++) begin
+        if (!intake_known(t)) begin
+          intake_done = 1'b1;
+          return;
+        end
+        pop = intake_ready[t + 1];
+        lack = intake_lacks(held, t);
+        intake_stall_cycles++;
+        if (lack) intake_lack_cycles++;
+        if (pop && !lack)
+          fail($sformatf("intake check: word taken in stalled cycle %0d before source word %0d, %s", t, k,
+                         intake_state(held, t)));
+        if (lack && !pop)
+          fail($sformatf("intake check: lacking word not taken in stalled cycle %0d before source word %0d, %s",
+                         t, k, intake_state(held, t)));
+      end
+      now += stall + 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (intake_on && !finished) begin
+      intake_ready.push_back(rec_ready === 1'b1);
+      intake_accepted.push_back(max2(0, int'(intake_rec_seen - intake_rec_skip)));
+      if (rec_valid === 1'b1 && rec_ready === 1'b1) intake_rec_seen++;
+      if (src_valid === 1'b1 && src_ready === 1'b1) begin
+        if (intake_src_seen >= intake_src_skip) intake_src_edge.push_back(intake_cycle);
+        intake_src_seen++;
+      end
+      intake_cycle++;
+      while (!intake_done && intake_next + (intake_paced ? 0 : 3) < intake_src_edge.size() &&
+             source_used(intake_next) < intake_cycle - 1) begin
+        intake_between(intake_next);
+        intake_next++;
+      end
+    end
   end
 
   // AXI MASTER AND REGISTER MODEL
@@ -469,7 +691,7 @@ module sru_tb;
         end else begin
           if (aw_started) aw_wait--;
           s_axi_awvalid <= 1'b0;
-          s_axi_awaddr <= 12'(rng32());
+          s_axi_awaddr <= 12'(edge_draw(RANDOM_AXI));
         end
       end
 
@@ -490,8 +712,8 @@ module sru_tb;
         end else begin
           if (w_started) w_wait--;
           s_axi_wvalid <= 1'b0;
-          s_axi_wdata <= rng32();
-          s_axi_wstrb <= 4'(rng32());
+          s_axi_wdata <= edge_draw(RANDOM_AXI);
+          s_axi_wstrb <= 4'(edge_draw(RANDOM_AXI));
         end
       end
 
@@ -511,7 +733,7 @@ module sru_tb;
         end else begin
           if (ar_started) ar_wait--;
           s_axi_arvalid <= 1'b0;
-          s_axi_araddr <= 12'(rng32());
+          s_axi_araddr <= 12'(edge_draw(RANDOM_AXI));
         end
       end
 
@@ -522,8 +744,8 @@ module sru_tb;
       rready_last = s_axi_rready === 1'b1;
       rdata_last = s_axi_rdata;
       rresp_last = s_axi_rresp;
-      s_axi_bready <= !b_hold && (b_ready_percent >= 100 || rng_percent(b_ready_percent));
-      s_axi_rready <= !r_hold && (r_ready_percent >= 100 || rng_percent(r_ready_percent));
+      s_axi_bready <= !b_hold && (b_ready_percent >= 100 || edge_chance(RANDOM_AXI, b_ready_percent));
+      s_axi_rready <= !r_hold && (r_ready_percent >= 100 || edge_chance(RANDOM_AXI, r_ready_percent));
     end
   end
 
@@ -900,10 +1122,14 @@ module sru_tb;
     column_cfg_t cfg;
     int tag;
     int rate;
+    int set0;
+    int set1;
 
     // One stripe edge and two unit rows
     plane = make_plane(320, 100, 1'b0, 12);
-    cfg = strip_units(plane, 1, 2, rng_range(0, 15), rng_range(0, 15));
+    set0 = rng_range(0, 15);
+    set1 = rng_range(0, 15);
+    cfg = strip_units(plane, 1, 2, set0, set1);
     issue_column(cfg, CONTENT_NATURAL, "workload strip", tag);
     read_span(tag, rate);
     $display("FIGURE upscaled_per_kcycle %0d", rate);
@@ -913,7 +1139,9 @@ module sru_tb;
 
     // Rows of an odd number of columns, with an apron of three on the left and none on the right
     plane = make_plane(420, 60, 1'b0, 10);
-    cfg = strip_units(plane, 4, 3, rng_range(0, 15), rng_range(0, 15));
+    set0 = rng_range(0, 15);
+    set1 = rng_range(0, 15);
+    cfg = strip_units(plane, 4, 3, set0, set1);
     issue_column(cfg, CONTENT_NATURAL, "odd row length", tag);
     read_span(tag, rate);
     if (rate != 1000) fail($sformatf("odd row length: rate %0d with no stream stalling", rate));
@@ -1098,6 +1326,10 @@ module sru_tb;
     plane_t plane;
     content_t content;
     int tag;
+    int width;
+    int rows;
+    int denominator;
+    int set1;
 
     set_gaps(5, 2);
     for (int set = 0; set < 16; set++) begin
@@ -1107,13 +1339,36 @@ module sru_tb;
         2:       content = CONTENT_NOISE;
         default: content = CONTENT_NATURAL;
       endcase
-      plane = make_plane(rng_range(36, 72), rng_range(16, 60), set % 3 == 1, rng_range(8, 16));
-      issue_column(strip_units(plane, 0, 2, set, rng_range(0, 15)), content, $sformatf("set %0d", set), tag);
+      width = rng_range(36, 72);
+      rows = rng_range(16, 60);
+      denominator = rng_range(8, 16);
+      plane = make_plane(width, rows, set % 3 == 1, denominator);
+      set1 = rng_range(0, 15);
+      issue_column(strip_units(plane, 0, 2, set, set1), content, $sformatf("set %0d", set), tag);
     end
     wait_idle("parameter sets");
     note($sformatf("%0d records with an unsolved Wiener direction, %0d with an unusable candidate",
                    unsolved_wiener, unusable_candidates));
     if (unsolved_wiener == 0 || unusable_candidates == 0) fail("no singular system among the parameter sets");
+  endtask
+
+  // Offers each source word only once the pipeline waits for it, which shows as reconstruction
+  // words no longer accepted
+  task automatic pace_source(input int words);
+    longint last;
+    int quiet;
+    for (int k = 0; k < words; k++) begin
+      quiet = 0;
+      last = u_rec.accepted;
+      while (quiet < 16) begin
+        tick();
+        quiet = u_rec.accepted == last ? quiet + 1 : 0;
+        last = u_rec.accepted;
+      end
+      u_src.budget = 1;
+      while (u_src.budget != 0) tick();
+    end
+    u_src.budget = -1;
   endtask
 
   task automatic test_backpressure();
@@ -1123,6 +1378,7 @@ module sru_tb;
     int row_words;
     longint rec_base;
     longint bnd_base;
+    longint src_base;
 
     plane = make_plane(320, 130, 1'b0, 12);
     cfg = strip_units(plane, 1, 1, 6, 0);
@@ -1160,21 +1416,56 @@ module sru_tb;
     res_hold = 1'b0;
     wait_idle("back-pressure");
 
-    // Records taken in long bursts with long pauses
-    fork
-      begin
-        while (!finished && expected_records.size() == 0) tick(8);
-        while (!finished && expected_records.size() > 0) begin
-          res_hold = 1'b1;
-          tick(rng_range(600, 1400));
-          res_hold = 1'b0;
-          tick(rng_range(3, 40));
-        end
-      end
-    join_none
+    // Reconstruction intake in stalls that other streams cause. With the records of two strips
+    // held back, the third waits for the slot of its second unit.
+    plane = make_plane(320, 16, 1'b0, 12);
+    res_hold = 1'b1;
+    issue_column(strip_units(plane, 1, 2, 3, 0), CONTENT_NOISE, "records held back", tag);
+    issue_column(strip_units(plane, 1, 2, 8, 0), CONTENT_NATURAL, "records held back", tag);
+    plane = make_plane(320, 40, 1'b0, 12);
+    cfg = strip_units(plane, 1, 2, 11, 0);
+    prepare_column(cfg, CONTENT_NATURAL, "waiting for a unit slot", tag);
+    src_base = u_src.accepted + u_src.words.size() - columns[tag].src_words;
+    intake_start(cfg, 1'b0, u_rec.words.size() - columns[tag].rec_words,
+                 u_src.words.size() - columns[tag].src_words);
+    start_column(tag);
+    while (u_src.accepted < src_base + 25) tick(8);
+    tick(1500);
+    res_hold = 1'b0;
+    wait_idle("unit slot wait");
+
+    // Source words one at a time. The window waits for the last word of each row while the
+    // upscaler holds column 1 of a later row, whose window moves on right after the row start.
+    plane = make_plane(320, 24, 1'b0, 12);
+    cfg = strip_units(plane, 1, 1, 5, 0, 29);
+    if (!shifts_at_column_one(cfg)) fail("paced strip: the window does not move at column 1");
+    u_src.budget = 0;
+    prepare_column(cfg, CONTENT_NATURAL, "source words one at a time", tag);
+    intake_start(cfg, 1'b1, 0, 0);
+    start_column(tag);
+    pace_source(columns[tag].src_words);
+    wait_idle("source words one at a time");
+    intake_on = 1'b0;
+    note({$sformatf("intake check: %0d stalls of %0d cycles, %0d cycles lacking a word, ", intake_stalls,
+                    intake_stall_cycles, intake_lack_cycles),
+          $sformatf("%0d at a unit slot, %0d after a row start", intake_unit_stalls, intake_row_start_stalls)});
+    if (intake_unit_stalls == 0) fail("intake check: no stall at a unit slot");
+    if (intake_row_start_stalls == 0) fail("intake check: no stall right after a row start");
+    if (intake_lack_cycles == 0) fail("intake check: no row start lacked words in a stall");
+
+    // Records taken in long bursts with long pauses. The pauses start once both columns are
+    // queued, so that no process of the same edge decides when.
     plane = make_plane(228, 64, 1'b0, 12);
     issue_column(strip_units(plane, 0, 2, 13, 0), CONTENT_NOISE, "long result pauses", tag);
     issue_column(strip_units(plane, 2, 2, 1, 0), CONTENT_NATURAL, "long result pauses", tag);
+    fork
+      while (!finished && expected_records.size() > 0) begin
+        res_hold = 1'b1;
+        tick(rng_scale(edge_draw(RANDOM_PAUSE), 600, 1400));
+        res_hold = 1'b0;
+        tick(rng_scale(edge_draw(RANDOM_PAUSE), 3, 40));
+      end
+    join_none
     wait_idle("long result pauses");
   endtask
 
@@ -1294,6 +1585,13 @@ module sru_tb;
     int tag;
     int dropped;
     logic [31:0] value;
+    int gap_percent;
+    int gap_longest;
+    int width;
+    int rows;
+    int chroma;
+    int denominator;
+    int set0;
 
     // AXI reset alone. The running column finishes, and the pending START and a half write are lost.
     plane = make_plane(256, 72, 1'b0, 11);
@@ -1330,10 +1628,17 @@ module sru_tb;
 
     // Both resets from random states, in several orders
     for (int round = 0; round < 3; round++) begin
-      set_gaps(rng_range(0, 40), rng_range(1, 8));
+      gap_percent = rng_range(0, 40);
+      gap_longest = rng_range(1, 8);
+      set_gaps(gap_percent, gap_longest);
       res_ready_percent = rng_range(20, 100);
-      plane = make_plane(rng_range(64, 200), rng_range(40, 90), rng_range(0, 1), rng_range(8, 16));
-      issue_column(strip_units(plane, 0, 1, rng_range(0, 15), 0), CONTENT_NOISE, "cut by both resets", tag);
+      width = rng_range(64, 200);
+      rows = rng_range(40, 90);
+      chroma = rng_range(0, 1);
+      denominator = rng_range(8, 16);
+      plane = make_plane(width, rows, chroma[0], denominator);
+      set0 = rng_range(0, 15);
+      issue_column(strip_units(plane, 0, 1, set0, 0), CONTENT_NOISE, "cut by both resets", tag);
       issue_write(ADDR_PLANE, rng32());
       tick(rng_range(300, 2500));
       axi_align();
@@ -1440,6 +1745,10 @@ module sru_tb;
     logic [31:0] value;
     longint index;
     int address;
+    logic [31:0] data;
+    logic [3:0] strobes;
+    int first_delay;
+    int second_delay;
     logic [11:0] unmapped[$];
 
     // Reset values and access types
@@ -1452,7 +1761,9 @@ module sru_tb;
       if (reg_index == 1) continue;
       write_reg(12'(reg_index * 4), 32'hFFFF_FFFF);
       read_reg(12'(reg_index * 4), value);
-      write_reg(12'(reg_index * 4), rng32(), 4'(rng_range(1, 15)));
+      data = rng32();
+      strobes = 4'(rng_range(1, 15));
+      write_reg(12'(reg_index * 4), data, strobes);
       read_reg(12'(reg_index * 4), value);
       for (int b = 0; b < 4; b++) begin
         write_reg(12'(reg_index * 4), rng32(), 4'(1 << b));
@@ -1537,8 +1848,14 @@ module sru_tb;
     r_ready_percent = 40;
     for (int i = 0; i < 40; i++) begin
       do address = rng_range(0, 15); while (address == 1);
-      issue_write(12'(address * 4), rng32(), 4'(rng32()), rng_range(0, 3), rng_range(0, 3));
-      issue_read(12'(rng_range(0, 15) * 4), rng_range(0, 3), index);
+      data = rng32();
+      strobes = 4'(rng32());
+      first_delay = rng_range(0, 3);
+      second_delay = rng_range(0, 3);
+      issue_write(12'(address * 4), data, strobes, first_delay, second_delay);
+      address = rng_range(0, 15);
+      first_delay = rng_range(0, 3);
+      issue_read(12'(address * 4), first_delay, index);
       if (i % 5 == 4) begin
         wait_writes();
         wait_read(index, value);
@@ -1650,20 +1967,50 @@ module sru_tb;
     plane_t plane;
     column_cfg_t cfg;
     int tag;
+    int gap_percent;
+    int gap_longest;
+    int ready_percent;
     int width;
+    int rows;
+    int chroma;
+    int denominator;
+    int tile;
+    int tile_col;
+    int tile_shift;
     int first;
     int units;
+    int set0;
+    int set1;
+    int content;
 
+    // One draw a statement, so that every simulator draws the same columns
     for (int i = 0; i < 6; i++) begin
-      set_gaps(rng_range(0, 50), rng_range(1, 10));
-      res_ready_percent = rng_range(30, 100);
+      gap_percent = rng_range(0, 50);
+      gap_longest = rng_range(1, 10);
+      ready_percent = rng_range(30, 100);
       width = rng_range(40, 420);
-      plane = make_plane(width, rng_range(20, 90), rng_range(0, 1), rng_range(8, 16), 0,
-                         rng_percent(30) ? rng_range(10, width - 10) : 0, rng_range(-4000, 4000));
+      rows = rng_range(20, 90);
+      chroma = rng_range(0, 1);
+      denominator = rng_range(8, 16);
+      tile = rng_percent(30);
+      tile_col = tile != 0 ? rng_range(10, width - 10) : 0;
+      tile_shift = rng_range(-4000, 4000);
+      plane = make_plane(width, rows, chroma[0], denominator, 0, tile_col, tile_shift);
       first = rng_range(0, plane_unit_cols(plane) - 1);
       units = rng_range(1, min2(3, plane_unit_cols(plane) - first));
-      cfg = strip_units(plane, first, units, rng_range(0, 15), rng_range(0, 15));
-      issue_column(cfg, content_t'(rng_range(0, 3)), "random", tag);
+      set0 = rng_range(0, 15);
+      set1 = rng_range(0, 15);
+      cfg = strip_units(plane, first, units, set0, set1);
+      content = rng_range(0, 3);
+      $display("RANDOM column %0d: gaps %0d%% up to %0d, res_ready %0d%%, width %0d rows %0d chroma %0d %s", i,
+               gap_percent, gap_longest, ready_percent, width, rows, chroma,
+               $sformatf("denominator %0d, tile column %0d shift %0d, units %0d+%0d, sets %0d %0d, %s",
+                         denominator, tile_col, tile_shift, first, units, set0, set1,
+                         $sformatf("restart noise %0d %0d, %s", cfg.restart_col, cfg.restart_position,
+                                   content_name(content_t'(content)))));
+      set_gaps(gap_percent, gap_longest);
+      res_ready_percent = ready_percent;
+      issue_column(cfg, content_t'(content), "random", tag);
     end
     wait_idle("random columns");
   endtask
@@ -1674,6 +2021,7 @@ module sru_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     rng_seed(seed);
+    for (int which = 0; which < 3; which++) edge_random[which] = rng_start(seed, 4 + which);
     shadow_reset();
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
 

@@ -75,29 +75,52 @@ package sru_tb_pkg;
 
   // RANDOM NUMBERS
 
-  // Own generator, so that the stimulus depends on +seed alone and not on the simulator's $urandom
-  longint unsigned rng_state = 64'h2545_F491_4F6C_DD1D;
+  // Own generator, so that the stimulus depends on +seed alone and not on the simulator's $urandom.
+  // Each process that draws on a clock edge keeps a state of its own, because the order in which a
+  // simulator runs the processes of one edge is free.
+  longint unsigned rng_state = 64'h2545_F491_4F6C_DD1D;     // the test's own
 
-  function automatic int unsigned rng32();
+  // The state goes in by value and comes back as the result. With an inout state the stream
+  // sources misbehaved in Verilator and runs hung.
+  function automatic longint unsigned rng_step(longint unsigned state);
+    state = state ^ (state >> 12);
+    state = state ^ (state << 25);
+    return state ^ (state >> 27);
+  endfunction
+
+  function automatic int unsigned rng_value(longint unsigned state);
     longint unsigned product;
-    rng_state = rng_state ^ (rng_state >> 12);
-    rng_state = rng_state ^ (rng_state << 25);
-    rng_state = rng_state ^ (rng_state >> 27);
-    product = rng_state * 64'h2545_F491_4F6C_DD1D;
+    product = state * 64'h2545_F491_4F6C_DD1D;
     return product[63:32];
   endfunction
 
+  function automatic int rng_scale(int unsigned value, int low, int high);
+    int unsigned span;
+    span = high - low + 1;
+    return low + int'(value % span);
+  endfunction
+
+  // Stream 0 is the test's
+  function automatic longint unsigned rng_start(int unsigned seed, int unsigned stream);
+    longint unsigned state;
+    state = {32'h9E37_79B9 ^ seed, ~seed} ^ 64'hD1B5_4A32_D192_ED03 ^ {8'(stream), 56'd0};
+    if (state == 0) state = 64'h1;
+    repeat (8) state = rng_step(state);
+    return state;
+  endfunction
+
   function automatic void rng_seed(int unsigned seed);
-    rng_state = {32'h9E37_79B9 ^ seed, ~seed} ^ 64'hD1B5_4A32_D192_ED03;
-    if (rng_state == 0) rng_state = 64'h1;
-    repeat (8) void'(rng32());
+    rng_state = rng_start(seed, 0);
+  endfunction
+
+  function automatic int unsigned rng32();
+    rng_state = rng_step(rng_state);
+    return rng_value(rng_state);
   endfunction
 
   function automatic int rng_range(int low, int high);
-    int unsigned span;
     if (high <= low) return low;
-    span = high - low + 1;
-    return low + int'(rng32() % span);
+    return rng_scale(rng32(), low, high);
   endfunction
 
   function automatic bit rng_percent(int percent);
