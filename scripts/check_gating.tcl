@@ -163,6 +163,75 @@ proc clock_path {net} {
   return $result
 }
 
+# USED SPARES
+# A metal-only ECO records each spare that it used on a line "CELL SPARE MASTER X Y PINS -> NET".
+# A spare flop is in use when its D has left the spare tie nets, and the record must name exactly
+# those flops, so that neither a stray rewire nor a stale record goes unseen.
+# tests/scan_shift/scan_netlist.tcl holds the same two procs, so change both together.
+proc spare_tie_net {net} {
+  if {$net == "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [spare_cell [$inst getName]]
+        && [string match TIE* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc used_spare_flops {block check record} {
+  set named [dict create]
+  if {$record ne ""} {
+    if {[catch {open $record} file]} {
+      puts "FAIL $check: $file"
+      exit 1
+    }
+    while {[gets $file line] >= 0} {
+      if {![string match #* $line] && [regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\S+\s.*->\s*\S+\s*$} $line -> cell spare]} {
+        dict set named $spare $cell
+      }
+    }
+    close $file
+  }
+
+  set used [dict create]
+  set mismatches {}
+  dict for {name cell} $named {
+    if {![spare_cell $name] || [$block findInst $name] == "NULL"} {
+      lappend mismatches "$name (in the record, no spare cell of the layout)"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![spare_cell $name] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tied [spare_tie_net [[$inst findITerm D] getNet]]
+    set listed [dict exists $named $name]
+    if {!$tied && !$listed} {
+      lappend mismatches "$name (D off the tie nets, not in the record)"
+    } elseif {$tied && $listed} {
+      lappend mismatches "$name (in the record, D still on a tie net)"
+    } elseif {!$tied} {
+      dict set used $name [dict get $named $name]
+    }
+  }
+  foreach mismatch $mismatches {
+    puts "INFO layout and ECO record disagree: $mismatch"
+  }
+  if {[llength $mismatches]} {
+    puts "FAIL $check: layout and ECO record disagree on [llength $mismatches] spare cells, such as [lindex $mismatches 0]"
+    exit 1
+  }
+  return $used
+}
+
+set record [expr {[info exists ::env(CHECK_ECO_SPARES)] ? $::env(CHECK_ECO_SPARES) : ""}]
+set used [used_spare_flops $block clock_gating $record]
+
 # COUNT
 set flops 0
 set gated 0
@@ -172,6 +241,8 @@ set spare_roots [dict create]
 set spare_flops 0
 set spare_gated 0
 set spare_stall 0
+set used_lines {}
+set used_ungated 0
 set prefixes [dict create]
 set family_of [dict create]
 set gate_flops [dict create]
@@ -202,8 +273,12 @@ foreach inst [$block getInsts] {
   incr gated $behind_gate
   incr stall_gated $behind_stall
 
-  # Spare flops count like any other flop, and are reported apart.
-  if {[spare_cell [$inst getName]]} {
+  # Spare flops count like any other flop, and are reported apart. A used spare is a functional flop.
+  if {[dict exists $used [$inst getName]]} {
+    incr used_ungated [expr {!$behind_gate}]
+    lappend used_lines [format "%s (%s in the ECO record), %s, clocked from %s" [$inst getName] \
+      [dict get $used [$inst getName]] [expr {$behind_stall ? "behind a stall-driven gate" : $behind_gate ? "behind a gate" : "ungated"}] $root]
+  } elseif {[spare_cell [$inst getName]]} {
     incr spare_flops
     incr spare_gated $behind_gate
     incr spare_stall $behind_stall
@@ -252,10 +327,16 @@ foreach prefix [lsort [dict keys $prefixes]] {
 }
 puts [format "INFO spare flops %d: %d behind a gate, %d behind a stall-driven gate%s" \
   $spare_flops $spare_gated $spare_stall [join [lmap {root count} $spare_roots {format ", %d clocked from %s" $count $root}] ""]]
+puts [format "INFO ungated functional flops %d, %d of them used spares" \
+  [expr {$flops - $spare_flops - $gated + $spare_gated}] $used_ungated]
+foreach line $used_lines {
+  puts "INFO used spare flop $line"
+}
 puts [format "INFO gated %d of %d flops, %.2f%%" $gated $flops [percent $gated $flops]]
 
 set share [percent $stall_gated $flops]
 set passed [expr {$flops > 0 && [dict size $family_of] > 0 && $share >= $limit}]
-puts [format "%s clock_gating: %d of %d flops behind stall-driven gates, %.2f%% (at least %.0f%%), %d of the flops spares" \
-  [expr {$passed ? "PASS" : "FAIL"}] $stall_gated $flops $share $limit $spare_flops]
+set used_note [expr {[dict size $used] ? ", used spares counted as functional flops: [join [dict keys $used] {, }]" : ""}]
+puts [format "%s clock_gating: %d of %d flops behind stall-driven gates, %.2f%% (at least %.0f%%), %d of the flops spares%s" \
+  [expr {$passed ? "PASS" : "FAIL"}] $stall_gated $flops $share $limit $spare_flops $used_note]
 exit [expr {!$passed}]

@@ -7,6 +7,7 @@ CHECKS_NETLIST ?= $(SCRIPTS_ROOT)/build/synth/sru.v
 CHECKS_FLOW    ?= $(SCRIPTS_ROOT)/build/flow
 CHECKS_DEF     ?= $(firstword $(wildcard $(addprefix $(CHECKS_FLOW)/,7_eco.def 6_final.def)) \
 	$(CHECKS_FLOW)/3_place.def)
+CHECKS_ECO_SPARES ?=
 
 .PHONY: check-netlist check-layout
 
@@ -17,7 +18,7 @@ define run_checks
 	@status=0; \
 	for check in vt gating; do \
 	  log=$(CHECKS_DIR)/$${check}_$(1).log; \
-	  CHECK_DEF=$(2) CHECK_NETLIST=$(3) $(OPENROAD) -exit -no_init -threads 4 \
+	  CHECK_DEF=$(2) CHECK_NETLIST=$(3) CHECK_ECO_SPARES=$(4) $(OPENROAD) -exit -no_init -threads 4 \
 	    $(SCRIPTS_ROOT)/scripts/check_$$check.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $$check: no verdict in $$log"; status=1; }; \
 	done; \
@@ -27,5 +28,5 @@ endef
 check-netlist: $(CHECKS_NETLIST)
 	$(call run_checks,netlist,,$(CHECKS_NETLIST))
 
-check-layout: $(CHECKS_DEF)
-	$(call run_checks,layout,$(CHECKS_DEF),)
+check-layout: $(CHECKS_DEF) $(CHECKS_ECO_SPARES)
+	$(call run_checks,layout,$(CHECKS_DEF),,$(CHECKS_ECO_SPARES))

@@ -15,6 +15,75 @@ if {[catch {
 }
 set block [ord::get_db_block]
 
+# USED SPARES
+# A metal-only ECO records each spare that it used on a line "CELL SPARE MASTER X Y PINS -> NET".
+# A spare flop is in use when its D has left the spare tie nets, and the record must name exactly
+# those flops, so that neither a stray rewire nor a stale record goes unseen.
+# scripts/check_gating.tcl holds the same two procs, so change both together.
+proc spare_tie_net {net} {
+  if {$net == "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [spare_cell [$inst getName]]
+        && [string match TIE* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc used_spare_flops {block check record} {
+  set named [dict create]
+  if {$record ne ""} {
+    if {[catch {open $record} file]} {
+      puts "FAIL $check: $file"
+      exit 1
+    }
+    while {[gets $file line] >= 0} {
+      if {![string match #* $line] && [regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\S+\s.*->\s*\S+\s*$} $line -> cell spare]} {
+        dict set named $spare $cell
+      }
+    }
+    close $file
+  }
+
+  set used [dict create]
+  set mismatches {}
+  dict for {name cell} $named {
+    if {![spare_cell $name] || [$block findInst $name] == "NULL"} {
+      lappend mismatches "$name (in the record, no spare cell of the layout)"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![spare_cell $name] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set tied [spare_tie_net [[$inst findITerm D] getNet]]
+    set listed [dict exists $named $name]
+    if {!$tied && !$listed} {
+      lappend mismatches "$name (D off the tie nets, not in the record)"
+    } elseif {$tied && $listed} {
+      lappend mismatches "$name (in the record, D still on a tie net)"
+    } elseif {!$tied} {
+      dict set used $name [dict get $named $name]
+    }
+  }
+  foreach mismatch $mismatches {
+    puts "INFO layout and ECO record disagree: $mismatch"
+  }
+  if {[llength $mismatches]} {
+    puts "FAIL $check: layout and ECO record disagree on [llength $mismatches] spare cells, such as [lindex $mismatches 0]"
+    exit 1
+  }
+  return $used
+}
+
+set record [expr {[info exists ::env(SCAN_SHIFT_ECO_SPARES)] ? $::env(SCAN_SHIFT_ECO_SPARES) : ""}]
+set used [used_spare_flops $block scan_shift $record]
+
 # NETLIST
 # Taps, fill and decaps have no logic view.
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/sru_scan.v
@@ -78,8 +147,8 @@ proc next_stage {net} {
 }
 
 # SPARE FLOPS
-# Every scan flop is on a listed chain except the spare flops, which are known by name alone and
-# must be on none.
+# Every scan flop is on a listed chain except the spare flops, which are known by name, and must
+# be on none. A spare flop that the ECO put to use is a functional flop off the chains.
 set listed [dict create]
 dict for {chain names} $members {
   foreach name $names {
@@ -87,22 +156,31 @@ dict for {chain names} $members {
   }
 }
 set spare_flops 0
+set functional {}
 set spares_listed {}
 set unlisted {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[spare_cell [$inst getName]]} {
-    incr spare_flops
-    if {[dict exists $listed [$inst getName]]} {
-      lappend spares_listed [$inst getName]
+  set name [$inst getName]
+  if {[spare_cell $name]} {
+    if {[dict exists $used $name]} {
+      lappend functional $name
+    } else {
+      incr spare_flops
     }
-  } elseif {![dict exists $listed [$inst getName]]} {
-    lappend unlisted [$inst getName]
+    if {[dict exists $listed $name]} {
+      lappend spares_listed $name
+    }
+  } elseif {![dict exists $listed $name]} {
+    lappend unlisted $name
   }
 }
-puts "INFO $spare_flops spare flops, [llength $spares_listed] of them on a chain, [llength $unlisted] other scan flops on no chain"
+puts "INFO $spare_flops spare flops and [llength $functional] used spare flops, [llength $spares_listed] of them on a chain, [llength $unlisted] other scan flops on no chain"
+foreach name $functional {
+  puts "INFO functional flop off the chains: $name, a used spare ([dict get $used $name] in the ECO record)"
+}
 if {[llength $spares_listed]} {
   puts "FAIL scan_shift: [llength $spares_listed] spare flops on a chain, such as [lindex $spares_listed 0]"
 }
@@ -185,5 +263,7 @@ set header [open $out_dir/scan_chains.svh w]
 puts $header "localparam int CHAIN_LENGTH \[$chain_count\] = '{[join $length_list {, }]};"
 puts $header "localparam bit CHAIN_INVERTS \[$chain_count\] = '{[join $invert_list {, }]};"
 puts $header "localparam int SPARE_FLOPS = $spare_flops;"
+puts $header "localparam int USED_SPARES = [llength $functional];"
+puts $header "localparam string USED_SPARE_NAMES = \"[join $functional {, }]\";"
 close $header
 puts "INFO $problems chains differ from the chain file in the layout"

@@ -150,9 +150,12 @@ module scan_shift_tb;
     end
     if (failed != 0) begin
       $error("FAIL scan_shift: %0d of %0d chains do not shift", failed, CHAINS);
-    end else begin
+    end else if (USED_SPARES == 0) begin
       $display("PASS scan_shift: %0d chains, %0d flops, every bit out as expected, %0d spare flops off the chains",
                CHAINS, flops, SPARE_FLOPS);
+    end else begin
+      $display("PASS scan_shift: %0d chains, %0d flops, every bit out as expected, %0d spare flops off the chains, used spares off the chains as functional flops: %s",
+               CHAINS, flops, SPARE_FLOPS, USED_SPARE_NAMES);
     end
     $finish;
   end
