@@ -403,7 +403,35 @@ Worst hold slack at FF (ps)              5.1             5.3
 
 On ``clk`` the tree comes out about 40 ps later, with 81 more leaf buffers and 0.4 mW more power, and timing still closes. We accept that cost so that an ECO needs no change to the clock tree.
 
-The checks tell spare cells from the design's own by the instance name prefix ``spare_`` alone. The SLVT share counts spares as cells and fails on an SLVT spare. The gating share counts spare flip-flops with all others and reports them apart. The floorplan check and the scan shift simulation require every scan flip-flop except the spares on a chain, and no spare on one.
+The checks tell spare cells from the design's own by the instance name prefix ``spare_``. The SLVT share counts spares as cells and fails on an SLVT spare. The gating share counts spare flip-flops with all others and reports them apart. The floorplan check and the scan shift simulation require every scan flip-flop except the spares on a chain, and no spare on one. A spare flip-flop whose D has left its tie net is in use, and an ECO names every spare that it uses in its record (``8_metal_spares.txt``). The scan shift simulation and the gating share read that record. They take each spare flip-flop in it as a functional flip-flop off the chains, which the gating share counts as ungated, and they fail when a spare flip-flop is in use without being named or is named without being in use.
+
+Metal-only ECO
+--------------
+
+Release 1.2 adds STATUS bit 4, STALLED, and reads ID as 0x5352_0002 (doc/interface.rst, "STATUS fields"). It was made as a metal-only ECO of release 1.1's layout, so that a chip built with release 1.1's base layers needs only new metal masks.
+
+Release 1.1's RTL and scripts are unchanged, so make rebuilds its layout (``build/flow/7_eco.def``) exactly. The change is a patch in ``eco/stalled.patch`` to the RTL and the testbench, which make applies to a copy under ``build/eco``. The model reads neither STATUS nor ID and is unchanged. The patched RTL is synthesized on its own only for the equivalence checks. The layout's change is the gate-level form of the patch in ``eco/stalled_cells.tcl``, and ``flow/eco_metal.tcl`` applies it to release 1.1's routed database (``make flow-metal``).
+
+The patch needs 21 cells: one flip-flop for STALLED, four gates for its next state, eleven gates that decode word 0 (ID) and word 2 (STATUS) of the read address and change read data bits 0, 1 and 4, and one buffer. We mapped it by hand onto the spare kinds. It leaves the read multiplexer of the netlist as it is and puts gates in front of the D pins of ``read_data_q[0]``, ``[1]`` and ``[4]``:
+
+================ ===============================================================================
+Bit              New next state, from the old one
+================ ===============================================================================
+``read_data[0]`` old and not (word 0 selected)
+``read_data[1]`` old or (word 0 selected and AXI out of reset)
+``read_data[4]`` old or (word 2 selected and AXI out of reset and STALLED)
+STALLED          not core reset and not take and (STALLED or (span under way and stall))
+================ ===============================================================================
+
+Each existing net is found by query: a register's pin (the stall copy, the take, the core reset, the span flag and the three old D nets), or the net of a port's or flip-flop's buffer tree that lies nearest the read data registers with the right polarity (the four address bits, the AXI reset, and the OR of address bits 11 to 6 that the decode already has). Each cell then takes the free spare of its kind nearest the mean of the points that it joins. The patch used groups 3_3, 3_4, 4_3 and 4_4, east of the window band where the registers lie, and the flip-flop ``spare_4_4_flop1``.
+
+STALLED samples the first candidate's stall copy (``u_stall/stall_q[6]``), which the placement put 10 um from the read data registers. The stall decode and its seven copies are the block's widest fanout, so the patch taps one copy, a leaf of the decode, next to the spare group and leaves the decode and the other copies alone. The upscaler's span flag lies 45 um away and reaches the patch through a spare BUFx4f, so that its flip-flop keeps its own load. The STALLED flip-flop stays on the ``clk`` tree, not behind a stall gate, because it must see the stalls.
+
+A metal-only ECO cannot add a scan flip-flop to a chain without changing the chains that the test patterns were made for, so the STALLED flip-flop is a functional flip-flop off the chains. Its SE and SI stay tied low. It is the one flip-flop outside the chains besides the spares and the reset synchronizers, and it is not tested by scan.
+
+The ECO script removes, moves and resizes no cell, fill and decaps included, and checks before it writes the database that every instance keeps its master, place, orientation and status. Only nets whose pins changed are routed. A net that lost a pin (the three old D nets and the tie nets of the groups used) is routed anew, and a net that only gained pins keeps its wires. New nets are routed on M5 and below. The router joins the tapped nets where their wires lie, which for three of them (an address bit, the OR of the high address bits and the AXI reset) is on M6, and for one (the AXI reset) through a V6 cut to M7.
+
+The ECO therefore changes wires and vias on M1 to M7 and V1 to V6, and these are the masks that a chip built on release 1.1 must renew. On M1 the changes are the landings of new V1 cuts on cell pins, because the router lays no M1 wire. M6, V5, V6 and M7 change only at the four joins above. V7, M8, V8 and M9, the encoder core's layers, and every base layer are unchanged. The sign-off configuration ``signoff/sru_eco.toml`` holds these: its ``[frozen]`` table keeps the base layers, placement, ports, pins, pin order, outline and clock tree of release 1.1's layout, and its ``layers`` list names the layers whose wires must stay as they were, which in the sign-off command's terms are V7 to M9.
 
 Verification
 ------------
