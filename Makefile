@@ -90,6 +90,7 @@ signoff: $(SYNTH_DIR)/sru.v $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds \
 	$(MAKE) -k scan-shift check-layout CHECKS_DIR=$(abspath build/checks-metal) \
 	  SCAN_SHIFT_DEF=$(FLOW_DIR)/8_metal.def SCAN_SHIFT_ECO_SPARES=$(FLOW_DIR)/8_metal_spares.txt \
 	  CHECKS_DEF=$(FLOW_DIR)/8_metal.def CHECKS_ECO_SPARES=$(FLOW_DIR)/8_metal_spares.txt || status=1; \
+	$(MAKE) eco-gatesim ECO_GATESIM_SCAN=$(abspath build/checks-metal/scan_shift) || status=1; \
 	$(MAKE) reset_x 'RESET_X_RTL=$(abspath $(ECO_RTL_FILES))' || status=1; \
 	$(MAKE) flow-check CHECK_DEF=$(FLOW_DIR)/8_metal.def CHECK_DIR=$(abspath build/check-metal) || status=1; \
 	exit $$status
