@@ -59,6 +59,9 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 
 eco-src: $(ECO_DIR)/design.json
 
+# The read-back of release 1.2's views reads the ports from the patched RTL.
+views: $(ECO_DIR)/design.json
+
 eco-synth: $(ECO_DIR)/design.json
 	$(MAKE) synth SYNTH_DIR=$(ECO_DIR)/synth 'RTL_FILES=$(ECO_RTL_FILES)'
 

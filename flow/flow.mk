@@ -233,11 +233,19 @@ $(FLOW_DIR)/8_metal.gds: $(FLOW_DIR)/8_metal.def
 	cp $(FLOW_METAL)/6_final.gds $@
 
 # VIEWS
-# The hand-off views are written from the ECO's layout, each corner's Liberty and SPEF in a
-# session of its own, from the functional SDC without its set_driving_cell lines. The timing
+# The hand-off views are written from release 1.2's layout, the metal-only ECO, or with
+# VIEW_LAYOUT=eco from release 1.1's, each corner's Liberty and SPEF in a session of its own, from the functional SDC without its set_driving_cell lines. The timing
 # model would otherwise count the driving cell into every arc from the clock port. The hand-off
 # SDCs are the committed ones, rewritten for the block's boundary.
+VIEW_LAYOUT    ?= metal
 VIEW_DIR       ?= $(FLOW_ROOT)/build/views
+ifeq ($(VIEW_LAYOUT),metal)
+VIEW_STAGE     := 8_metal
+VIEW_RTL_TOP   := $(FLOW_ROOT)/build/eco/src/rtl/sru.sv
+else
+VIEW_STAGE     := 7_eco
+VIEW_RTL_TOP   := $(FLOW_ROOT)/rtl/sru.sv
+endif
 VIEW_WORK      := $(VIEW_DIR)/work
 VIEW_CORNERS   := slow typical fast
 VIEW_MODES     := func shift
@@ -247,8 +255,8 @@ VIEW_FILES     := sru.gds sru.lef sru.v $(foreach mode,$(VIEW_MODES),sru_$(mode)
   $(foreach corner,$(VIEW_CORNERS),sru_$(corner).lib sru_$(corner).spef)
 
 # The sessions log to VIEW_WORK, so that the layout's folder is only read.
-FLOW_PNR_VIEW = $(FLOW_PNR_ECO) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(VIEW_WORK) \
-  VIEW_ODB=$(FLOW_ECO)/6_final.odb VIEW_DIR=$(VIEW_DIR)
+FLOW_PNR_VIEW = $(FLOW_PNR) FLOW_VARIANT=$(VIEW_LAYOUT) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(VIEW_WORK) \
+  VIEW_ODB=$(FLOW_DIR)/results/asap7/sru/$(VIEW_LAYOUT)/6_final.odb VIEW_DIR=$(VIEW_DIR)
 
 .PHONY: views-check
 
@@ -258,7 +266,7 @@ $(VIEW_MODEL_SDC): $(FLOW_SDC)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/sru_%.lib: $(FLOW_DIR)/7_eco.def $(VIEW_MODEL_SDC) $(FLOW_ROOT)/flow/view_timing.tcl
+$(VIEW_DIR)/sru_%.lib: $(FLOW_DIR)/$(VIEW_STAGE).def $(VIEW_MODEL_SDC) $(FLOW_ROOT)/flow/view_timing.tcl
 	$(FLOW_PNR_VIEW) CORNERS=$* VIEW_SDC=$(VIEW_MODEL_SDC) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/view_timing.tcl RUN_LOG_NAME_STEM=view_$* run \
 	  > $(VIEW_WORK)/sru_$*.log 2>&1
@@ -266,16 +274,16 @@ $(VIEW_DIR)/sru_%.lib: $(FLOW_DIR)/7_eco.def $(VIEW_MODEL_SDC) $(FLOW_ROOT)/flow
 $(VIEW_DIR)/sru_%.spef: $(VIEW_DIR)/sru_%.lib
 	@test -f $@
 
-$(VIEW_DIR)/sru.lef: $(FLOW_DIR)/7_eco.def $(FLOW_ROOT)/flow/view_abstract.tcl
+$(VIEW_DIR)/sru.lef: $(FLOW_DIR)/$(VIEW_STAGE).def $(FLOW_ROOT)/flow/view_abstract.tcl
 	mkdir -p $(VIEW_WORK)
 	$(FLOW_PNR_VIEW) RUN_SCRIPT=$(FLOW_ROOT)/flow/view_abstract.tcl RUN_LOG_NAME_STEM=view_abstract run \
 	  > $(VIEW_WORK)/sru_lef.log 2>&1
 
-$(VIEW_DIR)/sru.v: $(FLOW_DIR)/7_eco.v
+$(VIEW_DIR)/sru.v: $(FLOW_DIR)/$(VIEW_STAGE).v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/sru.gds: $(FLOW_DIR)/7_eco.gds
+$(VIEW_DIR)/sru.gds: $(FLOW_DIR)/$(VIEW_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -291,7 +299,7 @@ VIEW_CHECK_LOG = $(VIEW_WORK)/check_views.log
 
 define view_check
 	@mkdir -p $(VIEW_WORK); status=0; \
-	VIEW_DIR=$(VIEW_DIR) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_RTL=$(FLOW_ROOT)/rtl/sru.sv \
+	VIEW_DIR=$(VIEW_DIR) VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_RTL=$(VIEW_RTL_TOP) \
 	  VIEW_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl \
 	  VIEW_PYTHON=$(or $(PYTHON_EXE),python3) \
 	  $(FLOW_OPENROAD) -exit -no_init -no_splash -threads $(VIEW_THREADS) \
@@ -309,6 +317,12 @@ $(VIEW_WORK)/checked: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES)) $(FLOW_ROOT)/scrip
 
 views-check:
 	$(view_check)
+
+# SHA-256 of each view, and of the GDS without the dates that it carries
+.PHONY: views-digest
+views-digest:
+	python3 $(FLOW_ROOT)/scripts/view_digest.py $(addprefix $(VIEW_DIR)/,sru.gds sru.lef sru.v \
+	  sru_slow.lib sru_typical.lib sru_fast.lib sru_func.sdc sru_shift.sdc)
 
 # Slack through the ports of each view, one corner a session, for the integration notes.
 .PHONY: views-timing
@@ -370,7 +384,7 @@ flow-picture: $(FLOW_DIR)/3_place.def
 	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/sru_place.png IMAGE_WIDTH=900 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 
-flow-picture-final: $(FLOW_DIR)/7_eco.def
+flow-picture-final: $(FLOW_DIR)/8_metal.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
 	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/sru_final.png IMAGE_WIDTH=900 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final run
