@@ -3,7 +3,7 @@ Integration notes
 
 ``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 943 ps, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Layout figures in these notes are measured on the ECO layout of release 1.1 (commit 2dda9fc, runs/release-1.1.rst) unless another run is named. Release 1.0 is commit ca66042.
+Release 1.2 is a metal-only ECO of release 1.1's layout that adds STATUS bit 4 (STALLED) and reads ID as 0x5352_0002 (section "Release 1.2" below). Its placement, pins, abstract and clock trees are release 1.1's, so layout figures in these notes are measured on the ECO layout of release 1.1 (commit 2dda9fc, runs/release-1.1.rst) unless another run is named. Release 1.0 is commit ca66042.
 
 Placement
 ---------
@@ -209,7 +209,7 @@ Clocks
 
 ``clk`` runs at 943 ps (1.06 GHz). ``axi_clk`` comes from a divide by 2 of ``clk`` in the encoder core, and each of its rising edges is aligned with every other rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path and has no synchronizer between them, so the alignment at the pins is a requirement.
 
-The crossing paths set the skew allowed between the two pins. Timed one corner at a time on sign-off's extraction, the worst hold slack at FF is 26.6 ps from ``clk`` to ``axi_clk`` (33 endpoints) and 25.3 ps from ``axi_clk`` to ``clk`` (137 endpoints), and the flow's worst setup slacks at SS are 517.1 and 327.3 ps, so hold sets the bound (runs/crossing-1.rst). A late ``axi_clk`` takes from the first hold slack and a late ``clk`` from the second. The ECO holds both against the allowance below. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
+The crossing paths set the skew allowed between the two pins. From release 1.2 the sign-off of the block adds 25 ps to the uncertainty of every path between the two clocks, for setup and hold (``constraints/sru_crossing.sdc``), so the sign-off command itself times the allowance at each corner. In release 1.2's sign-off the worst hold path captured by ``axi_clk`` at FF, crossings included, keeps 11.0 ps beyond it and the worst captured by ``clk`` 7.4 ps (runs/eco-1.rst). Release 1.1's figures, 26.6 and 25.3 ps of hold against 8 ps of uncertainty, came from a timing session outside the project's scripts (runs/crossing-1.rst). A late ``axi_clk`` takes from the first hold slack and a late ``clk`` from the second. The ECO holds both against the allowance below. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
 
 The block's clock trees are balanced against each other at the crossing registers. In the ECO layout ``clk`` reaches the flip-flops 304.6 to 332.9 ps after its pin at SS (mean 318.1 ps) and ``axi_clk`` 330.1 to 344.7 ps (mean 341.5 ps), by the flow's report with both corners loaded. At FF the means are 152.1 and 158.1 ps. The Liberty views carry these delays in the timing of the ports.
 
@@ -277,6 +277,24 @@ Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
 ====== =========== ============ ================================
 
 To return from shift to functional mode, ``scan_en`` is taken low and both resets are applied for their minimum lengths before the first functional transfer.
+
+Release 1.2
+-----------
+
+Release 1.2 changes wires and vias only. Its base layers, cells, placement, pins, abstract (the LEF is byte for byte release 1.1's) and clock trees are release 1.1's, as the sign-off of the ECO checks. A chip built with release 1.1 renews these masks:
+
+================ ===============================================================
+Layers           Change
+================ ===============================================================
+M1, V1           landings of new V1 cuts on the pins of the spares used
+M2, V2, M3       new nets and the rerouted old D nets and tie nets (37 to 41 changes each)
+V3, M4           25 changes
+V4, M5           15 changes
+V5, M6           3 joins to tapped nets that run on M6
+V6, M7           1 join to the AXI reset net on M7, away from the reserved tracks
+================ ===============================================================
+
+V7, M8, V8 and M9 are unchanged, and no wire lies above M7. The Liberty views change in the timing of the AXI read data and of STATUS. The ECO uses 20 spares in groups ``spare_3_3``, ``spare_3_4``, ``spare_4_3`` and ``spare_4_4`` (runs/eco-1.rst). The flip-flop ``spare_4_4_flop1`` now holds STALLED. It stays off the scan chains, so the chains and their lengths are unchanged, and it is not tested by scan.
 
 Spare cells
 -----------

@@ -412,7 +412,7 @@ Release 1.2 adds STATUS bit 4, STALLED, and reads ID as 0x5352_0002 (doc/interfa
 
 Release 1.1's RTL and scripts are unchanged, so make rebuilds its layout (``build/flow/7_eco.def``) exactly. The change is a patch in ``eco/stalled.patch`` to the RTL and the testbench, which make applies to a copy under ``build/eco``. The model reads neither STATUS nor ID and is unchanged. The patched RTL is synthesized on its own only for the equivalence checks. The layout's change is the gate-level form of the patch in ``eco/stalled_cells.tcl``, and ``flow/eco_metal.tcl`` applies it to release 1.1's routed database (``make flow-metal``).
 
-The patch needs 21 cells: one flip-flop for STALLED, four gates for its next state, eleven gates that decode word 0 (ID) and word 2 (STATUS) of the read address and change read data bits 0, 1 and 4, and one buffer. We mapped it by hand onto the spare kinds. It leaves the read multiplexer of the netlist as it is and puts gates in front of the D pins of ``read_data_q[0]``, ``[1]`` and ``[4]``:
+The patch needs 20 cells: one flip-flop for STALLED, four gates for its next state, fourteen gates that decode word 0 (ID) and word 2 (STATUS) of the read address and change read data bits 0, 1 and 4, and one buffer. We mapped it by hand onto the spare kinds. It leaves the read multiplexer of the netlist as it is and puts gates in front of the D pins of ``read_data_q[0]``, ``[1]`` and ``[4]``:
 
 ================ ===============================================================================
 Bit              New next state, from the old one
@@ -440,10 +440,11 @@ The reference model (model/sru_model.sv) is an untimed SystemVerilog package tha
 
 The RTL also asserts, in every RTL run, the rules that the ports cannot show: a capture of the window-row or self-guided memories never loads at the end of a stalled cycle, the upscaler's intake state and preload never load at the end of a stalled cycle in which their lane group lacks no word, and the window never enters the below-edge mode at depth 0. Each assertion sits at the gated clock of the registers that it protects. Both simulators report them on copies of the RTL with the gating change undone (runs/gating-1.rst).
 
-The sign-off mutation check (commit 6e1677e) passes with 27 of 30 mutants caught over all modules and 19 of 20 in control logic. The mutants run on netlists, which hold no assertions. Four survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
+The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, on release 1.1's configuration and on release 1.2's patched RTL alike (runs/release-1.2.rst). The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
 
 - the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the RTL asserts in every run that the state is never entered;
 - the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take;
-- the window-row capture's stall term stuck at 0 makes the capture load again in stalled cycles, where nothing reads it, and the repeated read restores the word before the stall ends, so only power changes; the RTL assertion on the capture reports it in RTL runs;
-- the intake's lack decode with its lookahead-count term stuck at 1 lets the reconstruction intake take lookahead words in stalls caused elsewhere, which changes the cycles in which the block accepts reconstruction words, which the interface leaves free, and never the words' use; the RTL assertion uses the same decode, so this weakness of the checks stays open.
+- the window-row capture's stall term stuck at 0 makes the capture load again in stalled cycles, where nothing reads it, and the repeated read restores the word before the stall ends, so only power changes; the RTL assertion on the capture reports it in RTL runs.
+
+A fourth survived up to release 1.1: the intake's lack decode with its lookahead-count term stuck at 1, which lets the reconstruction intake take words in stalls caused elsewhere. From release 1.2 the interface fixes when ``rec_ready`` is high in such a stall (doc/interface.rst, "Reconstruction words in a stall"), and the bench's backpressure run checks it at the ports, which catches that mutant in both simulators.
 
