@@ -177,3 +177,43 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 18,071
      - release-1.1.rst
+   * - eco-1
+     - 2d09581
+     - metal-only ECO of release 1.1's routed layout on 20 spares (release 1.2)
+     - +38.4 (sign-off)
+     - 0
+     - +7.4 (sign-off); crossings at FF with 25 ps added: +19.0 and +22.1 (flow)
+     - none
+     - 0
+     - 18,071
+     - eco-1.rst
+   * - signoff-7
+     - 2d09581
+     - whole sign-off of sru_eco with --record (first rows of the configuration)
+     - +38.4
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 18,071
+     - eco-1.rst
+   * - signoff-8
+     - 53a3dd3
+     - whole sign-off of sru with --record after the bench's new draws
+     - +38.4
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 18,071
+     - release-1.2.rst
+   * - release-1.2
+     - 79cc5db
+     - make signoff of both configurations from a clean checkout, views of both releases, release run of sru_eco
+     - +38.4
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 18,071
+     - release-1.2.rst
