@@ -72,6 +72,8 @@ module sru
   logic        solving;
   logic        record_sent;
   logic [31:0] span_cycles;
+  logic        span_on;
+  logic        status_stall;   // stall copy that STATUS samples
 
   sru_regs u_regs (
     .clk           (clk),
@@ -97,6 +99,8 @@ module sru
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .core_idle     (core_idle),
+    .span_on       (span_on),
+    .stall         (status_stall),
     .column_start  (column_start),
     .cfg           (cfg),
     .solving       (solving),
@@ -194,6 +198,9 @@ module sru
     .stall_sgr     (stall_sgr)
   );
 
+  // STALLED samples the first candidate's copy, which the layout places beside the registers.
+  assign status_stall = stall_sgr[0];
+
   // UPSCALER
   logic [1:0]  lane_count;
   logic [59:0] lane_head;
@@ -231,6 +238,7 @@ module sru
     .window_busy  (window_busy),
     .pipe_busy    (pipe_busy),
     .core_idle    (core_idle),
+    .span_on      (span_on),
     .span_cycles  (span_cycles)
   );
 

@@ -27,6 +27,8 @@ module sru_regs
   output logic [1:0]  s_axi_rresp,
 
   input  logic        core_idle,
+  input  logic        span_on,        // the column's upscaled samples under way
+  input  logic        stall,          // a region's registered stall copy
   output logic        column_start,
   output cfg_t        cfg,
   input  logic        solving,
@@ -50,7 +52,7 @@ module sru_regs
   localparam logic [3:0] INDEX_SPAN_CYCLES = 4'd12;
   localparam logic [3:0] INDEX_UNMAPPED = 4'd15;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5352_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h5352_0002;
 
   function automatic logic [3:0] word_index(input logic [11:0] address);
     if (address[11:6] == 6'd0) begin
@@ -391,6 +393,7 @@ module sru_regs
   logic        read_data_gclk;
   logic        running_q;
   logic        solving_q;
+  logic        stalled_q;
   logic [15:0] records_q;
 
   assign read_take = s_axi_arvalid & arready_q;
@@ -411,7 +414,7 @@ module sru_regs
     read_word = 32'd0;
     case (word_index(s_axi_araddr))
       INDEX_ID: read_word = BLOCK_ID;
-      INDEX_STATUS: read_word = {28'd0, core_reset_q, solving_q, running_q, pending_q};
+      INDEX_STATUS: read_word = {27'd0, stalled_q, core_reset_q, solving_q, running_q, pending_q};
       INDEX_RECORDS: read_word = {16'd0, records_q};
       INDEX_PLANE: read_word = plane_word;
       INDEX_WIDTH: read_word = width_word;
@@ -487,6 +490,19 @@ module sru_regs
   end
 
   assign column_start = column_start_q;
+
+  // STALL RECORD
+  // Only holds between the column's first and last upscaled sample count, the cycles that
+  // SPAN_CYCLES measures. Every column waits for its first words after the take.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      stalled_q <= 1'b0;
+    end else if (take) begin
+      stalled_q <= 1'b0;
+    end else if (span_on & stall) begin
+      stalled_q <= 1'b1;
+    end
+  end
 
   // SNAPSHOT
   logic        shadow_chroma_q;

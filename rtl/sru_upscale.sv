@@ -30,6 +30,7 @@ module sru_upscale
   input  logic        window_busy,
   input  logic        pipe_busy,
   output logic        core_idle,
+  output logic        span_on,       // between the column's first and last upscaled sample
   output logic [31:0] span_cycles
 );
 
@@ -1026,6 +1027,7 @@ module sru_upscale
     end
   end
 
+  assign span_on = span_on_q;
   assign span_cycles = span_q;
 
   // IDLE

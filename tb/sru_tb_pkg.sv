@@ -21,12 +21,13 @@ package sru_tb_pkg;
   localparam logic [11:0] ADDR_SPAN             = 12'h030;
 
   localparam int REGISTERS = 13;
-  localparam logic [31:0] ID_VALUE = 32'h5352_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5352_0002;
 
   localparam int STATUS_PENDING    = 0;
   localparam int STATUS_RUNNING    = 1;
   localparam int STATUS_SOLVING    = 2;
   localparam int STATUS_CORE_RESET = 3;
+  localparam int STATUS_STALLED    = 4;
 
   function automatic bit reg_is_config(int index);
     return index >= 4 && index <= 11;
