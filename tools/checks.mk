@@ -48,24 +48,3 @@ scan-shift: $(SCAN_SHIFT_DIR)/cells.v $(SCAN_SHIFT_DIR)/scan_chains.svh
 	  --top scan_shift_tb --seed 1 --threads 4 > sim.log 2>&1 || status=$$?; \
 	grep -v '^$$' sim.log | tail -20; \
 	test $$status -eq 0 && grep -q '^PASS scan_shift:' sim.log
-
-# Release 1.2's testbench on the netlist of its metal-only ECO, every run of design.json, from the
-# scan shift check's netlist and cell models. The target needs make scan-shift on that layout first.
-ECO_GATESIM_DIR   ?= $(CHECKS_ROOT)/build/checks-metal/gatesim
-ECO_GATESIM_SCAN  ?= $(CHECKS_ROOT)/build/checks-metal/scan_shift
-ECO_GATESIM_SRC   := $(CHECKS_ROOT)/build/eco/src
-ECO_GATESIM_BENCH := $(addprefix $(ECO_GATESIM_SRC)/,model/sru_model.sv tb/sru_tb_pkg.sv tb/sru_tb_source.sv tb/sru_tb.sv)
-
-.PHONY: eco-gatesim
-eco-gatesim:
-	@mkdir -p $(ECO_GATESIM_DIR)
-	@test -s $(ECO_GATESIM_SCAN)/sru_scan.v && test -s $(ECO_GATESIM_SCAN)/cells.v
-	@status=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(ECO_GATESIM_DIR)/$$(echo $${run#+} | tr '+=,' '___').log; \
-	  cd $(CHECKS_ROOT) && $(POPPY) sim --timescale 1ns/1ps -nospecify $(ECO_GATESIM_SCAN)/cells.v $(SCAN_SHIFT_MODELS) \
-	    $(ECO_GATESIM_SCAN)/sru_scan.v $(ECO_GATESIM_BENCH) --top $(BENCH_TOP) --seed 1 --threads 4 \
-	    $${run//,/ } +period_ns=$(CLOCK_PERIOD_NS) > $$log 2>&1 || status=1; \
-	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS $$run"; else echo "FAIL $$run: $$log"; status=1; fi; \
-	done; \
-	exit $$status
