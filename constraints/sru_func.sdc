@@ -9,6 +9,15 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The integration notes allow 25 ps of skew between the clk and axi_clk pins. It is added to the
+# uncertainty of every path between the two clocks, for setup and for hold, so that repair and
+# every corner of sign-off see it.
+set pin_skew 25
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {28 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

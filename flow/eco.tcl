@@ -18,8 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# In the crossing pass the paths between clk and axi_clk also keep hold against the skew that the
-# integration notes allow between the two clock pins, on top of the SDC's uncertainty. That pass
+# In the crossing pass the paths between clk and axi_clk keep hold against the SDC's 8 ps and
+# the given pin skew, which is 2 ps over the SDC's own allowance between the two clocks. That pass
 # loads the fast corner alone, because with both corners loaded the generated clock's latency
 # mixes them and the crossings read some 13 ps better than sign-off reads them.
 if {[info exists ::env(ECO_CROSSING_SKEW)] && $::env(ECO_CROSSING_SKEW) ne ""} {

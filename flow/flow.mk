@@ -182,70 +182,15 @@ $(FLOW_DIR)/7_eco_report.log: $(FLOW_DIR)/7_eco.def $(FLOW_REPORT_SCRIPTS)
 	$(FLOW_PNR_ECO) REPORT_ODB=6_final.odb REPORT_SDC=6_1_fill.sdc REPORT_PARASITICS=extracted \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=7_eco_report run > $@ 2>&1
 
-# METAL-ONLY ECO
-# Release 1.2 rewires spare cells of release 1.1's layout, which the stages above rebuild
-# unchanged, and routes on metal and via layers alone. It runs as a flow variant of its own, so
-# that the final stage's report, netlist and GDS merge run on its result.
-FLOW_METAL       := $(FLOW_DIR)/results/asap7/sru/metal
-FLOW_PNR_METAL    = $(FLOW_PNR) FLOW_VARIANT=metal
-FLOW_METAL_CELLS := $(FLOW_ROOT)/eco/stalled_cells.tcl
-
-# New nets are routed on M5 and below. Nets that the ECO only taps keep their wires, so the
-# router joins them where their wires lie, at most a few vias above M5.
-FLOW_METAL_TOP_LAYER := M5
-
-.PHONY: flow-metal
-flow-metal: $(FLOW_DIR)/8_metal.def $(FLOW_DIR)/8_metal.gds
-
-$(FLOW_DIR)/8_metal.def: $(FLOW_DIR)/7_eco.def $(FLOW_METAL_CELLS) $(FLOW_ROOT)/flow/eco_metal.tcl
-	rm -rf $(FLOW_METAL)
-	$(FLOW_PNR_METAL) ECO_ODB=$(FLOW_ECO)/6_final.odb ECO_CELLS=$(FLOW_METAL_CELLS) \
-	  ECO_TOP_LAYER=$(FLOW_METAL_TOP_LAYER) \
-	  ECO_RECORD=$(FLOW_DIR)/8_metal_spares.txt \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=8_metal run \
-	  > $(FLOW_DIR)/8_metal.log 2>&1
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_METAL)/6_1_fill.sdc
-	$(FLOW_PNR_METAL) do-6_report
-	cp $(FLOW_METAL)/6_final.v $(FLOW_DIR)/8_metal.v
-	cp $(FLOW_METAL)/6_final.def $@
-
-# Slack of the stall copy that STATUS reads, of the crossings and of each new net, before and
-# after the ECO, one corner a session, with the release 1.2 constraints.
-FLOW_PATHS_SDC := $(FLOW_ROOT)/constraints/sru_func.sdc $(FLOW_ROOT)/constraints/sru_crossing.sdc
-
-.PHONY: flow-metal-paths
-flow-metal-paths: $(FLOW_DIR)/8_metal.def
-	for layout in eco metal; do for corner in slow fast; do \
-	  $(FLOW_PNR) FLOW_VARIANT=$$layout CORNERS=$$corner PATHS_ODB=$(FLOW_DIR)/results/asap7/sru/$$layout/6_final.odb \
-	    'PATHS_SDC=$(FLOW_PATHS_SDC)' PATHS_SPEF=$(FLOW_DIR)/paths_$${layout}_$$corner.spef RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_paths.tcl \
-	    RUN_LOG_NAME_STEM=paths_$$corner run > $(FLOW_DIR)/paths_$${layout}_$$corner.log 2>&1 || exit 1; \
-	  grep '^PATHS' $(FLOW_DIR)/paths_$${layout}_$$corner.log | sed "s/^PATHS/$$layout $$corner/"; \
-	done; done
-
-$(FLOW_DIR)/8_metal.v: $(FLOW_DIR)/8_metal.def
-	@test -f $@
-
-$(FLOW_DIR)/8_metal_spares.txt: $(FLOW_DIR)/8_metal.def
-	@test -f $@
-
-$(FLOW_DIR)/8_metal.gds: $(FLOW_DIR)/8_metal.def
-	$(FLOW_ORFS) FLOW_VARIANT=metal do-gds
-	cp $(FLOW_METAL)/6_final.gds $@
-
 # VIEWS
-# The hand-off views are written from release 1.2's layout, the metal-only ECO, or with
-# VIEW_LAYOUT=eco from release 1.1's, each corner's Liberty and SPEF in a session of its own, from the functional SDC without its set_driving_cell lines. The timing
-# model would otherwise count the driving cell into every arc from the clock port. The hand-off
-# SDCs are the committed ones, rewritten for the block's boundary.
-VIEW_LAYOUT    ?= metal
+# The hand-off views are written from the layout after the ECO stage, each corner's Liberty and
+# SPEF in a session of its own, from the functional SDC without its set_driving_cell lines. The
+# timing model would otherwise count the driving cell into every arc from the clock port. The
+# hand-off SDCs are the committed ones, rewritten for the block's boundary.
+VIEW_LAYOUT    := eco
 VIEW_DIR       ?= $(FLOW_ROOT)/build/views
-ifeq ($(VIEW_LAYOUT),metal)
-VIEW_STAGE     := 8_metal
-VIEW_RTL_TOP   := $(FLOW_ROOT)/build/eco/src/rtl/sru.sv
-else
 VIEW_STAGE     := 7_eco
 VIEW_RTL_TOP   := $(FLOW_ROOT)/rtl/sru.sv
-endif
 VIEW_WORK      := $(VIEW_DIR)/work
 VIEW_CORNERS   := slow typical fast
 VIEW_MODES     := func shift
@@ -384,7 +329,7 @@ flow-picture: $(FLOW_DIR)/3_place.def
 	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/sru_place.png IMAGE_WIDTH=900 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 
-flow-picture-final: $(FLOW_DIR)/8_metal.def
+flow-picture-final: $(FLOW_DIR)/7_eco.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
 	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/sru_final.png IMAGE_WIDTH=900 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final run
