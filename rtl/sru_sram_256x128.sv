@@ -18,12 +18,25 @@ module sru_sram_256x128 (
   logic [BITS-1:0] macro_rdata;
   logic read_q;
   logic repeat_read;
+  logic macro_ce;
+  logic macro_clk;
 
   // REPEATED READ
   // A read whose next cycle is stalled is captured only after the stall. The flag holds through the
   // stall, and the last stalled cycle reads the word again, at the address that the owner shows
   // while stalled.
   assign repeat_read = read_q & stall & ~stall_ahead;
+  assign macro_ce = ce | repeat_read;
+
+  // MACRO CLOCK
+  // The macro draws its clock energy on every edge, accessed or not, so its clock runs only in
+  // the cycles of an access.
+  sru_clock_gate u_macro_gate (
+    .clk     (clk),
+    .en      (macro_ce),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
 
   // MACRO
   fakeram_256x128 u_macro (
@@ -31,8 +44,8 @@ module sru_sram_256x128 (
     .addr_in (addr),
     .we_in   (we & ~repeat_read),
     .wd_in   (wdata),
-    .clk     (clk),
-    .ce_in   (ce | repeat_read)
+    .clk     (macro_clk),
+    .ce_in   (macro_ce)
   );
 
   // READ FLAG

@@ -15,6 +15,17 @@ module sru_sram_64x256 (
 
   logic [BITS-1:0] macro_rdata;
   logic read_q;
+  logic macro_clk;
+
+  // MACRO CLOCK
+  // The macro draws its clock energy on every edge, accessed or not, so its clock runs only in
+  // the cycles of an access.
+  sru_clock_gate u_macro_gate (
+    .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
 
   // MACRO
   fakeram7_64x256 u_macro (
@@ -22,7 +33,7 @@ module sru_sram_64x256 (
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 
