@@ -81,6 +81,10 @@ export SRU_CLOCK_DELAY_CELL = BUFx6f_ASAP7_75t_R
 export SRU_SRAM_CLOCK_CELL  = BUFx12f_ASAP7_75t_R
 export SRU_PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 
+# The gate in front of each SRAM drives the macro's 25 fF clock pin alone. The wrapper's ICGx2
+# takes about 75 ps to do so at SS and ICGx5 about 46, so cts_post.tcl puts in the stronger one.
+export SRU_SRAM_GATE_CELL   = ICGx5_ASAP7_75t_L
+
 # The skew bound is the budget's 25 ps. A slew aim of 70 ps at SS keeps the clock pins under
 # 60 ps at TT.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 70

@@ -5,9 +5,10 @@ proc center {box} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, so its 25 fF pin slows no leaf of
-# the registers. The buffer hangs on the net above the ungated leaves whose driver lies
-# nearest, and climbs the tree while the SRAM is clocked more than 10 ps after those flops.
+# Each SRAM gets a buffer of its own beside its clock pin, or beside the clock pin of the gate
+# in front of it, so that no leaf of the registers drives the SRAM's 25 fF pin. The buffer hangs
+# on the net above the ungated leaves whose driver lies nearest, and climbs the tree while the
+# SRAM is clocked more than 10 ps after those flops.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -49,7 +50,7 @@ puts [format "Clock tree: ungated flops of the SRAMs' clock at %.1f ps (SS, late
 
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
-  lassign $entry pin root
+  lassign $entry pin root sram
   lassign [center [$pin getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
@@ -63,16 +64,23 @@ foreach entry $::sram_clock_pins {
   }
   $pin connect [$block findNet $best]
 
-  # Just outside the macro, level with the pin, on the side that the pins face.
-  set macro [[$pin getInst] getBBox]
-  if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
-    set x [expr {[$macro xMin] - 2 * $dbu}]
-  } else {
-    set x [expr {[$macro xMax] + 2 * $dbu}]
+  # Just outside the macro, level with the pin, on the side that the pins face, or at the gate.
+  set load [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  if {![[[$pin getInst] getMaster] isBlock]} {
+    [$pin getInst] swapMaster [[ord::get_db] findMaster $::env(SRU_SRAM_GATE_CELL)]
   }
-  set sram [[$pin getInst] getName]
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    set macro [[$pin getInst] getBBox]
+    if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
+      set x [expr {[$macro xMin] - 2 * $dbu}]
+    } else {
+      set x [expr {[$macro xMax] + 2 * $dbu}]
+    }
+  } else {
+    set x $pin_x
+  }
   set buffer [insert_buffer -buffer_cell $::env(SRU_SRAM_CLOCK_CELL) \
-    -load_pins [get_pins "$sram/clk"] \
+    -load_pins [get_pins $load] \
     -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name clkbuf_sram -net_name clknet_sram]
   set input [[$block findInst [get_full_name $buffer]] findITerm A]

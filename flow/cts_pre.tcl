@@ -10,9 +10,17 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+
+  # An SRAM whose clock comes through its own gate stays on the gate's output, and the gate's
+  # clock pin is set aside in its place.
   set pin [$inst findITerm clk]
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set pin [[$iterm getInst] findITerm CLK]
+    }
+  }
   set net [$pin getNet]
-  lappend ::sram_clock_pins [list $pin [$net getName]]
+  lappend ::sram_clock_pins [list $pin [$net getName] [$inst getName]]
 
   # The flops on the same net as the SRAM share its clock, ungated and in phase.
   foreach iterm [$net getITerms] {
@@ -26,7 +34,7 @@ foreach inst [$block getInsts] {
   }
   $pin disconnect
 }
-puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins set aside,\
+puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins or their gates' set aside,\
   [llength $::free_clock_sinks] ungated flops on their net."
 
 # CLOCK WIRES

@@ -29,6 +29,21 @@ if {[info exists ::env(ECO_CROSSING_SKEW)] && $::env(ECO_CROSSING_SKEW) ne ""} {
   puts "ECO: hold uncertainty between clk and axi_clk $crossing_uncertainty ps"
 }
 
+# The shift pass repairs hold only on the scan paths, into the flops' SI pins, which the shift
+# mode alone times. Every other endpoint has the same hold paths in both modes and is repaired by
+# the functional passes, which also see its setup at 943 ps. Left in, the shift pass once put six
+# hold buffers on an SRAM write-data input and broke its setup by 53 ps.
+if {[info exists ::env(ECO_HOLD_SCOPE)] && $::env(ECO_HOLD_SCOPE) eq "scan"} {
+  set functional {}
+  foreach pin [all_registers -data_pins] {
+    if {![string match */SI [get_full_name $pin]]} {
+      lappend functional $pin
+    }
+  }
+  set_false_path -hold -to $functional
+  puts "ECO: hold repaired only on scan paths, [llength $functional] functional endpoints left out"
+}
+
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)

@@ -146,7 +146,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def
 # ECO
 # The ECO repairs the routed layout in each mode in turn: with the flow's SDC, in which scan_en
 # is free, then the paths between clk and axi_clk at the fast corner alone against the pin skew
-# that the integration notes allow, and then with the shift SDC, which alone times scan_in. The
+# that the integration notes allow, and then the scan paths' hold with the shift SDC, which alone
+# times scan_in. The
 # crossing pass reads the committed functional SDC, because the flow's copy names the slow
 # corner's library in its set_driving_cell lines. It runs as a flow variant of
 # its own, so that the final stage's report, netlist and GDS merge can run on its result. Where
@@ -163,7 +164,7 @@ $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/6_final.def $(FLOW_SHIFT_SDC) $(FLOW_ROOT)/fl
 	  ECO_ODB=$(FLOW_ECO)/7_eco_func.odb ECO_SDC=$(FLOW_SDC) \
 	  ECO_OUTPUT=7_eco_crossing RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_crossing run \
 	  > $(FLOW_DIR)/7_eco_crossing.log 2>&1
-	$(FLOW_PNR_ECO) ECO_ODB=$(FLOW_ECO)/7_eco_crossing.odb ECO_SDC=$(FLOW_SHIFT_SDC) \
+	$(FLOW_PNR_ECO) ECO_ODB=$(FLOW_ECO)/7_eco_crossing.odb ECO_SDC=$(FLOW_SHIFT_SDC) ECO_HOLD_SCOPE=scan \
 	  ECO_OUTPUT=6_1_fill RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco_shift run \
 	  > $(FLOW_DIR)/7_eco_shift.log 2>&1
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO)/6_1_fill.sdc

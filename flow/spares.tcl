@@ -9,6 +9,7 @@ set die   [$block getDieArea]
 # Kind, master, count and the tie cell that holds the inputs. Every spare is RVT, the Vt of most
 # neighbours, which draws no threshold implant and so can leave no narrow implant shape beside one.
 set contents {
+  gate   ICGx1_ASAP7_75t_R   1 tielo
   flop   SDFHx1_ASAP7_75t_R  2 tielo
   xor    XOR2x2_ASAP7_75t_R  2 tielo
   aoi    AOI22x1_ASAP7_75t_R 2 tiehi
@@ -27,8 +28,10 @@ foreach {kind master_name count tie} $contents {
   }
 }
 
-# The spare flops hang on the clock port's net, so the tree builder balances them with the other
-# registers and an ECO needs no clock wire. The tree comes out later and larger for it.
+# The group's clock gate hangs on the clock port's net, and the group's flops on the gate's
+# output, so an ECO needs no clock wire. Both the gate's enable and its test enable sit on the
+# group's low tie, so the flops take no edge, in shift too, until an ECO moves the enable to the
+# high tie. The tree builder then balances one gate a group instead of two idle flops.
 set clock_net [[$block findBTerm clk] getNet]
 
 # ROWS
@@ -266,8 +269,9 @@ foreach point [lsort -index 0 -integer [lsort -index 1 -integer $points]] {
   }
 
   # TIES
-  # Inputs go to the group's own tie cells and outputs stay open. The flops stay free of
-  # dont_touch, because the tree builder cannot connect a dont_touch sink.
+  # Inputs go to the group's own tie cells and outputs stay open, but for the gate's output,
+  # which clocks the flops. The gate and the flops stay free of dont_touch, because the tree
+  # builder cannot connect a dont_touch sink.
   foreach tie {tielo tiehi} {
     set net($tie) [odb::dbNet_create $block "$prefix${tie}_net"]
     foreach iterm [[lindex [dict get $cells ${tie}0] 0] getITerms] {
@@ -276,6 +280,9 @@ foreach point [lsort -index 0 -integer [lsort -index 1 -integer $points]] {
       }
     }
   }
+  set gate_clock [odb::dbNet_create $block "${prefix}clock_net"]
+  $gate_clock setSigType CLOCK
+  [[lindex [dict get $cells gate0] 0] findITerm GCLK] connect $gate_clock
   dict for {name entry} $cells {
     lassign $entry inst tie
     if {$tie eq {}} {
@@ -286,13 +293,15 @@ foreach point [lsort -index 0 -integer [lsort -index 1 -integer $points]] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        $iterm connect $clock_net
-      } else {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
         $iterm connect $net($tie)
+      } elseif {[string match flop* $name]} {
+        $iterm connect $gate_clock
+      } else {
+        $iterm connect $clock_net
       }
     }
-    if {![string match flop* $name]} {
+    if {![string match flop* $name] && ![string match gate* $name]} {
       $inst setDoNotTouch 1
     }
   }
