@@ -243,6 +243,7 @@ set spare_gated 0
 set spare_stall 0
 set used_lines {}
 set used_ungated 0
+set spare_clocks {}
 set prefixes [dict create]
 set family_of [dict create]
 set gate_flops [dict create]
@@ -283,6 +284,7 @@ foreach inst [$block getInsts] {
     incr spare_gated $behind_gate
     incr spare_stall $behind_stall
     dict incr spare_roots $root
+    lappend spare_clocks [list [$inst getName] $gates]
     continue
   }
   dict incr roots $root
@@ -293,6 +295,48 @@ foreach inst [$block getInsts] {
   dict set prefixes $prefix [lmap total [dict get $prefixes $prefix] count [list 1 $behind_gate $behind_stall] {
     expr {$total + $count}
   }]
+}
+
+# SPARE GATES
+# Each spare flop takes its clock from its own group's gate alone. The gate's enable and test
+# enable sit on the group's tie cells, and on the low tie while no flop of the group is in use,
+# so that idle spares take no clock edge.
+proc tie_kind {net} {
+  set source [driver $net]
+  if {$net == "NULL" || $source == "NULL" || ![spare_cell [[$source getInst] getName]]} {
+    return ""
+  }
+  switch -glob -- [[[$source getInst] getMaster] getName] {
+    TIELO* { return low }
+    TIEHI* { return high }
+  }
+  return ""
+}
+
+set spare_gate_faults {}
+set spare_gates [dict create]
+foreach entry $spare_clocks {
+  lassign $entry name gates
+  regexp {^(.*_)flop\d+$} $name -> group
+  set gate [lindex $gates 0]
+  if {[llength $gates] != 1 || ![string match ${group}gate* [$gate getName]]} {
+    lappend spare_gate_faults "$name (clocked through [llength $gates] gates, [join [lmap gate $gates {$gate getName}] {, }], not its group's gate alone)"
+    continue
+  }
+  dict set spare_gates [$gate getName] $group
+}
+dict for {name group} $spare_gates {
+  set gate [$block findInst $name]
+  set enable [tie_kind [[$gate findITerm ENA] getNet]]
+  set test [tie_kind [[$gate findITerm SE] getNet]]
+  set in_use [llength [lsearch -all -glob [dict keys $used] ${group}flop*]]
+  if {$test ne "low" || $enable eq "" || ($enable eq "high" && !$in_use) || ($enable eq "low" && $in_use)} {
+    lappend spare_gate_faults "$name (enable on a [expr {$enable eq {} ? {net other than a spare tie} : "$enable tie"}], test enable on a [expr {$test eq {} ? {net other than a spare tie} : "$test tie"}], $in_use flops of the group in use)"
+  }
+}
+puts [format "INFO spare gates %d, %d faults" [dict size $spare_gates] [llength $spare_gate_faults]]
+foreach fault [lrange $spare_gate_faults 0 9] {
+  puts "INFO spare gate fault: $fault"
 }
 
 proc percent {part whole} {
@@ -335,8 +379,9 @@ foreach line $used_lines {
 puts [format "INFO gated %d of %d flops, %.2f%%" $gated $flops [percent $gated $flops]]
 
 set share [percent $stall_gated $flops]
-set passed [expr {$flops > 0 && [dict size $family_of] > 0 && $share >= $limit}]
+set passed [expr {$flops > 0 && [dict size $family_of] > 0 && $share >= $limit && [llength $spare_gate_faults] == 0}]
 set used_note [expr {[dict size $used] ? ", used spares counted as functional flops: [join [dict keys $used] {, }]" : ""}]
-puts [format "%s clock_gating: %d of %d flops behind stall-driven gates, %.2f%% (at least %.0f%%), %d of the flops spares%s" \
-  [expr {$passed ? "PASS" : "FAIL"}] $stall_gated $flops $share $limit $spare_flops $used_note]
+puts [format "%s clock_gating: %d of %d flops behind stall-driven gates, %.2f%% (at least %.0f%%), %d of the flops spares behind %d spare gates, %d spare gate faults%s" \
+  [expr {$passed ? "PASS" : "FAIL"}] $stall_gated $flops $share $limit $spare_flops [dict size $spare_gates] \
+  [llength $spare_gate_faults] $used_note]
 exit [expr {!$passed}]

@@ -92,3 +92,8 @@ reason = "the synchronizer flip-flops stay out of the scan chains, so in shift t
 
 [power]
 workload = "test=workload"
+
+# Release 2.0's power target on the sustained workload at TT, on top of the specification's.
+[[goal]]
+figure = "power_mw"
+max = 54.0
