@@ -132,3 +132,29 @@ $(SIM_DIR)/passed: $(SIM_DIR)/inputs.sha256
 
 .PHONY: FORCE
 FORCE:
+
+# RELEASE 1.2 AGAINST HEAD
+# Release 1.2's function is the RTL of commit 1a34a0a, where its patch was folded in. Its reference
+# is proved against the synthesized netlist of HEAD's RTL, with the same libraries and hints as the
+# synthesis proof. The job has a verdict either way, and the target fails only when eqcheck gives
+# none (exit 2 and above); the verdict and the points that differ are printed for the run record.
+EQUIV_RELEASE_COMMIT ?= 1a34a0a
+EQUIV_RELEASE_DIR    := $(EQCHECK_DIR)/release
+
+.PHONY: equiv-release
+equiv-release: $(SYNTH_DIR)/sru.v
+	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/in $(EQUIV_RELEASE_DIR)/old
+	cd $(TOOLS_ROOT) && git archive $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/old
+	cd $(EQUIV_RELEASE_DIR)/old && $(GATESYN) ref --top sru $(ref_libs) -o $(EQUIV_RELEASE_DIR)/in/ref.v \
+	  --findings $(EQUIV_RELEASE_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_RELEASE_DIR)/ref.log 2>&1
+	cp $(SYNTH_DIR)/sru.v $(EQUIV_RELEASE_DIR)/in/sru.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_RELEASE_DIR)/in/stages
+	sed 's|LIBERTY_FILES|$(call eqcheck_libs,$(SYNTH_LIBS) $(MACRO_LIBS))|' \
+	  $(TOOLS_ROOT)/tools/eqcheck/synth.yaml > $(EQUIV_RELEASE_DIR)/job.yaml
+	cd $(EQUIV_RELEASE_DIR) && status=0 && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
+	  echo $$status > exit_code
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); d = r.get("diagnosis") or {}; \
+	  print("equiv-release:", r["verdict"], "exit", r["exit_code"]); print("equiv-release:", r["why"]); \
+	  [print("equiv-release: differs at", f["golden"]) for f in d.get("failing", [])]; \
+	  print("equiv-release: undecided compare points", d.get("undecided", 0))' $(EQUIV_RELEASE_DIR)/report.json
+	@test $$(cat $(EQUIV_RELEASE_DIR)/exit_code) -le 1
