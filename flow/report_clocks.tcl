@@ -6,22 +6,29 @@ proc mean {values} {
 
 # CLOCK TREES
 # Latency is taken at the clock pins of the flops, late at SS and early at FF. Clock gates and
-# SRAMs are not counted as sinks.
+# SRAMs are not counted as sinks, nor are the flops that no edge reaches, the spare flops behind
+# their groups' closed gates.
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set late {}
   set early {}
+  set stopped 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} {
       continue
     }
-    lappend late [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      incr stopped
+      continue
+    }
+    lappend late $arrival
     lappend early [get_property $pin arrival_min_rise]
   }
   set late [lsort -real $late]
   set early [lsort -real $early]
-  puts [format "Clock %s: %d flops" $name [llength $late]]
+  puts [format "Clock %s: %d flops, %d more that no edge reaches" $name [llength $late] $stopped]
   puts [format "  insertion late (SS)  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
     [lindex $late 0] [mean $late] [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}]]
   puts [format "  insertion early (FF) min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
