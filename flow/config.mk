@@ -40,6 +40,7 @@ export SRU_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDFL* ICG*
 export DIE_AREA      = 0 0 221.184 146.880
 export CORE_AREA     = 2.16 2.16 219.024 144.720
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
+export SRU_PIN_TABLE = $(FLOW_ROOT)/flow/pins.txt
 
 export HOLD_ROOM_BUFFERS = 5
 export HOLD_ROOM_FILL    = 0.5

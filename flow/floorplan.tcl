@@ -263,3 +263,44 @@ set pin_spacing [expr {0.8 * min(($east_top - $core_south) / $east_pins, ($core_
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -min_distance [format %.3f $pin_spacing] {*}$excluded
+
+# RELEASED PINS
+# The encoder core is wired to the pins of the released abstract, so every signal pin goes back
+# to its place there (flow/pins.txt). The placer above still runs on the same constraints, and
+# the pins that it would have put elsewhere are counted.
+set pin_table [open $::env(SRU_PIN_TABLE)]
+set released [dict create]
+while {[gets $pin_table line] >= 0} {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 6} {
+    utl::error FLW 903 "Floorplan: unreadable line in the pin table: $line"
+  }
+  dict set released [lindex $line 0] [lrange $line 1 end]
+}
+close $pin_table
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $released $name]} {
+    utl::error FLW 904 "Floorplan: port $name is not in the pin table."
+  }
+  lassign [dict get $released $name] layer x1 y1 x2 y2
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[microns [$box xMin]] != $x1 || [microns [$box yMin]] != $y1} {
+    incr moved
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  dict unset released $name
+}
+if {[dict size $released]} {
+  utl::error FLW 905 "Floorplan: the pin table names ports that the design lacks: [dict keys $released]"
+}
+puts "Floorplan: every signal pin placed from the pin table, $moved of them away from the placer's place."
