@@ -102,8 +102,40 @@ foreach entry $::sram_clock_pins {
   lassign [lindex [lsort -real -index 0 $choices] 0] miss net gap
   $input disconnect
   $input connect $net
-  puts [format "Clock tree: %s/clk driven by %s from %s, %+.1f ps from the flops" \
-    $sram [get_full_name $buffer] [$net getName] $gap]
+
+  # An SRAM still clocked more than 5 ps late takes the earlier net that the climb reached, and
+  # delay buffers in front of its own buffer bring it back to within 5 ps. A late SRAM pin takes
+  # from the hold of its inputs, which need 50 ps and sit in a hold room that is nearly full,
+  # while an early one takes only from their setup, which has hundreds of ps to spare.
+  set delays 0
+  lassign [lindex [lsort -real -index 2 $choices] 0] miss early_net early_gap
+  if {$gap > 5.0 && $early_gap < -5.0} {
+    $input disconnect
+    $input connect $early_net
+    set net $early_net
+    set gap $early_gap
+    while {$gap < -5.0 && $delays < 8} {
+      set delay [get_full_name [insert_buffer -buffer_cell $::env(SRU_CLOCK_DELAY_CELL) \
+        -load_pins [get_pins [get_full_name $buffer]/A] \
+        -buffer_name clkbuf_sram_delay -net_name clknet_sram_delay]]
+      estimate_parasitics -placement
+      set next [expr {[get_property [get_pins "$sram/clk"] arrival_max_rise] - $target}]
+      if {$next > 5.0} {
+        # One more buffer would make the SRAM late, so it comes out again.
+        set delay_inst [$block findInst $delay]
+        set delay_out [[$delay_inst findITerm Y] getNet]
+        $input disconnect
+        $input connect [[$delay_inst findITerm A] getNet]
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_out
+        break
+      }
+      set gap $next
+      incr delays
+    }
+  }
+  puts [format "Clock tree: %s/clk driven by %s from %s through %d delay buffers, %+.1f ps from the flops" \
+    $sram [get_full_name $buffer] [$net getName] $delays $gap]
 }
 
 # TREE BALANCE
