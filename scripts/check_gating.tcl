@@ -275,6 +275,9 @@ foreach inst [$block getInsts] {
   incr stall_gated $behind_stall
 
   # Spare flops count like any other flop, and are reported apart. A used spare is a functional flop.
+  if {[spare_cell [$inst getName]]} {
+    lappend spare_clocks [list [$inst getName] $gates]
+  }
   if {[dict exists $used [$inst getName]]} {
     incr used_ungated [expr {!$behind_gate}]
     lappend used_lines [format "%s (%s in the ECO record), %s, clocked from %s" [$inst getName] \
@@ -284,7 +287,6 @@ foreach inst [$block getInsts] {
     incr spare_gated $behind_gate
     incr spare_stall $behind_stall
     dict incr spare_roots $root
-    lappend spare_clocks [list [$inst getName] $gates]
     continue
   }
   dict incr roots $root
@@ -302,8 +304,11 @@ foreach inst [$block getInsts] {
 # enable sit on the group's tie cells, and on the low tie while no flop of the group is in use,
 # so that idle spares take no clock edge.
 proc tie_kind {net} {
+  if {$net == "NULL"} {
+    return ""
+  }
   set source [driver $net]
-  if {$net == "NULL" || $source == "NULL" || ![spare_cell [[$source getInst] getName]]} {
+  if {$source == "NULL" || ![spare_cell [[$source getInst] getName]]} {
     return ""
   }
   switch -glob -- [[[$source getInst] getMaster] getName] {
