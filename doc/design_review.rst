@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. Release 2.0's change to the clocking plan, the SRAM clock gates, the spare groups' gates and the ECO's restricted shift pass, was reviewed by a reviewer who had no part in it and was given the requirements, the plan and the change, which gave cases P1 to P9. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - None needed in the RTL. The reader issues a read only once its last pair is taken or parked in its hold register, and the plan now says so.
      - ``edges``, ``random``; bench hold assertion on the parked boundary word
+   * - P1
+     - The climbing buffer of the SRAM clock left ``u_unit_sums`` 13.4 ps after its flip-flops, and its write-data input ``wd_in[204]`` kept +1.1 ps of hold at FF in sign-off, in a hold room already full, against +7.4 ps in release 1.2.
+     - moderate
+     - An SRAM still more than 5 ps late moves to the earlier net of the climb and gets delay buffers in front of its own buffer until it is within 5 ps (``flow/cts_post.tcl``).
+     - sign-off hold at FF (runs/power-3.rst)
+   * - P2
+     - With the macro's clock gated, a stall gives the macro no edge and the model keeps its output, so the repeated read in the stall's last cycle returns a word that the macro already shows. A mutant that drops it would survive.
+     - moderate
+     - None in the design. The repeated read stays, because the macros' views do not say that the output holds without an edge. The plan lists the weakness, and no such mutant was drawn.
+     - none (listed in doc/plan.rst, "Verification")
+   * - P3
+     - The clock-gating check left out spare flip-flops in use, so a group whose two flip-flops an ECO used with its gate still closed would pass.
+     - moderate
+     - Every spare flip-flop, used or not, now goes through the spare-gate rule.
+     - clock-gating check, seen failing on release 1.2's layout (124 faults, ``spare_4_4_flop1`` among them)
+   * - P4
+     - No equivalence run between release 1.2's RTL and release 2.0 can prove the change, because the macro's clock pin is a compare point and now carries the gated clock. Every setting tried ends at the five clock pins with the rest undecided.
+     - minor
+     - None needed. The plan says what the tool proved and what the release rests on instead.
+     - ``make equiv-release``, sign-off equivalence, every bench run
+   * - P5
+     - The spare gates sit on 15 leaf nets of their own, whose buffers draw 0.21 mW, so the spares save about 0.1 mW, not the 0.27 mW estimated.
+     - minor
+     - Figures corrected in the plan and the power record.
+     - sign-off power (runs/power-2.rst)
+   * - P6
+     - The flow's clock report read -inf for the insertion delay of ``clk``, from the spare flip-flops that take no edge.
+     - minor
+     - The report leaves out flip-flops with no clock arrival and counts them apart.
+     - flow report after the ECO stage
+   * - P7
+     - The clock-gating check called the driver of a spare gate's enable before testing for an unconnected net, and would stop with a Tcl error instead of a fault line.
+     - minor
+     - The test for an unconnected net comes first.
+     - clock-gating check
+   * - P8
+     - The plan said that no spare is a cell that the flow bars, and that a used spare counts as ungated. The spare gate is an ICG, which the flow bars, and a used spare now counts behind its gate.
+     - minor
+     - Plan reworded: the flow bars clock gates only so that repair never picks one, and a used spare counts as behind no stall-driven gate.
+     - none needed
+   * - P9
+     - The first sign-off of the change failed ``record``, with release 1.2's rows still in runs/signoff.csv.
+     - minor
+     - Rows renewed by the recording run of release 2.0.
+     - runs/signoff.csv

@@ -3,7 +3,7 @@ Integration notes
 
 ``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 943 ps, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Release 1.2 is a metal-only ECO of release 1.1's layout that adds STATUS bit 4 (STALLED) and reads ID as 0x5352_0002 (section "Release 1.2" below). Its placement, pins, abstract and clock trees are release 1.1's, so layout figures in these notes are measured on the ECO layout of release 1.1 (commit 2dda9fc, runs/release-1.1.rst) unless another run is named. Release 1.0 is commit ca66042.
+Release 2.0 is a new layout of release 1.2's function, with the same outline, pins, pin order and supply straps, that draws 51.0 mW on the sustained workload at TT against release 1.2's 57.3 mW (section "Release 2.0" below). Layout figures in these notes are release 2.0's (runs/release-2.0.rst) unless another run is named. Releases 1.0, 1.1 and 1.2 are commits ca66042, 2dda9fc and 79cc5db.
 
 Placement
 ---------
@@ -167,7 +167,7 @@ Reserved M7 tracks
 
 One M7 track in three, counted from the die's west edge, is left to the encoder core's buses over the whole height of the block. M7 runs north to south at a pitch of 0.064 um, and the kit's first M7 track lies 0.016 um from the west edge. The reserved tracks are therefore at x = 0.016 + k x 0.192 um for k = 0 to 1,151, the last at 221.008 um, and the core may use all 1,152 of them.
 
-- The block's router has only the two other tracks of each period, at 0.080 and 0.144 um plus multiples of 0.192 um. In the ECO layout none of the 6,474 routed M7 wire points lies on a reserved track, and the power straps sit on router tracks.
+- The block's router has only the two other tracks of each period, at 0.080 and 0.144 um plus multiples of 0.192 um. In release 2.0's layout none of the 7,325 routed M7 wire points lies on a reserved track, and the power straps sit on router tracks.
 - The abstract cuts its M7 obstruction into 1,152 strips, each from 0.048 um east of a reserved track to 0.048 um west of the next. Each reserved track keeps a window of 0.096 um, room for one wire of the minimum width (0.032 um) with its spacing on either side, so a bus wire on these tracks must have the minimum width.
 - Nothing of the block lies on M8 or M9, so the core may route both over the whole block.
 
@@ -202,16 +202,16 @@ The read-back of the views (``make views-check``) places the macro from the LEF 
 
 Every supply strap lies inside one of the abstract's M7 strips of OBS, and pdngen still drops cuts onto each of them. On the hand-off views each ``VDD`` strap takes 273 V7 cuts (13 whole crossings of 21 cuts) and each ``VSS`` strap 277, with 4 more where an M8 strap overlaps the north end of the straps. A strap of 142.578 um meets at least 13 whole M8 straps of its net at this pitch, whatever the offset of the core's grid. ``check_power_grid`` finds the wrapper's ``VDD`` and ``VSS`` grids each in one piece. It joins all shapes of one block pin through a single node, so the read-back also fails on any strap that takes no V7 cut.
 
-The block's own static IR drop in release 1.1's sign-off run is 1.15% (8.0 mV) on VDD and 0.92% on VSS, against the specification's 3% per rail. In the same run the block draws 57.5 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 1.85% of the supply. The block carries 144 pF of decap cells beside its clock buffers, stall and broadcast drivers and SRAM pins (doc/plan.rst, "Decoupling capacitance"). That is far below what its clock-edge burst would need on local charge alone, so the core's grid and decap carry the burst. No dynamic drop analysis of the block was run.
+The block's own static IR drop in release 2.0's sign-off run is 0.72% (5.0 mV) on VDD and 0.70% on VSS, against the specification's 3% per rail. In the same run the block draws 51.0 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 2.28% of the supply. The block carries 144 pF of decap cells beside its clock buffers, stall and broadcast drivers and SRAM pins (doc/plan.rst, "Decoupling capacitance"). That is far below what its clock-edge burst would need on local charge alone, so the core's grid and decap carry the burst. No dynamic drop analysis of the block was run.
 
 Clocks
 ------
 
 ``clk`` runs at 943 ps (1.06 GHz). ``axi_clk`` comes from a divide by 2 of ``clk`` in the encoder core, and each of its rising edges is aligned with every other rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path and has no synchronizer between them, so the alignment at the pins is a requirement.
 
-The crossing paths set the skew allowed between the two pins. From release 1.2 the sign-off of the block adds 25 ps to the uncertainty of every path between the two clocks, for setup and hold (``constraints/sru_crossing.sdc``), so the sign-off command itself times the allowance at each corner. In release 1.2's sign-off the worst hold path captured by ``axi_clk`` at FF, crossings included, keeps 11.0 ps beyond it and the worst captured by ``clk`` 7.4 ps (runs/eco-1.rst). Release 1.1's figures, 26.6 and 25.3 ps of hold against 8 ps of uncertainty, came from a timing session outside the project's scripts (runs/crossing-1.rst). A late ``axi_clk`` takes from the first hold slack and a late ``clk`` from the second. The ECO holds both against the allowance below. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
+The crossing paths set the skew allowed between the two pins. The functional constraints add 25 ps to the uncertainty of every path between the two clocks, for setup and hold (``constraints/sru_func.sdc``, from release 2.0; release 1.2 added it in its sign-off alone), so repair sees the allowance and the sign-off command times it at each corner. Release 2.0's sign-off passes hold at FF over every path, crossings included, with +3.5 ps on its worst, an SRAM input. In the flow's report after the ECO stage the crossings keep 15.7 ps of hold beyond the allowance from ``clk`` to ``axi_clk`` and 25.5 ps from ``axi_clk`` to ``clk``. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
 
-The block's clock trees are balanced against each other at the crossing registers. In the ECO layout ``clk`` reaches the flip-flops 304.6 to 332.9 ps after its pin at SS (mean 318.1 ps) and ``axi_clk`` 330.1 to 344.7 ps (mean 341.5 ps), by the flow's report with both corners loaded. At FF the means are 152.1 and 158.1 ps. The Liberty views carry these delays in the timing of the ports.
+The block's clock trees are balanced against each other at the crossing registers. In release 2.0 ``clk`` reaches the flip-flops 287.2 to 311.8 ps after its pin at SS (mean 297.3 ps) and ``axi_clk`` 288.6 to 297.4 ps (mean 294.8 ps), by the flow's report with both corners loaded. At FF the means are 138.8 and 137.3 ps. The 124 spare flip-flops sit behind their groups' closed gates and take no edge. The Liberty views carry these delays in the timing of the ports.
 
 In scan shift both clocks run at 200 MHz from the tester, in phase and at the same rate.
 
@@ -261,54 +261,43 @@ The result stream sends one record of four 64-bit beats per restoration unit, be
 Scan
 ----
 
-The block has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses clocks. ``scan_en`` high shifts the chains and holds the clock gates open through their test enable. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side on the south edge. In functional mode ``scan_en`` must be low. The four reset synchronizer flip-flops stay off the chains. The kit's scan flip-flops have only an inverted output and the chains hold no inverter, so a chain inverts when it holds an odd number of flip-flops. The chains below are measured on the ECO layout of commit 98500d9 and hold 11,926 of the block's 11,930 flip-flops.
+The block has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses clocks. ``scan_en`` high shifts the chains and holds the clock gates open through their test enable. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side on the south edge. In functional mode ``scan_en`` must be low. The four reset synchronizer flip-flops stay off the chains. The kit's scan flip-flops have only an inverted output and the chains hold no inverter, so a chain inverts when it holds an odd number of flip-flops. The chains below are measured on release 2.0's layout. They hold 11,927 of the block's 12,055 flip-flops, all but the four synchronizer flip-flops and the 124 spares.
 
 ====== =========== ============ ================================
 Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
 ====== =========== ============ ================================
 0      ``clk``     1,673        inverted
-1      ``clk``     1,673        inverted
-2      ``clk``     1,674        same
-3      ``clk``     1,673        inverted
-4      ``clk``     1,674        same
-5      ``clk``     1,673        inverted
+1      ``clk``     1,674        same
+2      ``clk``     1,673        inverted
+3      ``clk``     1,674        same
+4      ``clk``     1,673        inverted
+5      ``clk``     1,674        same
 6      ``clk``     1,674        same
 7      ``axi_clk`` 212          same
 ====== =========== ============ ================================
 
 To return from shift to functional mode, ``scan_en`` is taken low and both resets are applied for their minimum lengths before the first functional transfer.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 changes wires and vias only. Its base layers, cells, placement, pins, abstract (the LEF is byte for byte release 1.1's) and clock trees are release 1.1's, as the sign-off of the ECO checks. A chip built with release 1.1 renews these masks:
+Release 2.0 is a new layout, built from the RTL into which release 1.2's change was folded, and every mask changes. Its function is release 1.2's: ID reads 0x5352_0002, and STATUS bit 4 is STALLED. It saves power in two ways that the ports do not show. Each SRAM's clock is gated by the macro's own chip enable, and each spare group's flip-flops sit behind a gate of the group that is closed until an ECO opens it (doc/plan.rst, "Memories" and "Spare cells").
 
-================ ===============================================================
-Layers           Change
-================ ===============================================================
-M1, V1           landings of new V1 cuts on the pins of the spares used
-M2, V2, M3       new nets and the rerouted old D nets and tie nets (37 to 41 changes each)
-V3, M4           25 changes
-V4, M5           15 changes
-V5, M6           3 joins to tapped nets that run on M6
-V6, M7           1 join to the AXI reset net on M7, away from the reserved tracks
-================ ===============================================================
-
-V7, M8, V8 and M9 are unchanged, and no wire lies above M7. The Liberty views change in the timing of the AXI read data and of STATUS. The ECO uses 20 spares in groups ``spare_3_3``, ``spare_3_4``, ``spare_4_3`` and ``spare_4_4`` (runs/eco-1.rst). The flip-flop ``spare_4_4_flop1`` now holds STALLED. It stays off the scan chains, so the chains and their lengths are unchanged, and it is not tested by scan.
+For the encoder core it is a drop-in replacement of release 1.2. The outline, the pins with their layers, places and order, and the M7 supply straps are release 1.2's, and the reserved M7 tracks stay open. Its LEF abstract equals release 1.2's in every line that gives the outline, a pin or a strap (runs/release-2.0.rst). The Liberty views change in their timing and power, and the netlist and SPEF are new. STALLED is now a scan flip-flop on chain 5, and the chains are measured anew (Scan).
 
 Spare cells
 -----------
 
-The block holds 62 groups of spare cells for a metal-only ECO. Each group has 17 gates, 2 scan flip-flops and its own TIELO and TIEHI cells, all RVT. Every spare input but the flip-flops' clock pins is tied to its group's tie cells, every output is open, and no spare is on a scan chain. The clock pins of the spare flip-flops are leaves of the ``clk`` tree, balanced with the other registers. The plan, section "Spare cells", gives the reasons for the contents, the grid and the clock pins.
+The block holds 62 groups of spare cells for a metal-only ECO. Each group has 17 gates, 2 scan flip-flops, a clock gate for them and its own TIELO and TIEHI cells, all RVT. Every spare input but the clock pins is tied to its group's tie cells, every output but the gate's is open, and no spare is on a scan chain. The group's clock gate is a leaf of the ``clk`` tree, balanced with the other registers, and clocks the group's two flip-flops. Its enable and test enable are on the group's TIELO, so the spare flip-flops take no edge. The plan, section "Spare cells", gives the reasons for the contents, the grid and the clocking.
 
-Each spare is named ``spare_<column>_<row>_<kind><index>`` (for example ``spare_3_5_nand2``), and its group's tie nets ``spare_<column>_<row>_tielo_net`` and ``spare_<column>_<row>_tiehi_net``. Columns 0 to 7 run west to east and rows 0 to 7 south to north. The group of column ``c`` and row ``r`` lies within a few microns of x = 13.824 + 27.648 c and y = 9.180 + 18.360 r um from the macro's origin, except where that point is on an SRAM:
+Each spare is named ``spare_<column>_<row>_<kind><index>`` (for example ``spare_3_5_nand2``), its group's tie nets ``spare_<column>_<row>_tielo_net`` and ``spare_<column>_<row>_tiehi_net``, and the gated clock of its flip-flops ``spare_<column>_<row>_clock_net``. Columns 0 to 7 run west to east and rows 0 to 7 south to north. The group of column ``c`` and row ``r`` lies within a few microns of x = 13.824 + 27.648 c and y = 9.180 + 18.360 r um from the macro's origin, except where that point is on an SRAM:
 
 - ``spare_1_3`` lies south of ``u_bnd_rows``, at about (41.7, 59.0) um;
 - ``spare_1_4`` to ``spare_1_7`` lie west of ``u_bnd_rows``, at about x = 25.3 um;
 - ``spare_7_5`` lies south of ``u_unit_sums``, at about (207.4, 96.5) um;
 - column 7, rows 6 and 7, has no group.
 
-Every point of the standard-cell area is within 23.0 um of a group and within 37.1 um of a second one (Manhattan distance).
+Every point of the standard-cell area is within 23.1 um of a group in release 2.0, and was within 37.1 um of a second one in release 1.1 (Manhattan distance).
 
 .. list-table::
    :header-rows: 1
@@ -353,18 +342,22 @@ Every point of the standard-cell area is within 23.0 um of a group and within 37
    * - ``flop``
      - ``SDFHx1_ASAP7_75t_R``
      - 2
-     - D, SI and SE tied low, CLK on the ``clk`` tree
+     - D, SI and SE tied low, CLK from the group's gate
+   * - ``gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - ENA and SE tied low, CLK on the ``clk`` tree
    * - ``tielo``, ``tiehi``
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
      - 1 each
      - none
 
-An ECO takes a spare by cutting its inputs from the tie net and wiring its pins to the new nets, on the metal layers alone, and leaves the spare where it is. A spare flip-flop keeps its clock pin on the tree. It runs on the free clock and does not freeze with the stall, so a register added to the pipeline must either hold its value through a multiplexer of the group (an AOI22 and an inverter) on the stall, or have its clock pin moved to a leaf of its region's gated clock. In the layout database every spare is fixed, and every spare but the flip-flops is dont_touch, as are the tie nets. The block's own checks know the spares by their names alone, so a spare that an ECO uses keeps its name.
+An ECO takes a spare by cutting its inputs from the tie net and wiring its pins to the new nets, on the metal layers alone, and leaves the spare where it is. An ECO that uses a spare flip-flop also moves its group's gate enable (ENA) from the TIELO net to the group's TIEHI, which opens the gate for both flip-flops of the group, and leaves the gate's SE on the TIELO. A spare flip-flop then runs on the free clock and does not freeze with the stall, so a register added to the pipeline must either hold its value through a multiplexer of the group (an AOI22 and an inverter) on the stall, or have its clock pin moved to a leaf of its region's gated clock. In the layout database every spare is fixed, and every spare but the flip-flops and the gate is dont_touch, as are the tie nets. The block's own checks know the spares by their names alone, so a spare that an ECO uses keeps its name.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the ECO layout into build/views and ends by reading each of them back once, as an integrator would, failing on any mismatch of pins, layers or reserved tracks. Each Liberty view and its SPEF are written in a separate session, so that each model keeps the clock-to-output of its corner.
+``make views`` writes the views from the layout after the ECO stage into build/views and ends by reading each of them back once, as an integrator would, failing on any mismatch of pins, layers or reserved tracks. Each Liberty view and its SPEF are written in a separate session, so that each model keeps the clock-to-output of its corner.
 
 .. list-table::
    :header-rows: 1

@@ -283,12 +283,16 @@ The window-row memory and the self-guided A and B memories capture only in an un
 
 The pipeline never writes these memories in a stall, so the repeated read returns the same word. The boundary-row and unit-sum memories are read outside the stall, by the boundary writer's merge and by the solver, so their captures load after every read. The boundary reader issues a read only once the lanes have taken its last captured pair or it has parked the remaining word in its hold register, so a held lane intake never lets a read overwrite a word that has not been taken. The project's own behavioural models of the macros replace a word on a write and give undefined read data after any cycle without a read.
 
+Each wrapper clocks its macro through a gate of its own, enabled by the macro's chip enable (the repeated read included). The macros' view charges 1.345 pJ on every clock edge, accessed or not, 2.85 mW for a macro clocked in every cycle, and on the sustained workload the chip enables are high in 1.8% (boundary rows) to 93.7% (window rows) of the cycles (runs/power-1.rst). A macro that gets no edge keeps its words and its output, and the capture loads only in the cycle after a read, so the gate changes nothing that the owner sees. In shift the gate is open through its test enable, as every other gate is.
+
 Clocks, resets and modes
 ------------------------
 
 ``axi_clk`` is ``clk`` divided by 2 outside the block. The constraints make it a generated clock of ``clk``, so AXI-to-core transfers are timed in one core period. The configuration registers are copied into core-side shadow registers when a column starts, and the core's status is sampled by the AXI side. The two clock trees are balanced against each other and their skew is checked at the crossing registers.
 
 Each reset is taken into its own domain by a two-flop synchronizer built from plain flip-flops without asynchronous clear, so assertion and release are both synchronous and the synchronizer's first stage is its only asynchronous input. All other registers reset synchronously from the second stage. No scan flip-flop of the kit has an asynchronous reset, so none is needed. Reset lengths and effects are in doc/interface.rst.
+
+Each SRAM's clock comes from its wrapper's gate. The clock tree stage sets the gate's clock pin aside while the tree is built, so that the SRAMs get no macro tree of their own, and then hangs it on the register tree through a buffer of its own, at the net where the macro's pin is clocked within about 10 ps of the ungated flip-flops on that net. An SRAM still more than 5 ps late moves up to the earlier net and takes delay buffers until it is within 5 ps, because a late SRAM pin takes from the hold of its inputs, which need 50 ps. The gate drives the macro's 25 fF pin alone, and is upsized from the wrapper's ICGx2 to ICGx5, which takes 46 ps to do so at SS against 75.
 
 In ``shift`` both clocks run at 200 MHz from the tester, ``scan_en`` is high and the clock gates are open through their test enable. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``axi_clk`` domain, so no chain crosses clocks. Synchronizer flip-flops stay out of the chains.
 
@@ -317,6 +321,11 @@ Power and layers
 
 Signal routing uses M2 to M7. One M7 track in three, counted from the die's west edge, is reserved for the encoder core's buses crossing overhead. The flow removes those tracks from the router and the abstract leaves them open. The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps at most 96 nm wide between reserved tracks, which are the block's supply pins. SRAM supply pins on M4 are strapped on M5. Static IR drop stays within 3% per rail with 2.5 mW added to each SRAM.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 draws 51.0 mW on the sustained workload at TT, against 57.3 mW in release 1.2 and a target of 54.0 mW (runs/power-1.rst to power-3.rst). SRAMs take 20.7 mW, 12.5 mW of it the 2.5 mW that sign-off adds to each, registers 13.0 mW, combinational logic 10.3 mW, the clock tree and gates 6.3 mW and leakage 0.7 mW. The saving is the SRAM clock gates (Memories), 6.1 mW, and the spare groups' gates (Spare cells), 0.1 mW. Three clock edges in four still find a register's D equal to its Q, because the workload never stalls within a column and the stall-driven gates stay open. Enables on the registers that hold longest are the next lever (runs/power-1.rst, "Levers").
+
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -334,32 +343,32 @@ DECAPx10   22    5.42 / 5.36 / 5.47       16.7
 
 The same deck gives quiet logic cells, at rest with every input low, 9.7 (INVx1) to 15.8 fF/um2 (FAx1), and 13.3 fF/um2 over the block's combinational mix.
 
-Each rail carries the whole charge of a cycle, ``Q = P * T / V``, because VDD delivers what VSS takes back. The workload drew 55.9 mW at TT in the sign-off before the spares and decaps (runs/signoff-3.rst, signoff-4). Its 55.3 mW of switching power is 74.4 pC a cycle, and the 0.7 mW of leakage is a steady current. In the first quarter cycle (240 ps) after the edge reaches the registers we count all of the registers' charge, because they and their fanout launch on that edge, half of the clock tree's and the SRAMs' charge, which switch on both edges (the SRAM views put equal energy on each), and half of the combinational charge, which spreads over the logic depth:
+Each rail carries the whole charge of a cycle, ``Q = P * T / V``, because VDD delivers what VSS takes back. Release 2.0 draws 51.0 mW on the workload at TT (runs/power-3.rst). Its 50.3 mW of switching and internal power is 67.8 pC a cycle, and the 0.7 mW of leakage is a steady current. In the first quarter cycle (240 ps) after the edge reaches the registers we count all of the registers' charge, because they and their fanout launch on that edge, half of the clock tree's and the SRAMs' charge, which switch on both edges (the SRAM views put equal energy on each), and half of the combinational charge, which spreads over the logic depth:
 
 =============== ===== =========== ======== ===========
 Group           mW    pC a cycle  In burst pC in burst
 =============== ===== =========== ======== ===========
-registers       13.1  17.6        all      17.6
-clock tree      4.9   6.6         half     3.3
-combinational   10.4  14.0        half     7.0
-SRAMs           26.9  36.2        half     18.1
-total           55.3  74.4                 46.0
+registers       13.0  17.6        all      17.6
+clock tree      6.3   8.5         half     4.2
+combinational   10.3  13.9        half     6.9
+SRAMs           20.7  27.9        half     14.0
+total           50.3  67.8                 42.7
 =============== ===== =========== ======== ===========
 
-The SRAM figure holds the 2.5 mW added to each SRAM and leaves out their leakage. The block's own capacitance in the burst is that of the quiet combinational cells and their wires. About four fifths of the combinational nodes are quiet in a cycle (their 14 pC is a sixth of what every node switching once would draw), which gives 65 pF from 6,053 um2 at 13.3 fF/um2, and half of the quiet wires' 49 pF to ground faces the other rail, 20 pF. Registers and clock cells switch in the burst and are not counted, and the SRAM views give no capacitance. That is 84 pF in all.
+The SRAM figure holds the 2.5 mW added to each SRAM and leaves out their leakage. Release 1.1 drew 55.3 mW of switching power and 46.0 pC in the burst, with SRAMs clocked in every cycle and a tree of 4.9 mW before its spares. The block's own capacitance in the burst is that of the quiet combinational cells and their wires, as estimated for release 1.1. About four fifths of the combinational nodes are quiet in a cycle (their 14 pC is a sixth of what every node switching once would draw), which gives 65 pF from 6,053 um2 at 13.3 fF/um2, and half of the quiet wires' 49 pF to ground faces the other rail, 20 pF. Registers and clock cells switch in the burst and are not counted, and the SRAM views give no capacitance. That is 84 pF in all.
 
-The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (1.4% on both together in signoff-4, 2.1% with the decaps and spares in signoff-5) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 46 pC / 84 pF = 0.55 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.32 nF, of which 1.23 nF is decap, about 77,000 um2 at 16 fF/um2 or 2.5 times the core.
+The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (0.72% on VDD and 0.70% on VSS in release 2.0's sign-off) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 42.7 pC / 84 pF = 0.51 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.22 nF, of which 1.14 nF is decap, about 71,000 um2 at 16 fF/um2 or 2.3 times the core.
 
-The rows left free after the clock tree, the repairs on the global routes and the spare groups (Spare cells) are 12,360 um2, 40% of the core. Later repairs need little of it: the last ECO placed 145 hold buffers and resized 4 cells (11.3 um2), and the first ECO 269 cells. Decaps therefore take at most three quarters of the free sites in every bin of 20 rows by 100 sites (5.4 x 5.4 um), and at most half in the SRAM hold rooms. That leaves 3,364 um2 free, 2,665 um2 of it in gaps of five sites or more, which fit a BUFx2.
+The rows left free after the clock tree, the repairs on the global routes and the spare groups (Spare cells) are 12,182 um2, 39% of the core. Later repairs need little of it: the ECO stage of release 2.0 placed 135 new or resized cells. Decaps therefore take at most three quarters of the free sites in every bin of 20 rows by 100 sites (5.4 x 5.4 um), and at most half in the SRAM hold rooms.
 
 ``flow/decap.tcl`` places them before detailed routing, so that the router sees them. Gaps within two rows and 1.08 um of the clock tree's buffers and gates, the stall copies, the broadcast copies and the cells on the SRAM pins are filled first, and the rest of each bin's share is spread evenly. A gap is filled from its left end with the widest decaps that fit. Each decap takes the Vt of the cell on its left, as the fill cells do, and is fixed. The ECO removes only the fill cells, and should a repair find no site, it removes the decaps within 1 um of the new cells and legalizes again.
 
-The block carries 42,881 decaps in 8,996 um2 (73% of the free area), 144 pF, and 228 pF with its own. Area limits the decap far below the need: by local charge alone the burst costs 46 pC / 228 pF = 0.20 V, 29% of VDD. That figure leaves out the charge that the top level brings in through the M7 straps during the burst. The grid's worst-node resistance (4.97 and 4.58 mV of static drop at the 80 mA average) refills the local capacitance in about 15 ps, so with a stiff supply above the block the droop is the grid's drop at the burst's mean current of 0.19 A, about 23 mV or 3.3% for both rails together, within the budget. Which of the two holds depends on the encoder core's grid and package. No dynamic drop analysis was run, because the sign-off command checks static drop only.
+The block carries 43,119 decaps in 9,026 um2 (74% of the free area), 144.4 pF, and 228 pF with its own. Area limits the decap far below the need: by local charge alone the burst costs 42.7 pC / 228 pF = 0.19 V, 27% of VDD. That figure leaves out the charge that the top level brings in through the M7 straps during the burst. The grid's worst-node resistance (5.02 and 4.91 mV of static drop at the 73 mA average) refills the local capacitance in about 31 ps, so with a stiff supply above the block the droop is the grid's drop at the burst's mean current of 0.18 A, about 24 mV or 3.5% for both rails together, within the budget. Which of the two holds depends on the encoder core's grid and package. No dynamic drop analysis was run, because the sign-off command checks static drop only.
 
 Spare cells
 -----------
 
-The block carries groups of spare cells, so that a functional ECO after tape-out can be made in metal alone. We expect such an ECO to need at most a few tens of gates and a few flip-flops in one region. Each group holds 17 gates and 2 flip-flops, and the two groups nearest any point of the standard-cell area lie within 37.1 um of it, so every region has 34 gates and 4 flip-flops within that distance.
+The block carries groups of spare cells, so that a functional ECO after tape-out can be made in metal alone. We expect such an ECO to need at most a few tens of gates and a few flip-flops in one region. Each group holds 17 gates, 2 flip-flops and the clock gate of the flip-flops, and in release 1.1 the two groups nearest any point of the standard-cell area lay within 37.1 um of it, so every region has 34 gates and 4 flip-flops within about that distance.
 
 ============ ========================= ===== =========================================
 Kind         Cell                      Count Inputs
@@ -372,22 +381,25 @@ Kind         Cell                      Count Inputs
 ``aoi``      ``AOI22x1_ASAP7_75t_R``   2     tied high
 ``oai``      ``OAI22x1_ASAP7_75t_R``   2     tied low
 ``xor``      ``XOR2x2_ASAP7_75t_R``    2     tied low
-``flop``     ``SDFHx1_ASAP7_75t_R``    2     D, SI and SE tied low, CLK on ``clk``
+``flop``     ``SDFHx1_ASAP7_75t_R``    2     D, SI and SE tied low, CLK from the group's gate
+``gate``     ``ICGx1_ASAP7_75t_R``     1     ENA and SE tied low, CLK on ``clk``
 ``tielo``    ``TIELOx1_ASAP7_75t_R``   1     (drives the low inputs)
 ``tiehi``    ``TIEHIx1_ASAP7_75t_R``   1     (drives the high inputs)
 ============ ========================= ===== =========================================
 
-A group takes 180 sites (2.62 um2). The flip-flop is the scan flip-flop that the design's flip-flops are swapped to, and no cell is one that the flow bars (``SRU_DONT_USE_CELLS``). The kit has no two-input multiplexer, so an AOI22 with an inverter serves as one, and an AOI22 or OAI22 with one input left on its tie serves as an AOI21 or OAI21. The inputs of the NAND2 and AOI22 gates go to the group's TIEHI and all others to its TIELO, which splits the load between the two tie cells (14 and 29 inputs). Every output is left open.
+A group takes 180 sites (2.62 um2). The flip-flop is the scan flip-flop that the design's flip-flops are swapped to. No cell but the clock gate is one that the flow bars (``SRU_DONT_USE_CELLS``), which bars clock gates only so that repair never picks one. The kit has no two-input multiplexer, so an AOI22 with an inverter serves as one, and an AOI22 or OAI22 with one input left on its tie serves as an AOI21 or OAI21. The inputs of the NAND2 and AOI22 gates go to the group's TIEHI and all others to its TIELO, which splits the load between the two tie cells (14 and 29 inputs). Every output is left open.
 
 Every spare is RVT. RVT is the Vt of 74% of the placed cells, so most neighbours match, and it draws no threshold implant, whereas the LVT and SLVT implants follow the kit's select-layer rules, at least 108 nm wide (ASAP7 design rule manual, section 3.7). A spare therefore never leaves a narrow implant shape beside a neighbour, and an idle spare leaks less than it would in LVT. SLVT is never used, because a cell that waits unused for the life of the product should not spend the leakage budget. A spare abuts only RVT cells and keeps one free site from any other, which the fill of the neighbour's Vt closes after routing.
 
-The die is cut into 8 x 8 tiles of 27.648 x 18.360 um (16 steps of 1.728 um by 68 rows), and each group is placed around the centre of its tile, widest cell first, on the free sites nearest the centre. Eight centres fall on an SRAM, its halo or its hold room. Each of them moves to the nearest standard-cell area, and is kept if it lands more than half a tile height (9.18 um) from every other group. The five over ``u_bnd_rows`` and the one over the south end of ``u_unit_sums`` are kept, and the two over the rest of ``u_unit_sums`` are not, which leaves 62 groups, each at most 5.8 x 3.8 um. Every point of the standard-cell area lies within 23.0 um (Manhattan distance) of a group's centre, which is the distance from a tile's centre to its corner (13.824 + 9.18 um).
+The die is cut into 8 x 8 tiles of 27.648 x 18.360 um (16 steps of 1.728 um by 68 rows), and each group is placed around the centre of its tile, widest cell first, on the free sites nearest the centre. Eight centres fall on an SRAM, its halo or its hold room. Each of them moves to the nearest standard-cell area, and is kept if it lands more than half a tile height (9.18 um) from every other group. The five over ``u_bnd_rows`` and the one over the south end of ``u_unit_sums`` are kept, and the two over the rest of ``u_unit_sums`` are not, which leaves 62 groups, each at most 6.6 x 3.8 um in release 2.0. Every point of the standard-cell area lies within 23.1 um (Manhattan distance) of a group's centre, about the distance from a tile's centre to its corner (13.824 + 9.18 um).
 
-The 62 groups hold 1,302 cells (1,054 gates, 124 flip-flops and 124 tie cells) in 162.7 um2, 1.25% of the 12,985 um2 of rows that detailed placement leaves free. The spare flip-flops count in the stall-gated share, which falls from 82.78% to 81.93% (9,876 of 12,054 flip-flops), above the 80% target.
+The 62 groups hold 1,364 cells (1,054 gates, 62 clock gates, 124 flip-flops and 124 tie cells) in 179.0 um2, 1.39% of the 12,887 um2 of rows that detailed placement leaves free. The spare flip-flops count in the stall-gated share as flip-flops behind no stall-driven gate.
 
-The spares are placed after detailed placement and before the clock tree (``flow/spares.tcl``). They are fixed, so that no later legalization moves them, and the gates, tie cells and tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops are not, because the tree builder cannot connect a dont_touch sink.
+The spares are placed after detailed placement and before the clock tree (``flow/spares.tcl``). They are fixed, so that no later legalization moves them, and the gates, tie cells and tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops and the clock gate are not, because the tree builder cannot connect a dont_touch sink.
 
-The spare flip-flops' clock pins are on ``clk`` before the tree is built, so the tree builder balances them with the other registers and an ECO can use one with no clock wire of its own. The other choice, clock pins tied low, was built from the same placement for comparison. Both pass the early sign-off run. After the clock tree stage, with placement parasitics, the two compare as follows:
+Each group's clock gate sits on ``clk`` before the tree is built, and the group's two flip-flops on the gate's output, so the tree builder balances one gate a group, and an ECO can use a flip-flop with no clock wire of its own. The gate's enable and test enable are on the group's TIELO, so idle spare flip-flops take no clock edge, in shift too. An ECO that uses a spare flip-flop moves the gate's enable (ENA) to the group's TIEHI in metal, which opens the gate for both flip-flops of the group. Until release 1.2 the spare flip-flops hung on ``clk`` themselves, and they and their share of the tree drew 0.36 mW on the workload (runs/power-1.rst).
+
+Release 1.1 chose between clock pins tied low and clock pins on ``clk``. Both passed the early sign-off run, and after the clock tree stage, with placement parasitics, they compared as follows:
 
 ======================================== =============== =================
 Figure                                   Clock pins tied Clock pins on clk
@@ -401,37 +413,14 @@ Worst setup slack at SS (ps)             18.4            26.9
 Worst hold slack at FF (ps)              5.1             5.3
 ======================================== =============== =================
 
-On ``clk`` the tree comes out about 40 ps later, with 81 more leaf buffers and 0.4 mW more power, and timing still closes. We accept that cost so that an ECO needs no change to the clock tree.
+On ``clk`` the tree came out about 40 ps later, with 81 more leaf buffers and 0.4 mW more power. Release 1.1 took that cost so that an ECO needs no change to the clock tree. The group's gate keeps that property, and sheds most of the cost.
 
-The checks tell spare cells from the design's own by the instance name prefix ``spare_``. The SLVT share counts spares as cells and fails on an SLVT spare. The gating share counts spare flip-flops with all others and reports them apart. The floorplan check and the scan shift simulation require every scan flip-flop except the spares on a chain, and no spare on one. A spare flip-flop whose D has left its tie net is in use, and an ECO names every spare that it uses in its record (``8_metal_spares.txt``). The scan shift simulation and the gating share read that record. They take each spare flip-flop in it as a functional flip-flop off the chains, which the gating share counts as ungated, and they fail when a spare flip-flop is in use without being named or is named without being in use.
+The checks tell spare cells from the design's own by the instance name prefix ``spare_``. The SLVT share counts spares as cells and fails on an SLVT spare. The gating share counts spare flip-flops with all others and reports them apart, and fails unless each spare flip-flop is clocked through its own group's gate alone, with the gate's enable and test enable on the group's tie cells, and its enable on the low tie while no flip-flop of the group is in use. The floorplan check and the scan shift simulation require every scan flip-flop except the spares on a chain, and no spare on one. A spare flip-flop whose D has left its tie net is in use, and a metal-only ECO names every spare that it uses in its record, which the scan shift simulation and the gating share read (``SCAN_SHIFT_ECO_SPARES``, ``CHECKS_ECO_SPARES``). They take each spare flip-flop in it as a functional flip-flop off the chains, which the gating share counts as behind no stall-driven gate, and they fail when a spare flip-flop is in use without being named or is named without being in use. A spare flip-flop in use is clocked one ICGx1 later than a flip-flop on the leaf that clocks its group's gate, about 33 ps at SS and 17 ps at FF, which an ECO must time.
 
-Metal-only ECO
---------------
+STALLED and release 1.2
+-----------------------
 
-Release 1.2 adds STATUS bit 4, STALLED, and reads ID as 0x5352_0002 (doc/interface.rst, "STATUS fields"). It was made as a metal-only ECO of release 1.1's layout, so that a chip built with release 1.1's base layers needs only new metal masks.
-
-Release 1.1's RTL and scripts are unchanged, so make rebuilds its layout (``build/flow/7_eco.def``) exactly. The change is a patch in ``eco/stalled.patch`` to the RTL and the testbench, which make applies to a copy under ``build/eco``. The model reads neither STATUS nor ID and is unchanged. The patched RTL is synthesized on its own only for the equivalence checks. The layout's change is the gate-level form of the patch in ``eco/stalled_cells.tcl``, and ``flow/eco_metal.tcl`` applies it to release 1.1's routed database (``make flow-metal``).
-
-The patch needs 20 cells: one flip-flop for STALLED, four gates for its next state, fourteen gates that decode word 0 (ID) and word 2 (STATUS) of the read address and change read data bits 0, 1 and 4, and one buffer. We mapped it by hand onto the spare kinds. It leaves the read multiplexer of the netlist as it is and puts gates in front of the D pins of ``read_data_q[0]``, ``[1]`` and ``[4]``:
-
-================ ===============================================================================
-Bit              New next state, from the old one
-================ ===============================================================================
-``read_data[0]`` old and not (word 0 selected)
-``read_data[1]`` old or (word 0 selected and AXI out of reset)
-``read_data[4]`` old or (word 2 selected and AXI out of reset and STALLED)
-STALLED          not core reset and not take and (STALLED or (span under way and stall))
-================ ===============================================================================
-
-Each existing net is found by query: a register's pin (the stall copy, the take, the core reset, the span flag and the three old D nets), or the net of a port's or flip-flop's buffer tree that lies nearest the read data registers with the right polarity (the four address bits, the AXI reset, and the OR of address bits 11 to 6 that the decode already has). Each cell then takes the free spare of its kind nearest the mean of the points that it joins. The patch used groups 3_3, 3_4, 4_3 and 4_4, east of the window band where the registers lie, and the flip-flop ``spare_4_4_flop1``.
-
-STALLED samples the first candidate's stall copy (``u_stall/stall_q[6]``), which the placement put 10 um from the read data registers. The stall decode and its seven copies are the block's widest fanout, so the patch taps one copy, a leaf of the decode, next to the spare group and leaves the decode and the other copies alone. The upscaler's span flag lies 45 um away and reaches the patch through a spare BUFx4f, so that its flip-flop keeps its own load. The STALLED flip-flop stays on the ``clk`` tree, not behind a stall gate, because it must see the stalls.
-
-A metal-only ECO cannot add a scan flip-flop to a chain without changing the chains that the test patterns were made for, so the STALLED flip-flop is a functional flip-flop off the chains. Its SE and SI stay tied low. It is the one flip-flop outside the chains besides the spares and the reset synchronizers, and it is not tested by scan.
-
-The ECO script removes, moves and resizes no cell, fill and decaps included, and checks before it writes the database that every instance keeps its master, place, orientation and status. Only nets whose pins changed are routed. A net that lost a pin (the three old D nets and the tie nets of the groups used) is routed anew, and a net that only gained pins keeps its wires. New nets are routed on M5 and below. The router joins the tapped nets where their wires lie, which for three of them (an address bit, the OR of the high address bits and the AXI reset) is on M6, and for one (the AXI reset) through a V6 cut to M7.
-
-The ECO therefore changes wires and vias on M1 to M7 and V1 to V6, and these are the masks that a chip built on release 1.1 must renew. On M1 the changes are the landings of new V1 cuts on cell pins, because the router lays no M1 wire. M6, V5, V6 and M7 change only at the four joins above. V7, M8, V8 and M9, the encoder core's layers, and every base layer are unchanged. The sign-off configuration ``signoff/sru_eco.toml`` holds these: its ``[frozen]`` table keeps the base layers, placement, ports, pins, pin order, outline and clock tree of release 1.1's layout, and its ``layers`` list names the layers whose wires must stay as they were, which in the sign-off command's terms are V7 to M9.
+Release 1.2 added STATUS bit 4, STALLED, and ID 0x5352_0002 as a metal-only ECO of release 1.1's layout on 20 spare cells, so that a chip built on release 1.1's base layers needed only new metal masks (runs/eco-1.rst; commit 79cc5db builds it). From release 2.0 the change is part of the RTL, and the layout is built anew. STALLED is an ordinary register of ``sru_regs``: it samples the first candidate's stall copy while the upscaler's span is under way, is cleared by a core reset and by the take (doc/interface.rst, "STATUS fields"), sits behind no gate, because it must see the stalls, and is swapped and stitched into a scan chain like every other register. The patch, the ECO stage and its sign-off configuration were retired with the fold.
 
 Verification
 ------------
@@ -440,7 +429,7 @@ The reference model (model/sru_model.sv) is an untimed SystemVerilog package tha
 
 The RTL also asserts, in every RTL run, the rules that the ports cannot show: a capture of the window-row or self-guided memories never loads at the end of a stalled cycle, the upscaler's intake state and preload never load at the end of a stalled cycle in which their lane group lacks no word, and the window never enters the below-edge mode at depth 0. Each assertion sits at the gated clock of the registers that it protects. Both simulators report them on copies of the RTL with the gating change undone (runs/gating-1.rst).
 
-The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, on release 1.1's configuration and on release 1.2's patched RTL alike (runs/release-1.2.rst). The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
+The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, in release 2.0's sign-off as in releases 1.1 and 1.2 (runs/release-2.0.rst). The SRAM clock gates and the spare gates need no bench of their own: a gate whose enable sticks low stops its macro and fails every run, and one whose enable sticks high changes only power. The gate takes one test away, though. The project's macro models give undefined read data after a clock edge without a read, and with the gate a stall gives the macro no edge, so it keeps the word that was read before the stall. The repeated read in the stall's last cycle then returns a word that the macro already shows, and a mutant that drops it, or drops the stall decode that times it, would change nothing that the bench sees. No such mutant was drawn in release 2.0's sign-off. The repeated read stays, because the macros' views do not say that the output holds without an edge. The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
 
 - the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the RTL asserts in every run that the state is never entered;
 - the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take;
@@ -448,3 +437,4 @@ The sign-off mutation check passes with 27 of 30 mutants caught over all modules
 
 A fourth survived up to release 1.1: the intake's lack decode with its lookahead-count term stuck at 1, which lets the reconstruction intake take words in stalls caused elsewhere. From release 1.2 the interface fixes when ``rec_ready`` is high in such a stall (doc/interface.rst, "Reconstruction words in a stall"), and the bench's backpressure run checks it at the ports, which catches that mutant in both simulators.
 
+Release 2.0's RTL differs from release 1.2's only in the two SRAM wrappers. ``make equiv-release`` proves release 2.0's synthesized netlist against a reference of release 1.2's RTL. It finds the five SRAM clock pins different, with a one-cycle witness in which the chip enable is low, so that release 1.2's pin rises and release 2.0's stays low, and it names no register whose next state differs. The registers that it leaves unpaired are the five new gates and 255 registers of the reference on which no output rests. The search stops at that refuted point and leaves the other 12,864 compare points undecided, so the tool did not prove that the rest of the design is unchanged. That rests on three other results: the sign-off equivalence check proves release 2.0's netlist against release 2.0's RTL, the RTL change is the two wrappers alone (``git diff 1a34a0a`` on rtl/), and every run of the bench passes bit-exact on the RTL and on both netlists. No output depends on the macro clock's edges without an access: a macro without an edge keeps its words, and the capture loads only in the cycle after a read, which always has an edge.
