@@ -217,3 +217,33 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 18,071
      - release-1.2.rst
+   * - power-1
+     - 759a45d
+     - sign-off's power check alone on release 1.2's layout, split by group, unit, SRAM, gate and register bank
+     - not read
+     - not read
+     - not read
+     - none
+     - not read
+     - 18,071
+     - power-1.rst
+   * - power-2
+     - 93cbc21
+     - whole sign-off of attempt 1 (SRAM clock gates, gated spares): 51.37 mW, record failed on release 1.2's rows
+     - +38.1
+     - 0
+     - +1.1
+     - none
+     - 0
+     - 18,269
+     - power-2.rst
+   * - power-3
+     - 1468603
+     - whole sign-off with --record of release 2.0's layout, release 1.2's pins: 51.05 mW
+     - +34.7
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 18,232
+     - power-3.rst
