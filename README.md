@@ -1,58 +1,69 @@
 # brehat-sru
 
-`sru` is the AV1 super-resolution upscaler and loop-restoration statistics block of a video encoder core. It upscales a reduced-width reconstruction to full width with the AV1 normative filter, one sample a cycle, gathers Wiener and self-guided statistics for every 64x64 restoration unit, fits both filters with a fixed-point solver and sends one record per unit. It is a flat hard macro in ASAP7 at 943 ps (1.06 GHz), 221.2 x 146.9 um, with about 64,300 cells after synthesis and five SRAMs. It carries 62 groups of spare cells for metal-only ECOs and 144 pF of decap.
+`sru` is the AV1 super-resolution upscaler and loop-restoration statistics block of a video encoder core. It upscales a reduced-width reconstruction to full width with the AV1 normative filter, one sample a cycle, gathers Wiener and self-guided statistics for every 64x64 restoration unit, fits both filters with a fixed-point solver and sends one record per unit. It is a flat hard macro in ASAP7 at 943 ps (1.06 GHz), 221.2 x 146.9 um, with about 65,600 cells after synthesis and five SRAMs. It carries 62 groups of spare cells for metal-only ECOs and 144 pF of decap, and draws 51.0 mW on its sustained workload at TT.
 
-![Routed layout of release 1.2](doc/img/sru_final.png)
+![Routed layout of release 2.0](doc/img/sru_final.png)
 
-**Release 1.2 is commit 79cc5db.** It adds STATUS bit 4, STALLED, and reads ID as 0x5352_0002, as a metal-only ECO of release 1.1's layout on 20 spare cells: no cell was added, removed, moved or resized, and only M1 to M7 and V1 to V6 change (doc/plan.rst, "Metal-only ECO"). One `make signoff` from a clean checkout rebuilds release 1.1's layout, applies the ECO, and gives **SIGNOFF PASS** for both configurations, `sru` (release 1.1's layout) and `sru_eco` (release 1.2, with `frozen` judged against release 1.1). Every one of the project's own scripts passes on both layouts, `make views` builds and reads back release 1.2's views, and the release run of the sign-off command passes on `sru_eco` (runs/release-1.2.rst). The block meets every target of its specification and is signed off. signoff/pending is empty. Earlier releases are 1.1 (commit 2dda9fc, runs/release-1.1.rst) and 1.0 (commit ca66042, runs/release-1.0.rst). The test command (`.ci/run`, which calls `make ci`) passes from a clean clone of commit 79cc5db with an empty HOME in 7 min 24 s.
+**Release 2.0 is being signed off from a clean checkout (runs/release-2.0.rst).** It is a new layout of release 1.2's function that draws 51.0 mW on the sustained workload at TT, against 57.3 mW for release 1.2 and a target of 54.0 mW, with the same outline, pins, pin order and supply straps: its LEF abstract equals release 1.2's byte for byte. Each SRAM's clock is gated by the macro's own chip enable, and each spare group's flip-flops sit behind a gate of the group that stays closed until an ECO opens it (doc/plan.rst, "Power on the workload"). Release 1.2's STALLED register is now part of the RTL and on a scan chain. The figures below come from run power-3 (commit 1468603), whose whole sign-off run gave **SIGNOFF PASS** with every own script passing.
+
+Earlier releases stay buildable from their commits with the installed tools. Their sign-off stands in their own run records, made against the testbench of their time:
+
+| Release | Commit | Command | Record |
+|---|---|---|---|
+| 1.0 | ca66042 | `make signoff` | runs/release-1.0.rst |
+| 1.1 | 2dda9fc | `make signoff` | runs/release-1.1.rst |
+| 1.2 | 79cc5db | `make signoff` (release 1.1's layout and the metal-only ECO of it) | runs/release-1.2.rst |
 
 ## Targets and results
 
-Figures come from release 1.2 (run release-1.2, a clean checkout with an empty build folder) unless a run is named. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates. The sign-off command checks static drop only, and no dynamic drop analysis was run.
+Figures come from run power-3 (commit 1468603) unless a run is named. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates. The sign-off command checks static drop only, and no dynamic drop analysis was run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 943 ps | slack >= 0 | +38.4 ps (TT +166.8, FF +225.0) | release-1.2 |
-| Hold at SS and FF | slack >= 0 | +18.2 ps at SS, +7.4 ps at FF, shift +7.4 ps | release-1.2 |
-| AXI clock 1886 ps, generated from clk | met in one core period | met, timed with the 25 ps of pin skew allowed added on every crossing; worst hold captured by axi_clk at FF +11.0 ps | release-1.2, eco-1 |
-| Scan shift at 200 MHz | met | setup +862 ps, hold +7.4 ps; all 8 chains shift | release-1.2, scan-shift check |
-| Port delays (380, 470, 420, 940 ps) | met | met | release-1.2 |
-| Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | release-1.2, workload run |
-| Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass in both simulators, on the RTL and on the ECO netlist | release-1.2 |
-| Static IR drop per rail | within 3% | 1.15% VDD (8.0 mV), 0.92% VSS, estimate | release-1.2 |
-| SLVT share | at most 28% of cells | 4.0% (no spare cell is SLVT) | own check, release-1.2 |
-| Flops behind stall-driven clock gates | at least 80% | 81.9% (9,876 of 12,054; the STALLED flop and the 123 unused spare flops counted as ungated) | own check, release-1.2 |
-| Outline, starting utilization, aspect | about 1.5:1 at 53% | fixed 221.184 x 146.880 um die (32,488 um2), 52.99%, 1.52:1 | floorplan check, release-1.2 goal |
-| Inputs west, results and AXI east | as the plan | every floorplan check passes | floorplan check, release-1.2 |
-| M1 to M7, one M7 track in three reserved | as the plan | no signal on a reserved track, nothing above M7; the core's M8 reaches every M7 supply pin | floorplan check, view read-back, release-1.2 |
-| DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | release-1.2 |
-| Size | about 50,000 cells plus five SRAMs | 64,269 cells after synthesis (65,875 for the patched RTL, synthesized only for equivalence), five SRAMs | release-1.2 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | release-1.2 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | release-1.2 |
-| Four-state reset | no control output unknown after reset | passes on both RTLs | own check, release-1.2 |
-| Power on the sustained workload, TT | reported | 57.3 mW, estimate | release-1.2 |
+| Setup at SS 0.63 V 100 C, 943 ps | slack >= 0 | +34.7 ps (TT +174.4, FF +232.9) | power-3 |
+| Hold at SS and FF | slack >= 0 | +17.5 ps at SS, +3.5 ps at FF, shift the same | power-3 |
+| AXI clock 1886 ps, generated from clk | met in one core period | met, with the 25 ps of pin skew allowed added on every crossing in the functional constraints | power-3 |
+| Scan shift at 200 MHz | met | setup +860 ps, hold +3.5 ps; all 8 chains shift | power-3, scan-shift check |
+| Port delays (380, 470, 420, 940 ps) | met | met | power-3 |
+| Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | power-3, workload run |
+| Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass, on the RTL and on both netlists | power-3 |
+| Static IR drop per rail | within 3% | 0.72% VDD (5.0 mV), 0.70% VSS, estimate | power-3 |
+| SLVT share | at most 28% of cells | 4.0% (no spare cell is SLVT) | own check, power-3 |
+| Flops behind stall-driven clock gates | at least 80% | 80.7% (9,726 of 12,055; the 124 spare flops count as not stall-driven) | own check, power-3 |
+| Outline, starting utilization, aspect | about 1.5:1 at 53% | fixed 221.184 x 146.880 um die (32,488 um2), 53.3%, 1.52:1 | floorplan check, power-3 goal |
+| Inputs west, results and AXI east | as the plan | every floorplan check passes; pins are release 1.2's | floorplan check, power-3 |
+| M1 to M7, one M7 track in three reserved | as the plan | no signal on a reserved track, nothing above M7; the core's M8 reaches every M7 supply pin | floorplan check, view read-back |
+| DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | power-3 |
+| Size | about 50,000 cells plus five SRAMs | 65,632 cells after synthesis, five SRAMs | power-3 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | power-3 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | power-3 |
+| Four-state reset | no control output unknown after reset | passes | own check, power-3 |
+| Power on the sustained workload, TT (release 2.0's target) | at most 54.0 mW | 51.0 mW (1,247 nJ a workload), estimate | power-3 |
 
 The requirement's size of about 50,000 cells was an estimate made before trial synthesis. One candidate is the nearest setting of the sizing parameter, and the plan's corrected size for it is about 64,500 cells (doc/plan.rst, "Memories"), which the block meets.
 
 ## What is closed and open
 
-Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, release 1.0, release 1.1, and release 1.2 with its metal-only ECO, its sign-off configuration with the crossing allowance, the bench's fixed draw order and the specified `rec_ready` behaviour in stalls.
+Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline and pins, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 1.2, and release 2.0's power recovery with its analysis (runs/power-1.rst to power-3.rst) and the review of its clocking change (doc/design_review.rst, P1 to P9).
 
-Open: nothing. signoff/pending is empty.
+Open: the release run of release 2.0 from a clean checkout (runs/release-2.0.rst). signoff/pending is empty.
 
 Known weaknesses, none of them a miss of a target:
 - Three mutants survive that no test at the ports can catch; one of them is reported by an RTL assertion in RTL runs (doc/plan.rst, "Verification").
-- Timing of the views in a wrapper (`make views-timing`) uses ideal clocks at the wrapper's ports and typical-only SRAM views, so its slacks are estimates.
-- The decap that the free area holds (144 pF) is far below what the clock edge's burst would need on local charge alone (about 1.2 nF); the droop then rests on the encoder core's grid. No dynamic drop analysis was run (doc/plan.rst, "Decoupling capacitance").
-- The STALLED flip-flop of release 1.2 is off the scan chains, because a metal-only ECO leaves the chains as they are, so scan does not test it.
+- With the SRAM clocks gated, the repeated read after a stall returns a word that the macro already shows, so no test sees it; a mutant there would survive. None was drawn (doc/plan.rst, "Verification").
+- The equivalence tool, run between release 1.2's RTL and release 2.0's netlist, finds the five gated SRAM clock pins and leaves every other compare point undecided; the rest rests on the sign-off equivalence of release 2.0, the RTL diff and the bench (doc/plan.rst, "Verification").
+- The worst hold at FF is +3.5 ps, at an input of `u_unit_sums`, against +7.4 ps in release 1.2.
+- Timing of the views in a wrapper (`make views-timing`) uses ideal clocks at the wrapper's ports and typical-only SRAM views, so its slacks are estimates; it was last run on release 1.1's views.
+- The decap that the free area holds (144 pF) is far below what the clock edge's burst would need on local charge alone (about 1.1 nF); the droop then rests on the encoder core's grid. No dynamic drop analysis was run (doc/plan.rst, "Decoupling capacitance").
 - STALLED counts holds only between a column's first and last upscaled sample, not while the buffers fill after the take (doc/interface.rst, "STATUS fields"); a column that waits at its start still reads 0.
+- A spare flip-flop that an ECO uses is clocked one gate later than its neighbours, about 33 ps at SS, which that ECO must time.
 
 ## Documents
 
 - doc/plan.rst: the specification, with the arithmetic, pipeline, memories, clocking and floorplan.
 - doc/interface.rst: ports, registers, streams and the record.
 - doc/integration.rst: what the encoder core needs to place and connect the macro.
-- doc/design_review.rst: the reviews of the plan and the specification, and the run that covers each case.
+- doc/design_review.rst: the reviews of the plan, the specification and the clocking changes, and the run that covers each case.
 - runs/runs.rst: the table of runs and their records; runs/excerpts holds the sign-off report's check lines.
 
 ## Tools
@@ -62,11 +73,12 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts and the kit's tran
 ## Build and test
 
     make ci          # the test command: bench, coverage, mutants, flow to placement, equivalence, early sign-off,
-                     # floorplan check, and release 1.2's bench on its patched RTL
-    make signoff     # release 1.1's layout, release 1.2's metal-only ECO of it, both sign-off runs and the own checks
-    make flow-metal  # release 1.2's metal-only ECO alone, on release 1.1's routed database
-    make views       # release 1.2's GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/views,
-                     # read back once (VIEW_LAYOUT=eco for release 1.1's)
+                     # floorplan check
+    make signoff     # the layout to GDS, the whole sign-off run and the own checks
+    make views       # GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/views, read back once
     make views-digest  # SHA-256 of each view, the GDS also without its dates
     make views-timing  # slack through the ports of each view, one corner a session
+    make equiv-release # release 2.0's netlist against release 1.2's RTL
     make decap-capacitance  # the decap cells' capacitance at TT, simulated from the kit's netlists
+    python3 scripts/power_breakdown.py build/signoff-full --netlist build/signoff-full/layout/final.v
+                     # power by group, unit, SRAM, gate and register bank, from a sign-off run
