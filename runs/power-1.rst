@@ -1,7 +1,7 @@
 power-1: where release 1.2's power goes on the workload
 =========================================================
 
-Release 1.2 draws 57.35 mW at TT on the sustained workload (``signoff run signoff/sru_eco.toml --only power`` on release 1.2's layout, rebuilt from commit 759a45d, run power-base). Release 2.0 must come to at most 54.0 mW with the same outline, pins and straps, so 3.35 mW has to go. This record splits the figure and ranks the levers. The tables come from ``scripts/power_breakdown.py build/power-base --netlist build/power-base/layout/final.v``, which reads the sign-off run's ``power/instances.tsv`` (each instance's internal, switching and leakage power) and ``activity/activity.tcl`` (each pin's toggle rate and high share on the workload). The workload runs 25,901 cycles with two columns and no stall within a column's span. Figures rest on the SRAMs' typical-only views and are estimates.
+Release 1.2 draws 57.35 mW at TT on the sustained workload (``signoff run signoff/sru_eco.toml --only power`` on release 1.2's layout, rebuilt from commit 759a45d, run power-1). Release 2.0 must come to at most 54.0 mW with the same outline, pins and straps, so 3.35 mW has to go. This record splits the figure and ranks the levers. The tables come from ``scripts/power_breakdown.py build/power-1 --netlist build/power-1/layout/final.v``, which reads the sign-off run's ``power/instances.tsv`` (each instance's internal, switching and leakage power) and ``activity/activity.tcl`` (each pin's toggle rate and high share on the workload). The workload runs 25,901 cycles with two columns and no stall within a column's span. Figures rest on the SRAMs' typical-only views and are estimates.
 
 By group
 --------
@@ -25,26 +25,26 @@ The SRAM figure holds 12.5 mW that sign-off adds, 2.5 mW for each of the five ma
 By unit
 -------
 
-================== ======== ====== ===== ===== ===== ======= ======
-Unit               register clock  gates logic SRAM  leakage total
-================== ======== ====== ===== ===== ===== ======= ======
-candidate          5.250    1.535  0.156 3.287 10.778 0.272  21.28
-window             0.712    0.191  0.027 0.276 5.384  0.130  6.72
-Wiener             2.891    0.971  0.077 2.304 0      0.008  6.25
-unit sums          0.280    0.008  0.016 0.137 5.369  0.133  5.94
-boundary rows      0.028    0.018  0.004 0.004 5.355  0.130  5.54
-box sums           2.167    0.709  0.062 1.359 0      0.004  4.30
-top and repair     0        1.911  0     1.468 0      0.005  3.38
-upscaler           1.265    0.401  0.050 1.302 0      0.006  3.02
-input buffers      0.225    0      0.009 0.117 0      0.001  0.35
-solver             0.153    0.075  0.010 0.062 0      0.007  0.31
-spares             0.160    0      0     0.001 0      0      0.16
-registers and AXI  0.026    0.005  0.005 0.025 0      0.001  0.06
-stall              0.012    0      0     0     0      0      0.01
-result buffer      0.007    0      0.002 0.001 0      0      0.01
-================== ======== ====== ===== ===== ===== ======= ======
+================= ========= ===== ===== ===== ====== ======= =====
+Unit              Registers Clock Gates Logic SRAM   Leakage Total
+================= ========= ===== ===== ===== ====== ======= =====
+candidate         5.250     1.535 0.156 3.287 10.778 0.272   21.28
+window            0.712     0.191 0.027 0.276 5.384  0.130   6.72
+Wiener            2.891     0.971 0.077 2.304 0      0.008   6.25
+unit sums         0.280     0.008 0.016 0.137 5.369  0.133   5.94
+boundary rows     0.028     0.018 0.004 0.004 5.355  0.130   5.54
+box sums          2.167     0.709 0.062 1.359 0      0.004   4.30
+top and repair    0         1.911 0     1.468 0      0.005   3.38
+upscaler          1.265     0.401 0.050 1.302 0      0.006   3.02
+input buffers     0.225     0     0.009 0.117 0      0.001   0.35
+solver            0.153     0.075 0.010 0.062 0      0.007   0.31
+spares            0.160     0     0     0.001 0      0       0.16
+registers and AXI 0.026     0.005 0.005 0.025 0      0.001   0.06
+stall             0.012     0     0     0     0      0       0.01
+result buffer     0.007     0     0.002 0.001 0      0       0.01
+================= ========= ===== ===== ===== ====== ======= =====
 
-A unit's SRAM column is its memories with their 2.5 mW each. "top and repair" is the clock root and trunk, which no unit owns, and the buffers that repair put between units.
+Figures are in mW. A unit's SRAM column is its memories with their 2.5 mW each. "top and repair" is the clock root and trunk, which no unit owns, and the buffers that repair put between units.
 
 Activity
 --------

@@ -1,7 +1,7 @@
 power-2: SRAM clock gates and gated spare flip-flops
 =====================================================
 
-Attempt 1 of release 2.0 takes levers 1 and 2 of runs/power-1.rst. Each SRAM wrapper clocks its macro through a gate enabled by the macro's chip enable (commit 864f555), and each spare group's two flip-flops hang on a gate of the group whose enable and test enable sit on the group's low tie (commit 84b83b5). The estimate was 6.15 mW for the SRAM gates and 0.27 mW for the spare gates, 51.0 mW in all. Sign-off measured 51.37 mW (run signoff-a, ``signoff run signoff/sru.toml`` at commit 93cbc21), below the 54.0 mW target, and every other check passed. Only ``record`` failed, because runs/signoff.csv still held release 1.2's figures.
+Attempt 1 of release 2.0 takes levers 1 and 2 of runs/power-1.rst. Each SRAM wrapper clocks its macro through a gate enabled by the macro's chip enable (commit 864f555), and each spare group's two flip-flops hang on a gate of the group whose enable and test enable sit on the group's low tie (commit 84b83b5). The estimate was 6.15 mW for the SRAM gates and 0.27 mW for the spare gates, 51.0 mW in all. Sign-off measured 51.37 mW (run power-2, ``signoff run signoff/sru.toml`` at commit 93cbc21), below the 54.0 mW target, and every other check passed. Only ``record`` failed, because runs/signoff.csv still held release 1.2's figures.
 
 Layout
 ------
@@ -49,19 +49,19 @@ That is 6.14 mW, as estimated. The spare gates saved less than estimated. The sp
 Other figures
 -------------
 
-======================================= =========== ===========
-Figure                                  Release 1.2 Attempt 1
-======================================= =========== ===========
-Setup at SS (ps)                        +38.4       +38.1
-Hold at SS / FF (ps)                    +18.2 / +7.4 +10.5 / +1.1
-Cells after synthesis                   64,269 (1)  65,632
-Cell area (um2)                         10,897      11,095
-Wire length (um)                        401,760     419,390
-SLVT share                              4.01%       7.67%
-Stall-driven gating share               81.93%      80.68%
-Static IR drop VDD / VSS                1.15% / 0.92% 1.00% / 0.96%
-Mutants                                 27/30, 20/20 27/30, 20/20
-======================================= =========== ===========
+========================= ============= =============
+Figure                    Release 1.2   Attempt 1
+========================= ============= =============
+Setup at SS (ps)          +38.4         +38.1
+Hold at SS / FF (ps)      +18.2 / +7.4  +10.5 / +1.1
+Cells after synthesis     64,269 (1)    65,632
+Cell area (um2)           10,897        11,095
+Wire length (um)          401,760       419,390
+SLVT share                4.01%         7.67%
+Stall-driven gating share 81.93%        80.68%
+Static IR drop VDD / VSS  1.15% / 0.92% 1.00% / 0.96%
+Mutants                   27/30, 20/20  27/30, 20/20
+========================= ============= =============
 
 The worst hold at FF, +1.1 ps, is ``u_unit/g_wnr_capture[5].sum_q[24]`` to ``u_unit_sums.u_macro/wd_in[204]``, one of the SRAM write-data inputs whose hold the main flow repairs to its 5 ps margin and the ECO's functional passes to 0 ps. The flow's own report read +5.2 ps on it. The gating share fell because the clock-gating check finds no stall within four logic levels of the enables of ``u_upscale/g_lane[1]`` and ``g_lane[2].u_ahead_gate`` and ``u_rec_buf/g_entry[1]`` (150 flip-flops) in this synthesis, where release 1.1's netlist had one. The RTL of those enables is unchanged, and the check's rule was not changed. (1) Release 1.2's layout carries release 1.1's netlist of 64,269 cells. Release 1.2's patched RTL synthesized on its own to 65,875, so release 2.0's synthesis, with the five SRAM gates and STALLED in the RTL, is 243 cells smaller than that.
 

@@ -1,7 +1,7 @@
 power-3: release 2.0's layout, with release 1.2's pins and an earlier SRAM clock
 ==================================================================================
 
-The layout of power-2 met the power target, but two things kept it from being release 2.0. Its abstract was not release 1.2's: the views' LEF differed in 74 pin places, because the pin placer had followed the new netlist within the same constraints, and the encoder core is wired to release 1.2's pins. And its worst hold at FF was +1.1 ps, at ``u_unit_sums.u_macro/wd_in[204]``, behind an SRAM clock pin 13.4 ps later than its flip-flops (design review, P1). This run fixes both and is the recorded sign-off of release 2.0 (run signoff-b, ``signoff run signoff/sru.toml --record`` at commit 1468603).
+The layout of power-2 met the power target, but two things kept it from being release 2.0. Its abstract was not release 1.2's: the views' LEF differed in 74 pin places, because the pin placer had followed the new netlist within the same constraints, and the encoder core is wired to release 1.2's pins. And its worst hold at FF was +1.1 ps, at ``u_unit_sums.u_macro/wd_in[204]``, behind an SRAM clock pin 13.4 ps later than its flip-flops (design review, P1). This run fixes both and is the recorded sign-off of release 2.0 (run power-3, ``signoff run signoff/sru.toml --record`` at commit 1468603).
 
 Fixes
 -----

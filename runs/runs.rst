@@ -247,3 +247,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 18,232
      - power-3.rst
+   * - release-2.0
+     - c79e3ae
+     - make signoff from a clean checkout, views with the read-back, release run
+     - +34.7
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 18,232
+     - release-2.0.rst
