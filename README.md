@@ -4,7 +4,7 @@
 
 ![Routed layout of release 2.0](doc/img/sru_final.png)
 
-**Release 2.0 is being signed off from a clean checkout (runs/release-2.0.rst).** It is a new layout of release 1.2's function that draws 51.0 mW on the sustained workload at TT, against 57.3 mW for release 1.2 and a target of 54.0 mW, with the same outline, pins, pin order and supply straps: its LEF abstract equals release 1.2's byte for byte. Each SRAM's clock is gated by the macro's own chip enable, and each spare group's flip-flops sit behind a gate of the group that stays closed until an ECO opens it (doc/plan.rst, "Power on the workload"). Release 1.2's STALLED register is now part of the RTL and on a scan chain. The figures below come from run power-3 (commit 1468603), whose whole sign-off run gave **SIGNOFF PASS** with every own script passing.
+**Release 2.0 is commit c79e3ae.** It is a new layout of release 1.2's function that draws 51.0 mW on the sustained workload at TT, against 57.3 mW for release 1.2 and a target of 54.0 mW, with the same outline, pins, pin order and supply straps: its LEF abstract equals release 1.2's byte for byte. Each SRAM's clock is gated by the macro's own chip enable, and each spare group's flip-flops sit behind a gate of the group that stays closed until an ECO opens it (doc/plan.rst, "Power on the workload"). Release 1.2's STALLED register is now part of the RTL and on a scan chain. One `make signoff` from a clean checkout of commit c79e3ae rebuilds the layout and gives **SIGNOFF PASS** with every own script passing, `make views` builds and reads back its views, and the release run of the sign-off command passes (runs/release-2.0.rst). The block meets every target of its specification and the release's power target, and is signed off. signoff/pending is empty. The test command (`.ci/run`, which calls `make ci`) passes from a clean clone of commit c79e3ae with an empty HOME in 6 min 52 s.
 
 Earlier releases stay buildable from their commits with the installed tools. Their sign-off stands in their own run records, made against the testbench of their time:
 
@@ -16,44 +16,44 @@ Earlier releases stay buildable from their commits with the installed tools. The
 
 ## Targets and results
 
-Figures come from run power-3 (commit 1468603) unless a run is named. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates. The sign-off command checks static drop only, and no dynamic drop analysis was run.
+Figures come from release 2.0 (run release-2.0, a clean checkout of commit c79e3ae with an empty build folder) unless a run is named. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates. The sign-off command checks static drop only, and no dynamic drop analysis was run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 943 ps | slack >= 0 | +34.7 ps (TT +174.4, FF +232.9) | power-3 |
-| Hold at SS and FF | slack >= 0 | +17.5 ps at SS, +3.5 ps at FF, shift the same | power-3 |
-| AXI clock 1886 ps, generated from clk | met in one core period | met, with the 25 ps of pin skew allowed added on every crossing in the functional constraints | power-3 |
-| Scan shift at 200 MHz | met | setup +860 ps, hold +3.5 ps; all 8 chains shift | power-3, scan-shift check |
-| Port delays (380, 470, 420, 940 ps) | met | met | power-3 |
-| Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | power-3, workload run |
-| Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass, on the RTL and on both netlists | power-3 |
-| Static IR drop per rail | within 3% | 0.72% VDD (5.0 mV), 0.70% VSS, estimate | power-3 |
-| SLVT share | at most 28% of cells | 4.0% (no spare cell is SLVT) | own check, power-3 |
-| Flops behind stall-driven clock gates | at least 80% | 80.7% (9,726 of 12,055; the 124 spare flops count as not stall-driven) | own check, power-3 |
-| Outline, starting utilization, aspect | about 1.5:1 at 53% | fixed 221.184 x 146.880 um die (32,488 um2), 53.3%, 1.52:1 | floorplan check, power-3 goal |
-| Inputs west, results and AXI east | as the plan | every floorplan check passes; pins are release 1.2's | floorplan check, power-3 |
+| Setup at SS 0.63 V 100 C, 943 ps | slack >= 0 | +34.7 ps (TT +174.4, FF +232.9) | release-2.0 |
+| Hold at SS and FF | slack >= 0 | +17.5 ps at SS, +3.5 ps at FF, shift the same | release-2.0 |
+| AXI clock 1886 ps, generated from clk | met in one core period | met, with the 25 ps of pin skew allowed added on every crossing in the functional constraints | release-2.0 |
+| Scan shift at 200 MHz | met | setup +860 ps, hold +3.5 ps; all 8 chains shift | release-2.0, scan-shift check |
+| Port delays (380, 470, 420, 940 ps) | met | met | release-2.0 |
+| Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | release-2.0, workload run |
+| Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass, on the RTL and on both netlists | release-2.0 |
+| Static IR drop per rail | within 3% | 0.72% VDD (5.0 mV), 0.70% VSS, estimate | release-2.0 |
+| SLVT share | at most 28% of cells | 4.0% (no spare cell is SLVT) | own check, release-2.0 |
+| Flops behind stall-driven clock gates | at least 80% | 80.7% (9,726 of 12,055; the 124 spare flops count as not stall-driven) | own check, release-2.0 |
+| Outline, starting utilization, aspect | about 1.5:1 at 53% | fixed 221.184 x 146.880 um die (32,488 um2), 53.3%, 1.52:1 | floorplan check, release-2.0 goal |
+| Inputs west, results and AXI east | as the plan | every floorplan check passes; pins are release 1.2's | floorplan check, release-2.0 |
 | M1 to M7, one M7 track in three reserved | as the plan | no signal on a reserved track, nothing above M7; the core's M8 reaches every M7 supply pin | floorplan check, view read-back |
-| DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | power-3 |
-| Size | about 50,000 cells plus five SRAMs | 65,632 cells after synthesis, five SRAMs | power-3 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | power-3 |
-| Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | power-3 |
-| Four-state reset | no control output unknown after reset | passes | own check, power-3 |
-| Power on the sustained workload, TT (release 2.0's target) | at most 54.0 mW | 51.0 mW (1,247 nJ a workload), estimate | power-3 |
+| DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | release-2.0 |
+| Size | about 50,000 cells plus five SRAMs | 65,632 cells after synthesis, five SRAMs | release-2.0 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.6% branches | release-2.0 |
+| Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | release-2.0 |
+| Four-state reset | no control output unknown after reset | passes | own check, release-2.0 |
+| Power on the sustained workload, TT (release 2.0's target) | at most 54.0 mW | 51.0 mW (1,247 nJ a workload), estimate | release-2.0 |
 
 The requirement's size of about 50,000 cells was an estimate made before trial synthesis. One candidate is the nearest setting of the sizing parameter, and the plan's corrected size for it is about 64,500 cells (doc/plan.rst, "Memories"), which the block meets.
 
 ## What is closed and open
 
-Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline and pins, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 1.2, and release 2.0's power recovery with its analysis (runs/power-1.rst to power-3.rst) and the review of its clocking change (doc/design_review.rst, P1 to P9).
+Closed: the specification, the reference model, the RTL at one candidate, the testbench, constraints for both modes, synthesis, the fixed outline and pins, power grid, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 1.2, and release 2.0, its power recovery with its analysis (runs/power-1.rst to power-3.rst) and the review of its clocking change (doc/design_review.rst, P1 to P9).
 
-Open: the release run of release 2.0 from a clean checkout (runs/release-2.0.rst). signoff/pending is empty.
+Open: nothing. signoff/pending is empty.
 
 Known weaknesses, none of them a miss of a target:
 - Three mutants survive that no test at the ports can catch; one of them is reported by an RTL assertion in RTL runs (doc/plan.rst, "Verification").
 - With the SRAM clocks gated, the repeated read after a stall returns a word that the macro already shows, so no test sees it; a mutant there would survive. None was drawn (doc/plan.rst, "Verification").
 - The equivalence tool, run between release 1.2's RTL and release 2.0's netlist, finds the five gated SRAM clock pins and leaves every other compare point undecided; the rest rests on the sign-off equivalence of release 2.0, the RTL diff and the bench (doc/plan.rst, "Verification").
 - The worst hold at FF is +3.5 ps, at an input of `u_unit_sums`, against +7.4 ps in release 1.2.
-- Timing of the views in a wrapper (`make views-timing`) uses ideal clocks at the wrapper's ports and typical-only SRAM views, so its slacks are estimates; it was last run on release 1.1's views.
+- Timing of the views in a wrapper (`make views-timing`) uses ideal clocks at the wrapper's ports and typical-only SRAM views, so its slacks are estimates.
 - The decap that the free area holds (144 pF) is far below what the clock edge's burst would need on local charge alone (about 1.1 nF); the droop then rests on the encoder core's grid. No dynamic drop analysis was run (doc/plan.rst, "Decoupling capacitance").
 - STALLED counts holds only between a column's first and last upscaled sample, not while the buffers fill after the take (doc/interface.rst, "STATUS fields"); a column that waits at its start still reads 0.
 - A spare flip-flop that an ECO uses is clocked one gate later than its neighbours, about 33 ps at SS, which that ECO must time.
