@@ -429,7 +429,9 @@ The reference model (model/sru_model.sv) is an untimed SystemVerilog package tha
 
 The RTL also asserts, in every RTL run, the rules that the ports cannot show: a capture of the window-row or self-guided memories never loads at the end of a stalled cycle, the upscaler's intake state and preload never load at the end of a stalled cycle in which their lane group lacks no word, and the window never enters the below-edge mode at depth 0. Each assertion sits at the gated clock of the registers that it protects. Both simulators report them on copies of the RTL with the gating change undone (runs/gating-1.rst).
 
-The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, in release 2.0's sign-off as in releases 1.1 and 1.2 (runs/release-2.0.rst). The SRAM clock gates and the spare gates need no bench of their own: a gate whose enable sticks low stops its macro and fails every run, and one whose enable sticks high changes only power. The gate takes one test away, though. The project's macro models give undefined read data after a clock edge without a read, and with the gate a stall gives the macro no edge, so it keeps the word that was read before the stall. The repeated read in the stall's last cycle then returns a word that the macro already shows, and a mutant that drops it, or drops the stall decode that times it, would change nothing that the bench sees. No such mutant was drawn in release 2.0's sign-off. The repeated read stays, because the macros' views do not say that the output holds without an edge. The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
+The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, in release 2.0's sign-off as in releases 1.1 and 1.2 (runs/release-2.0.rst). The SRAM clock gates and the spare gates need no bench of their own: a gate whose enable sticks low stops its macro and fails every run, and one whose enable sticks high changes only power. The gate takes one test away, though. The project's macro models give undefined read data after a clock edge without a read, and with the gate a stall gives the macro no edge, so it keeps the word that was read before the stall. The repeated read in the stall's last cycle then returns a word that the macro already shows, and a mutant that drops it, or drops the stall decode that times it, would change nothing that the bench sees. No such mutant was drawn in release 2.0's sign-off. The repeated read stays, because the macros' views do not say that the output holds without an edge.
+
+From release 2.0 the bench in tb/ is locked as release 1.2's. A test that a later change needs, of an enable or a gate, goes into an extra bench outside tb/ that the sign-off configuration names. Such a bench counts for coverage and mutants but not in a release run. Release 2.0 needed none. The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
 
 - the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the RTL asserts in every run that the state is never entered;
 - the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take;

@@ -61,7 +61,7 @@ Macro             clock pin mW  ce high  we high
 ``u_win_rows``    2.866         93.7%    46.8%
 ================= ============= ======== ========
 
-The boundary-row memory is written only while boundary words arrive and read only in the rows next to a stripe edge, and the unit-sum memory is read and written at segment ends and by the solver. Both are clocked in every cycle for nothing. Every read that the pipeline issues is used, so no access is left to remove, only the clock edges without one.
+The boundary-row memory is written only while boundary words arrive and read only in the rows next to a stripe edge, and the unit-sum memory is read and written at segment ends and by the solver. Both are clocked in every cycle for nothing. Reads whose data no output uses were not counted: the activity file gives pin toggles, not which read's data reaches a record, and the clock edges without any access are where the SRAMs' power goes.
 
 Clock gates. Of the 288 gates, 104 are open in less than a tenth of the cycles (the configuration, snapshot, solver-side and result gates), 154 in more than nine tenths (the stall-driven gates, since the workload never stalls within a span), and 30 in between (the SRAM captures at 44% to 47%, the boundary reader at 72%).
 
