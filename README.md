@@ -57,6 +57,7 @@ Known weaknesses, none of them a miss of a target:
 - The decap that the free area holds (144 pF) is far below what the clock edge's burst would need on local charge alone (about 1.1 nF); the droop then rests on the encoder core's grid. No dynamic drop analysis was run (doc/plan.rst, "Decoupling capacitance").
 - STALLED counts holds only between a column's first and last upscaled sample, not while the buffers fill after the take (doc/interface.rst, "STATUS fields"); a column that waits at its start still reads 0.
 - A spare flip-flop that an ECO uses is clocked one gate later than its neighbours, about 33 ps at SS, which that ECO must time.
+- The stall-driven gating share fell from 81.9% to 80.7% because the check finds no stall within four logic levels of three gates' enables in the new synthesis, whose RTL is unchanged; the cause in the netlist was not traced (runs/power-2.rst).
 
 ## Documents
 
