@@ -345,3 +345,20 @@ flow-timing: $(FLOW_DIR)/3_place.def
 
 flow-clean:
 	rm -rf $(FLOW_DIR) $(CHECK_DIR) $(VIEW_DIR)
+
+# Failing setup paths of a saved stage, one line an endpoint with its class, for the analysis in
+# runs/. PATHS_SDC may name constraints of another period.
+PATHS_STAGE       ?= eco/6_final
+PATHS_SDC         ?= $(FLOW_SDC)
+PATHS_PARASITICS  ?= extracted
+PATHS_SLACK       ?= 0
+PATHS_OUTPUT      ?= $(FLOW_DIR)/paths.tsv
+
+.PHONY: flow-paths
+flow-paths:
+	$(FLOW_PNR) PATHS_ODB=$(FLOW_DIR)/results/asap7/sru/$(PATHS_STAGE).odb \
+	  PATHS_SPEF=$(FLOW_DIR)/results/asap7/sru/$(PATHS_STAGE).spef \
+	  PATHS_SDC=$(abspath $(PATHS_SDC)) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_SLACK=$(PATHS_SLACK) \
+	  PATHS_OUTPUT=$(abspath $(PATHS_OUTPUT)) RUN_SCRIPT=$(FLOW_ROOT)/scripts/path_classes.tcl \
+	  RUN_LOG_NAME_STEM=paths run
+	python3 $(FLOW_ROOT)/scripts/path_classes.py $(abspath $(PATHS_OUTPUT))
