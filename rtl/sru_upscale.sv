@@ -764,9 +764,11 @@ module sru_upscale
       end
     end
 
+    // Each load already holds the stall. It is applied again at the gate, as at the preload, so
+    // that synthesis keeps the stall copy next to the gate's enable.
     sru_clock_gate u_ahead_gate (
       .clk     (clk),
-      .en      (ahead_load0 | ahead_load1),
+      .en      ((ahead_load0 | ahead_load1) & group_open[G]),
       .test_en (test_en),
       .gclk    (ahead_clk)
     );
