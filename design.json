@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.886,
-      "target_ns": 1.886
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

@@ -1,7 +1,10 @@
 # Times in ps, capacitances in fF.
 
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+# The layout is closed at 833 ps (1.2 GHz). The 1.06 GHz grade is the same layout timed at 943 ps,
+# which SRU_PERIOD in the environment selects.
+set clk_period [expr {[info exists ::env(SRU_PERIOD)] ? $::env(SRU_PERIOD) : 833}]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # axi_clk comes from a divide by 2 of clk outside the block, its rising edges on every other clk edge.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
@@ -102,7 +105,7 @@ set resets [get_ports {rst_n axi_rst_n}]
 
 # The resets are asynchronous and reach only the first stage of their two-flop synchronizers.
 # Their paths are bounded to one clk period to keep the wires from the south pins short.
-set_max_delay -ignore_clock_latency 943 -from $resets
+set_max_delay -ignore_clock_latency $clk_period -from $resets
 
 # The first synchronizer stage is allowed to go metastable, so hold from the pins means nothing.
 set_false_path -hold -from $resets

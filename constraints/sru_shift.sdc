@@ -80,9 +80,9 @@ set_false_path -to $functional_outputs
 set resets [get_ports {rst_n axi_rst_n}]
 
 # The resets are asynchronous and reach only the first stage of their two-flop synchronizers.
-# Their paths keep the functional bound of one 943 ps clk period, which keeps the wires from the
+# Their paths keep the functional bound of one 833 ps clk period, which keeps the wires from the
 # south pins short.
-set_max_delay -ignore_clock_latency 943 -from $resets
+set_max_delay -ignore_clock_latency 833 -from $resets
 
 # The first synchronizer stage is allowed to go metastable, so hold from the pins means nothing.
 set_false_path -hold -from $resets

@@ -19,7 +19,7 @@ set port_clocks {
 # Clock periods and port budgets (max, min) of each mode, in ps
 set modes {
   func {
-    clocks  {clk 943 axi_clk 1886}
+    clocks  {clk 833 axi_clk 1666}
     budgets {
       {rec_* bnd_*}           {clk 380 0}
       {src_*}                 {clk 470 0}

@@ -2,8 +2,11 @@ include = "signoff/sru.limits.toml"
 design = "design.json"
 
 # An earlier layout can stand in for the final one: -D layout=build/flow/3_place
+# The 1.06 GHz grade is the same layout at 943 ps: -D period_ps=943 -D workload_period=+period_ns=0.943
 [vars]
 layout = "build/flow/7_eco"
+period_ps = "833"
+workload_period = "+period_ns=0.833"
 
 [files]
 synth = "build/synth/sru.v"
@@ -37,6 +40,7 @@ load_ff = 8
 [[mode]]
 name = "func"
 sdc = ["constraints/sru_func.sdc"]
+vars = { SRU_PERIOD = "$period_ps" }
 
 [[mode]]
 name = "shift"
@@ -91,9 +95,14 @@ stages = 2
 reason = "the synchronizer flip-flops stay out of the scan chains, so in shift the reset pins still reach only their first stages"
 
 [power]
-workload = "test=workload"
+workload = "test=workload $workload_period"
 
-# Release 2.0's power target on the sustained workload at TT, on top of the specification's.
+# Release 3.0's period and its energy on the sustained workload at TT, on top of the
+# specification's targets.
 [[goal]]
-figure = "power_mw"
-max = 54.0
+figure = "period_ns"
+max = 0.833
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 1300
