@@ -41,8 +41,12 @@ SYNTH_KEEP     := sru_regs sru_in_buf sru_stall sru_upscale sru_bnd_rows sru_win
 SYNTH_INPUTS   := $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(TOOLS_ROOT)/tools/synth.tcl \
 	$(SYNTH_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS)
 
+# Synthesis maps for the 1.06 GHz grade. Mapped for 833 ps, the netlist took 16,955 um2, 54.8% of
+# the fixed core against the floorplan's 53% +- 1; the layout's repair closes 833 ps by Vt and size.
+SYNTH_PERIOD := 943
+
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_KEEP))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(SYNTH_KEEP) $(SYNTH_PERIOD))
 
 # The netlist is replaced only where it differs, so that an edit that leaves it the same does not
 # start the layout again.
@@ -51,7 +55,7 @@ $(SYNTH_DIR)/synthesized: $(SYNTH_DIR)/inputs.sha256
 	cd $(TOOLS_ROOT) && SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/sru.new.v SYNTH_THREADS=$(TOOL_THREADS) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SYNTH_RTL="$(RTL_FILES)" SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_SDC=$(SYNTH_SDC) \
+	  SYNTH_RTL="$(RTL_FILES)" SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_SDC=$(SYNTH_SDC) SRU_PERIOD=$(SYNTH_PERIOD) \
 	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	if cmp -s $(SYNTH_DIR)/sru.new.v $(SYNTH_DIR)/sru.v; then rm $(SYNTH_DIR)/sru.new.v; \
 	else mv $(SYNTH_DIR)/sru.new.v $(SYNTH_DIR)/sru.v; fi
