@@ -137,12 +137,12 @@ $(SIM_DIR)/passed: $(SIM_DIR)/inputs.sha256
 .PHONY: FORCE
 FORCE:
 
-# RELEASE 1.2 AGAINST HEAD
-# Release 1.2's function is the RTL of commit 1a34a0a, where its patch was folded in. Its reference
-# is proved against the synthesized netlist of HEAD's RTL, with the same libraries and hints as the
-# synthesis proof. The job has a verdict either way, and the target fails only when eqcheck gives
-# none (exit 2 and above); the verdict and the points that differ are printed for the run record.
-EQUIV_RELEASE_COMMIT ?= 1a34a0a
+# RELEASE 2.0 AGAINST HEAD
+# Release 2.0's function is the RTL of its commit. Its reference is proved against the synthesized
+# netlist of HEAD's RTL, with the same libraries and hints as the synthesis proof. The job has a
+# verdict either way, and the target fails only when eqcheck gives none (exit 2 and above); the
+# verdict and the points that differ are printed for the run record.
+EQUIV_RELEASE_COMMIT ?= c79e3ae
 EQUIV_RELEASE_DIR    := $(EQCHECK_DIR)/release
 
 .PHONY: equiv-release
