@@ -1,8 +1,8 @@
 # Times in ps, capacitances in fF.
 
 # CLOCKS
-# The layout is closed at 833 ps (1.2 GHz). The 1.06 GHz grade is the same layout timed at 943 ps,
-# which SRU_PERIOD in the environment selects.
+# The layout is closed at 833 ps (1.2 GHz). The 1.06 GHz grade is the same layout timed at 943 ps.
+# Sign-off takes that period from SRU_PERIOD, and the hand-off copy holds 833.
 set clk_period [expr {[info exists ::env(SRU_PERIOD)] ? $::env(SRU_PERIOD) : 833}]
 create_clock -name clk -period $clk_period [get_ports clk]
 

@@ -31,7 +31,7 @@ if {[info exists ::env(ECO_CROSSING_SKEW)] && $::env(ECO_CROSSING_SKEW) ne ""} {
 
 # The shift pass repairs hold only on the scan paths, into the flops' SI pins, which the shift
 # mode alone times. Every other endpoint has the same hold paths in both modes and is repaired by
-# the functional passes, which also see its setup at 943 ps. Left in, the shift pass once put six
+# the functional passes, which also see its setup at 833 ps. Left in, the shift pass once put six
 # hold buffers on an SRAM write-data input and broke its setup by 53 ps.
 if {[info exists ::env(ECO_HOLD_SCOPE)] && $::env(ECO_HOLD_SCOPE) eq "scan"} {
   set functional {}

@@ -13,9 +13,11 @@ CHECK_DIR     ?= $(FLOW_ROOT)/build/check
 FLOW_OPENROAD ?= $(shell command -v openroad)
 
 # ORFS stages run one by one (its do- targets), and each stage here keeps a DEF as its stamp.
-# DONT_USE_CELLS and FILL_CELLS go on the command line because the platform changes them.
+# DONT_USE_CELLS and FILL_CELLS go on the command line because the platform changes them. The
+# period is set here, so that an SRU_PERIOD left in the shell cannot move the layout's clock.
+FLOW_PERIOD ?= 833
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) SRU_PERIOD=$(FLOW_PERIOD) \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
 	SRU_FLOW_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc \
 	'DONT_USE_CELLS=$$(SRU_DONT_USE_CELLS)' 'FILL_CELLS=$$(SRU_FILL_CELLS)'

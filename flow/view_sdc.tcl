@@ -41,6 +41,15 @@ foreach line $lines {
   if {[regexp {^source\s} $line] || [regexp {^set_driving_cell\s} $line]} {
     continue
   }
+  # A value that the environment selects is written out at its default, so that the hand-off
+  # does not depend on the reader's shell.
+  if {[regexp {^set (\w+) \[expr \{(.*)\}\]$} $line -> name body] && [string match {*::env(*} $body]} {
+    set saved [array get ::env]
+    array unset ::env
+    set value [expr $body]
+    array set ::env $saved
+    set line "set $name $value"
+  }
   if {[regexp {^set outside \[at_mean_arrival (\w+)\]\s*$} $line -> clock]} {
     continue
   }
@@ -64,7 +73,7 @@ if {$pending ne ""} {
 # GUARD
 # Whatever the rewrite does not know must not reach the hand-off silently.
 set text [join $output "\n"]
-foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {(?n)^\s*source\s} get_lib_cells
+foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {(?n)^\s*source\s} get_lib_cells {::env}
                  set_timing_derate set_propagated_clock set_driving_cell {\$outside} reference_pin} {
   if {[regexp $pattern $text]} {
     puts stderr "view_sdc: '$pattern' is left in the hand-off SDC from $source"
