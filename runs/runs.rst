@@ -257,3 +257,33 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 18,232
      - release-2.0.rst
+   * - speed-1
+     - f3b5af5
+     - release 2.0's layout rebuilt and timed at 833 ps, after placement (ideal clocks) and after the ECO stage: failing paths by class
+     - -160.1 placed, -84.1 routed
+     - -43,857 placed, -30,389 routed
+     - not read
+     - none
+     - 0
+     - 18,232
+     - speed-1.rst
+   * - speed-2, first layout
+     - f3b5af5 with clk at 833 ps
+     - ECO stage with synthesis at 833 ps (flow's report) and the power check: floorplan check failed at 54.84% starting utilization
+     - +33.6
+     - 0
+     - +7.0
+     - none
+     - not run
+     - 18,892 (flow's report)
+     - speed-2.rst
+   * - speed-2
+     - d1980a1 (working tree)
+     - whole sign-off with synthesis at 943 ps and the layout at 833 ps: record failed on release 2.0's rows
+     - +30.1
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 17,985
+     - speed-2.rst
