@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. Release 2.0's change to the clocking plan, the SRAM clock gates, the spare groups' gates and the ECO's restricted shift pass, was reviewed by a reviewer who had no part in it and was given the requirements, the plan and the change, which gave cases P1 to P9. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. Release 2.0's change to the clocking plan, the SRAM clock gates, the spare groups' gates and the ECO's restricted shift pass, was reviewed by a reviewer who had no part in it and was given the requirements, the plan and the change, which gave cases P1 to P9. Release 3.0's change for the 833 ps grade, the constraints at 833 ps, synthesis at 943 ps and the lookahead gates' enables, was reviewed the same way against the requirements and the plan, which gave cases T1 to T6. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - Rows renewed by the recording run of release 2.0.
      - runs/signoff.csv
+   * - T1
+     - A whole sign-off run of the 943 ps grade (``-D period_ps=943``) cannot pass: the ``sdc`` check holds the shortest clk period to design.json's 0.833 ns target, the ``period_ns`` goal is 0.833, and ``record`` holds the 833 ps figures.
+     - moderate
+     - None in the configuration. The design's target is 833 ps, and the 943 ps grade is the same layout. Every setup requirement either scales with the period or is an absolute port delay, and hold is a same-edge check, so timing at 943 ps follows from 833 ps. The grade is recorded by a timing run and a power run of its own, as the release asks.
+     - runs ``so-943-slack`` and ``so-943-power`` (runs/release-3.0.rst)
+   * - T2
+     - The hand-off functional SDC kept the ``SRU_PERIOD`` lookup, so the encoder core's timing of the block would follow the reader's shell.
+     - moderate
+     - ``flow/view_sdc.tcl`` writes such a value at its default, 833, and fails on any ``::env`` left in the hand-off. The integration notes say how the 943 ps grade is timed.
+     - ``make views`` (the views check expects clk 833 and axi_clk 1666)
+   * - T3
+     - An ``SRU_PERIOD`` left in the shell would have moved the layout's clock without make noticing.
+     - minor
+     - ``flow.mk`` passes ``SRU_PERIOD=833`` (``FLOW_PERIOD``) to every layout stage.
+     - stage constraints of the release build (``create_clock`` at 833)
+   * - T4
+     - The enable change also reaches lane 0's lookahead gate, which the commit message leaves out.
+     - minor
+     - None in the design: lane 0's enable is equal in every reachable state, as lanes 1 and 2. The run record says so.
+     - bench on RTL and both netlists; ``make equiv-release``
+   * - T5
+     - The plan, interface and integration notes still gave 943 ps, 1,886 ps and the timing budget, decap droop and clock insertion of release 2.0.
+     - moderate
+     - Documents updated for 833 ps: timing budget, decap derivation with the burst over 208 ps, ports, clocks and power per grade.
+     - doc/plan.rst, doc/integration.rst, README
+   * - T6
+     - The plan's timing budget allows 25 ps of skew, but a clock gate is clocked ahead of its registers, so the stall decode into the gate enables loses about 90 ps more, and on release 2.0's layout at 833 ps those paths kept only +10.4 ps.
+     - minor
+     - The plan's budget now names the gate enables and their early clock. Release 3.0 keeps +83.7 ps on them.
+     - ``make flow-paths`` (runs/speed-2.rst)

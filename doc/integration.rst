@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 943 ps, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
+``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 833 ps (1.2 GHz), or at 943 ps (1.06 GHz) in the slower grade, which is the same layout, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Release 2.0 is a new layout of release 1.2's function, with the same outline, pins, pin order and supply straps, that draws 51.0 mW on the sustained workload at TT against release 1.2's 57.3 mW (section "Release 2.0" below). Layout figures in these notes are release 2.0's (runs/release-2.0.rst) unless another run is named. Releases 1.0, 1.1 and 1.2 are commits ca66042, 2dda9fc and 79cc5db.
+Release 3.0 is a new layout of release 2.0's function that closes at 833 ps (1.2 GHz) and serves the 1.06 GHz grade as well, with the same outline, pins, pin order and supply straps (section "Release 3.0" below). Layout figures in these notes are release 3.0's (runs/release-3.0.rst) unless another run is named. Releases 1.0, 1.1, 1.2 and 2.0 are commits ca66042, 2dda9fc, 79cc5db and c79e3ae.
 
 Placement
 ---------
@@ -63,9 +63,9 @@ Position in the core
 
 The block is placed where its data flow runs west to east through the encoder core, and the port budgets of its constraints assume these neighbours.
 
-- CDEF sits against the west edge. It drives the reconstruction and boundary streams with 380 ps of the 943 ps period outside the block, enough for a register and a short wire.
+- CDEF sits against the west edge. It drives the reconstruction and boundary streams with 380 ps of the 833 ps period outside the block, enough for a register and a short wire.
 - Frame fetch drives the source stream from further away, with 470 ps outside.
-- The consumer of the result records (420 ps outside) and the AXI4-Lite interconnect (940 ps outside in the 1,886 ps ``axi_clk`` period) sit on the east side.
+- The consumer of the result records (420 ps outside) and the AXI4-Lite interconnect (940 ps outside in the 1,666 ps ``axi_clk`` period) sit on the east side.
 - The clock divider, the reset controls and the scan controller sit to the south.
 
 Pins
@@ -202,16 +202,16 @@ The read-back of the views (``make views-check``) places the macro from the LEF 
 
 Every supply strap lies inside one of the abstract's M7 strips of OBS, and pdngen still drops cuts onto each of them. On the hand-off views each ``VDD`` strap takes 273 V7 cuts (13 whole crossings of 21 cuts) and each ``VSS`` strap 277, with 4 more where an M8 strap overlaps the north end of the straps. A strap of 142.578 um meets at least 13 whole M8 straps of its net at this pitch, whatever the offset of the core's grid. ``check_power_grid`` finds the wrapper's ``VDD`` and ``VSS`` grids each in one piece. It joins all shapes of one block pin through a single node, so the read-back also fails on any strap that takes no V7 cut.
 
-The block's own static IR drop in release 2.0's sign-off run is 0.72% (5.0 mV) on VDD and 0.70% on VSS, against the specification's 3% per rail. In the same run the block draws 51.0 mW on the bench's sustained workload at TT (0.70 V, 25 C). Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 2.28% of the supply. The block carries 144 pF of decap cells beside its clock buffers, stall and broadcast drivers and SRAM pins (doc/plan.rst, "Decoupling capacitance"). That is far below what its clock-edge burst would need on local charge alone, so the core's grid and decap carry the burst. No dynamic drop analysis of the block was run.
+The block's own static IR drop in release 3.0's sign-off run is 0.84% (5.9 mV) on VDD and 0.86% (6.0 mV) on VSS at 833 ps, against the specification's 3% per rail. In the same run the block draws 54.97 mW on the bench's sustained workload at TT (0.70 V, 25 C) at 833 ps, and 1,186 nJ for the whole workload. Both are estimates, because the SRAMs have only typical views and each of the five SRAMs was counted at 2.5 mW. The drop was computed with each M7 strap held at the supply along its whole length, so the drop in the core's M8 and M9, in the V7 cuts and along the straps between two M8 straps adds to it. The core's grid must therefore be budgeted for the remaining 2.14% of the supply. The block carries 145 pF of decap cells beside its clock buffers, stall and broadcast drivers and SRAM pins (doc/plan.rst, "Decoupling capacitance"). That is far below what its clock-edge burst would need on local charge alone, so the core's grid and decap carry the burst. No dynamic drop analysis of the block was run.
 
 Clocks
 ------
 
-``clk`` runs at 943 ps (1.06 GHz). ``axi_clk`` comes from a divide by 2 of ``clk`` in the encoder core, and each of its rising edges is aligned with every other rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path and has no synchronizer between them, so the alignment at the pins is a requirement.
+``clk`` runs at 833 ps (1.2 GHz), or at 943 ps (1.06 GHz) in the slower grade. ``axi_clk`` comes from a divide by 2 of ``clk`` in the encoder core, and each of its rising edges is aligned with every other rising edge of ``clk``. The block times every transfer between the two domains as a synchronous path and has no synchronizer between them, so the alignment at the pins is a requirement.
 
-The crossing paths set the skew allowed between the two pins. The functional constraints add 25 ps to the uncertainty of every path between the two clocks, for setup and hold (``constraints/sru_func.sdc``, from release 2.0; release 1.2 added it in its sign-off alone), so repair sees the allowance and the sign-off command times it at each corner. Release 2.0's sign-off passes hold at FF over every path, crossings included, with +3.5 ps on its worst, an SRAM input. In the flow's report after the ECO stage the crossings keep 15.7 ps of hold beyond the allowance from ``clk`` to ``axi_clk`` and 25.5 ps from ``axi_clk`` to ``clk``. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
+The crossing paths set the skew allowed between the two pins. The functional constraints add 25 ps to the uncertainty of every path between the two clocks, for setup and hold (``constraints/sru_func.sdc``, from release 2.0; release 1.2 added it in its sign-off alone), so repair sees the allowance and the sign-off command times it at each corner. Release 3.0's sign-off passes hold at FF over every path, crossings included, with +5.7 ps on its worst, a scan input of the window-row capture. In the flow's report after the ECO stage the crossings keep 20.5 ps of hold beyond the allowance from ``clk`` to ``axi_clk`` and 27.3 ps from ``axi_clk`` to ``clk``. The integrator therefore keeps ``|axi_clk arrival - clk arrival|`` under 25 ps at the pins, at each corner, and in scan capture cycles as well as in functional mode.
 
-The block's clock trees are balanced against each other at the crossing registers. In release 2.0 ``clk`` reaches the flip-flops 287.2 to 311.8 ps after its pin at SS (mean 297.3 ps) and ``axi_clk`` 288.6 to 297.4 ps (mean 294.8 ps), by the flow's report with both corners loaded. At FF the means are 138.8 and 137.3 ps. The 124 spare flip-flops sit behind their groups' closed gates and take no edge. The Liberty views carry these delays in the timing of the ports.
+The block's clock trees are balanced against each other at the crossing registers. In release 3.0 ``clk`` reaches the flip-flops 207.5 to 239.2 ps after its pin at SS (mean 219.6 ps) and ``axi_clk`` 228.0 to 241.4 ps (mean 238.3 ps), by the flow's report with both corners loaded. At FF the means are 114.2 and 117.7 ps. The sign-off run, one corner at a time, gives mean arrivals of 204.1 ps for ``clk`` and 222.6 ps for ``axi_clk`` at SS. The 124 spare flip-flops sit behind their groups' closed gates and take no edge. The Liberty views carry these delays in the timing of the ports.
 
 In scan shift both clocks run at 200 MHz from the tester, in phase and at the same rate.
 
@@ -261,7 +261,7 @@ The result stream sends one record of four 64-bit beats per restoration unit, be
 Scan
 ----
 
-The block has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses clocks. ``scan_en`` high shifts the chains and holds the clock gates open through their test enable. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side on the south edge. In functional mode ``scan_en`` must be low. The four reset synchronizer flip-flops stay off the chains. The kit's scan flip-flops have only an inverted output and the chains hold no inverter, so a chain inverts when it holds an odd number of flip-flops. The chains below are measured on release 2.0's layout. They hold 11,927 of the block's 12,055 flip-flops, all but the four synchronizer flip-flops and the 124 spares.
+The block has eight chains, each from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses clocks. ``scan_en`` high shifts the chains and holds the clock gates open through their test enable. Each chain's ``scan_in`` and ``scan_out`` pins lie side by side on the south edge. In functional mode ``scan_en`` must be low. The four reset synchronizer flip-flops stay off the chains. The kit's scan flip-flops have only an inverted output and the chains hold no inverter, so a chain inverts when it holds an odd number of flip-flops. The chains below are measured on release 3.0's layout. They hold 11,927 of the block's 12,055 flip-flops, all but the four synchronizer flip-flops and the 124 spares.
 
 ====== =========== ============ ================================
 Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
@@ -277,6 +277,15 @@ Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
 ====== =========== ============ ================================
 
 To return from shift to functional mode, ``scan_en`` is taken low and both resets are applied for their minimum lengths before the first functional transfer.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of release 2.0's function, closed at 833 ps (1.2 GHz) with ``axi_clk`` at 1666 ps, and every mask changes. ID still reads 0x5352_0002, and the ports, registers, cycle behaviour and latencies are release 2.0's. No pipeline stage was added: timing repair closed the faster clock by threshold voltage and size (runs/speed-1.rst and speed-2.rst).
+
+For the encoder core it is a drop-in replacement of release 2.0. The outline, the pins with their layers, places and order, and the M7 supply straps are release 2.0's, and the reserved M7 tracks stay open. Its LEF abstract equals release 2.0's (runs/release-3.0.rst). The Liberty views change in their timing and power, and the netlist and SPEF are new.
+
+The same layout is the 1.06 GHz grade. A chip that runs ``clk`` at 943 ps uses the same views, with ``clk_period`` set to 943 in the hand-off functional SDC, which otherwise holds 833 ps. The port delays stay the same in picoseconds in both grades.
 
 Release 2.0
 -----------
@@ -297,7 +306,7 @@ Each spare is named ``spare_<column>_<row>_<kind><index>`` (for example ``spare_
 - ``spare_7_5`` lies south of ``u_unit_sums``, at about (207.4, 96.5) um;
 - column 7, rows 6 and 7, has no group.
 
-Every point of the standard-cell area is within 23.1 um of a group in release 2.0, and was within 37.1 um of a second one in release 1.1 (Manhattan distance).
+Every point of the standard-cell area is within 23.1 um of a group in release 3.0, and was within 37.1 um of a second one in release 1.1 (Manhattan distance).
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ All inputs are sampled on the rising edge of their clock. Every output comes str
 ============================ ===== ======= ========= =====================================================
 Port                         Dir   Width   Clock     Description
 ============================ ===== ======= ========= =====================================================
-``clk``                      in    1                 core clock, 943 ps
+``clk``                      in    1                 core clock, 833 ps (943 ps in the 1.06 GHz grade)
 ``rst_n``                    in    1                 core reset, active low
 ``axi_clk``                  in    1                 AXI clock, ``clk`` divided by 2
 ``axi_rst_n``                in    1                 AXI reset, active low

@@ -1,7 +1,7 @@
 brehat-sru plan
 ===============
 
-``sru`` takes one plane of a reduced-width reconstruction, upscales it to full width with the AV1 normative filter, and gathers Wiener and self-guided statistics for every 64x64 restoration unit. At each unit's end a fixed-point solver fits the filters and sends one record. The block is one flat hard macro in ASAP7 with a 943 ps core clock and a divided clock for AXI4-Lite. The ports, registers and record are specified in doc/interface.rst. This note gives the arithmetic, the pipeline, the memories, the clocking and the floorplan.
+``sru`` takes one plane of a reduced-width reconstruction, upscales it to full width with the AV1 normative filter, and gathers Wiener and self-guided statistics for every 64x64 restoration unit. At each unit's end a fixed-point solver fits the filters and sends one record. The block is one flat hard macro in ASAP7 with an 833 ps core clock (1.2 GHz) and a divided clock for AXI4-Lite. The same layout is also the 1.06 GHz grade at 943 ps. The ports, registers and record are specified in doc/interface.rst. This note gives the arithmetic, the pipeline, the memories, the clocking and the floorplan.
 
 All arithmetic below is on integers. ``>>`` is an arithmetic shift right (floor), ``/`` truncates toward zero, ``clamp(v, lo, hi)`` limits ``v`` to ``[lo, hi]``, and ``Round2(v, n) = (v + 2^(n-1)) >> n`` for ``n > 0``.
 
@@ -299,7 +299,7 @@ In ``shift`` both clocks run at 200 MHz from the tester, ``scan_en`` is high and
 Timing budget
 -------------
 
-At SS, 0.63 V, 100 C, the 943 ps period loses 28 ps to uncertainty, about 100 ps to a scan flip-flop's clock-to-output and setup in LVT, about 40 ps to the 5% derate of the data path, about 20 ps to the derate of the clock path and about 25 ps to skew between gated and free branches. That leaves about 730 ps of logic and wire, about 18 LVT levels at 40 ps. Every product is therefore split into a partial-product stage and a final-add stage, and a 36-bit add fits in half a cycle. The SRAMs have only a typical view and take a 10% derate, so a read costs about 240 ps and a register follows the output after at most one short level of logic. Input ports land on a register near their pins, and ready and result outputs come straight from registers.
+At SS, 0.63 V, 100 C, the 833 ps period loses 28 ps to uncertainty, about 100 ps to a scan flip-flop's clock-to-output and setup in LVT, about 35 ps to the 5% derate of the data path, about 20 ps to the derate of the clock path and about 25 ps to skew between gated and free branches. That leaves about 625 ps of logic and wire, about 16 LVT levels at 40 ps or 19 SLVT levels at about 33 ps. Every product is therefore split into a partial-product stage and a final-add stage, and a 36-bit add fits in half a cycle. The pipeline was cut for 943 ps, where the same budget leaves about 730 ps, and its longest paths have 15 to 24 levels (runs/speed-1.rst). They close at 833 ps with SLVT on their critical cells, within the specification's 28% of cells, and no stage was added. A clock gate is clocked about 90 ps ahead of the registers behind it, so the stall decode into the gate enables has that much less than the budget above. Those paths have 13 to 15 levels and keep +83.7 ps at 833 ps (runs/speed-2.rst). Synthesis maps for 943 ps, so that the netlist keeps the floorplan's starting utilization, and the layout's timing repair closes 833 ps by Vt and size. The SRAMs have only a typical view and take a 10% derate, so a read costs about 240 ps and a register follows the output after at most one short level of logic. Input ports land on a register near their pins, and ready and result outputs come straight from registers.
 
 Floorplan
 ---------
@@ -343,27 +343,27 @@ DECAPx10   22    5.42 / 5.36 / 5.47       16.7
 
 The same deck gives quiet logic cells, at rest with every input low, 9.7 (INVx1) to 15.8 fF/um2 (FAx1), and 13.3 fF/um2 over the block's combinational mix.
 
-Each rail carries the whole charge of a cycle, ``Q = P * T / V``, because VDD delivers what VSS takes back. Release 2.0 draws 51.0 mW on the workload at TT (runs/power-3.rst). Its 50.3 mW of switching and internal power is 67.8 pC a cycle, and the 0.7 mW of leakage is a steady current. In the first quarter cycle (240 ps) after the edge reaches the registers we count all of the registers' charge, because they and their fanout launch on that edge, half of the clock tree's and the SRAMs' charge, which switch on both edges (the SRAM views put equal energy on each), and half of the combinational charge, which spreads over the logic depth:
+Each rail carries the whole charge of a cycle, ``Q = P * T / V``, because VDD delivers what VSS takes back. Release 3.0 draws 54.97 mW on the workload at TT at 833 ps (runs/speed-2.rst). Its 54.2 mW of switching and internal power is 64.5 pC a cycle, and the 0.74 mW of leakage is a steady current. In the first quarter cycle (208 ps) after the edge reaches the registers we count all of the registers' charge, because they and their fanout launch on that edge, half of the clock tree's and the SRAMs' charge, which switch on both edges (the SRAM views put equal energy on each), and half of the combinational charge, which spreads over the logic depth:
 
 =============== ===== =========== ======== ===========
 Group           mW    pC a cycle  In burst pC in burst
 =============== ===== =========== ======== ===========
-registers       13.0  17.6        all      17.6
-clock tree      6.3   8.5         half     4.2
-combinational   10.3  13.9        half     6.9
-SRAMs           20.7  27.9        half     14.0
-total           50.3  67.8                 42.7
+registers       15.0  17.9        all      17.9
+clock tree      5.7   6.8         half     3.4
+combinational   11.7  13.9        half     7.0
+SRAMs           21.8  26.0        half     13.0
+total           54.2  64.5                 41.2
 =============== ===== =========== ======== ===========
 
-The SRAM figure holds the 2.5 mW added to each SRAM and leaves out their leakage. Release 1.1 drew 55.3 mW of switching power and 46.0 pC in the burst, with SRAMs clocked in every cycle and a tree of 4.9 mW before its spares. The block's own capacitance in the burst is that of the quiet combinational cells and their wires, as estimated for release 1.1. About four fifths of the combinational nodes are quiet in a cycle (their 14 pC is a sixth of what every node switching once would draw), which gives 65 pF from 6,053 um2 at 13.3 fF/um2, and half of the quiet wires' 49 pF to ground faces the other rail, 20 pF. Registers and clock cells switch in the burst and are not counted, and the SRAM views give no capacitance. That is 84 pF in all.
+The SRAM figure holds the 2.5 mW added to each SRAM and leaves out their leakage. The charge of a cycle hardly moves with the period, since the same transitions happen in each cycle. Release 2.0 drew 67.8 pC a cycle and 42.7 pC in the burst at 943 ps, with more cells and wire. The block's own capacitance in the burst is that of the quiet combinational cells and their wires, as estimated for release 1.1. About four fifths of the combinational nodes are quiet in a cycle (their 14 pC is a sixth of what every node switching once would draw), which gives 65 pF from 6,053 um2 at 13.3 fF/um2, and half of the quiet wires' 49 pF to ground faces the other rail, 20 pF. Registers and clock cells switch in the burst and are not counted, and the SRAM views give no capacitance. That is 84 pF in all.
 
-The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (0.72% on VDD and 0.70% on VSS in release 2.0's sign-off) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 42.7 pC / 84 pF = 0.51 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.22 nF, of which 1.14 nF is decap, about 71,000 um2 at 16 fF/um2 or 2.3 times the core.
+The SS corner's 0.63 V leaves 10% of VDD for losses in the supply. Static drop may take 3% per rail (0.84% on VDD and 0.86% on VSS in release 3.0's sign-off run) and the regulator about 2%, so we give dynamic droop 5% of VDD across a cell (VDD droop plus VSS bounce), 35 mV. On its own capacitance the block would lose 41.2 pC / 84 pF = 0.49 V, so by itself it cannot ride through the burst at all. Holding 35 mV on local charge alone needs 1.18 nF, of which 1.09 nF is decap, about 68,000 um2 at 16 fF/um2 or 2.2 times the core.
 
-The rows left free after the clock tree, the repairs on the global routes and the spare groups (Spare cells) are 12,182 um2, 39% of the core. Later repairs need little of it: the ECO stage of release 2.0 placed 135 new or resized cells. Decaps therefore take at most three quarters of the free sites in every bin of 20 rows by 100 sites (5.4 x 5.4 um), and at most half in the SRAM hold rooms.
+The rows left free after the clock tree, the repairs on the global routes and the spare groups (Spare cells) are 12,422 um2, 40% of the core in release 3.0. Later repairs need little of it: the ECO stage of release 2.0 placed 135 new or resized cells, and that of release 3.0 placed 37. Decaps therefore take at most three quarters of the free sites in every bin of 20 rows by 100 sites (5.4 x 5.4 um), and at most half in the SRAM hold rooms.
 
 ``flow/decap.tcl`` places them before detailed routing, so that the router sees them. Gaps within two rows and 1.08 um of the clock tree's buffers and gates, the stall copies, the broadcast copies and the cells on the SRAM pins are filled first, and the rest of each bin's share is spread evenly. A gap is filled from its left end with the widest decaps that fit. Each decap takes the Vt of the cell on its left, as the fill cells do, and is fixed. The ECO removes only the fill cells, and should a repair find no site, it removes the decaps within 1 um of the new cells and legalizes again.
 
-The block carries 43,119 decaps in 9,026 um2 (74% of the free area), 144.4 pF, and 228 pF with its own. Area limits the decap far below the need: by local charge alone the burst costs 42.7 pC / 228 pF = 0.19 V, 27% of VDD. That figure leaves out the charge that the top level brings in through the M7 straps during the burst. The grid's worst-node resistance (5.02 and 4.91 mV of static drop at the 73 mA average) refills the local capacitance in about 31 ps, so with a stiff supply above the block the droop is the grid's drop at the burst's mean current of 0.18 A, about 24 mV or 3.5% for both rails together, within the budget. Which of the two holds depends on the encoder core's grid and package. No dynamic drop analysis was run, because the sign-off command checks static drop only.
+The block carries 43,322 decaps in 9,062 um2 (73% of the free area), 145.1 pF, and 229 pF with its own. Area limits the decap far below the need: by local charge alone the burst costs 41.2 pC / 229 pF = 0.18 V, 26% of VDD. That figure leaves out the charge that the top level brings in through the M7 straps during the burst. The grid's worst-node resistance (5.89 and 6.04 mV of static drop at the 78.5 mA average, 152 mOhm for both rails) refills the local capacitance in about 35 ps, so with a stiff supply above the block the droop is the grid's drop at the burst's mean current of 41.2 pC in 208 ps, 0.20 A, about 30 mV or 4.3% for both rails together, within the budget of 35 mV. At 943 ps the same burst spreads over 236 ps and the droop is about 27 mV. Which of the two holds depends on the encoder core's grid and package. No dynamic drop analysis was run, because the sign-off command checks static drop only.
 
 Spare cells
 -----------
