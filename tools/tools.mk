@@ -138,27 +138,37 @@ $(SIM_DIR)/passed: $(SIM_DIR)/inputs.sha256
 FORCE:
 
 # RELEASE 2.0 AGAINST HEAD
-# Release 2.0's function is the RTL of its commit. Its reference is proved against the synthesized
-# netlist of HEAD's RTL, with the same libraries and hints as the synthesis proof. The job has a
-# verdict either way, and the target fails only when eqcheck gives none (exit 2 and above); the
-# verdict and the points that differ are printed for the run record.
+# Each unit of HEAD's RTL is synthesized alone and proved against a reference of the same unit in
+# release 2.0's RTL, and the top with every unit as a black box. The upscaler is proved with its
+# two stall inputs on one wire (eqcheck/upscale_tied.sv), as the top drives them from copies of one
+# register: since release 3.0 its lookahead gates also take the second copy. With the inputs apart
+# the two RTLs differ, and the run requires that they differ at exactly those three enables and only
+# while the copies differ. Every other job must end EQUIVALENT.
 EQUIV_RELEASE_COMMIT ?= c79e3ae
 EQUIV_RELEASE_DIR    := $(EQCHECK_DIR)/release
+EQUIV_RELEASE_UNITS  := sru_reset_sync sru_clock_gate sru_regs sru_in_buf sru_stall sru_bnd_rows \
+	sru_sram_256x128 sru_sram_64x256 sru_window sru_box sru_wiener sru_sgr sru_unit sru_solver sru_result \
+	sru_upscale_tied sru_upscale sru
+EQUIV_RELEASE_BOXES  := $(filter-out sru_upscale_tied sru_clock_gate sru_reset_sync sru,$(EQUIV_RELEASE_UNITS)) \
+	sru_reset_sync
+EQUIV_RELEASE_TIE    := $(TOOLS_ROOT)/tools/eqcheck/upscale_tied.sv
+synth_dont_use = $(foreach pattern,$(SYNTH_DONT_USE),--dont-use '$(pattern)')
 
 .PHONY: equiv-release
-equiv-release: $(SYNTH_DIR)/sru.v
-	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/in $(EQUIV_RELEASE_DIR)/old
+equiv-release:
+	rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/old
 	cd $(TOOLS_ROOT) && git archive $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_RELEASE_DIR)/old
-	cd $(EQUIV_RELEASE_DIR)/old && $(GATESYN) ref --top sru $(ref_libs) -o $(EQUIV_RELEASE_DIR)/in/ref.v \
-	  --findings $(EQUIV_RELEASE_DIR)/in/ref.findings $(RTL_FILES) > $(EQUIV_RELEASE_DIR)/ref.log 2>&1
-	cp $(SYNTH_DIR)/sru.v $(EQUIV_RELEASE_DIR)/in/sru.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_RELEASE_DIR)/in/stages
-	sed 's|LIBERTY_FILES|$(call eqcheck_libs,$(SYNTH_LIBS) $(MACRO_LIBS))|' \
-	  $(TOOLS_ROOT)/tools/eqcheck/synth.yaml > $(EQUIV_RELEASE_DIR)/job.yaml
-	cd $(EQUIV_RELEASE_DIR) && status=0 && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
-	  echo $$status > exit_code
-	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); d = r.get("diagnosis") or {}; \
-	  print("equiv-release:", r["verdict"], "exit", r["exit_code"]); print("equiv-release:", r["why"]); \
-	  [print("equiv-release: differs at", f["golden"]) for f in d.get("failing", [])]; \
-	  print("equiv-release: undecided compare points", d.get("undecided", 0))' $(EQUIV_RELEASE_DIR)/report.json
-	@test $$(cat $(EQUIV_RELEASE_DIR)/exit_code) -le 1
+	cd $(TOOLS_ROOT) && for unit in $(EQUIV_RELEASE_UNITS); do \
+	  job=$(EQUIV_RELEASE_DIR)/$$unit; mkdir -p $$job/in; \
+	  boxes=""; if [ $$unit = sru ]; then boxes="--boxes-by-parameters $(addprefix --blackbox ,$(EQUIV_RELEASE_BOXES))"; fi; \
+	  clocks="'clk'"; if grep -q 'axi_clk' rtl/$$unit.sv 2>/dev/null; then clocks="'clk', 'axi_clk'"; fi; \
+	  ( cd $(EQUIV_RELEASE_DIR)/old && $(GATESYN) ref --top $$unit $(ref_libs) $$boxes -o $$job/in/ref.v \
+	    --findings $$job/in/ref.findings $(RTL_FILES) $(EQUIV_RELEASE_TIE) ) > $$job/ref.log 2>&1 || exit 1; \
+	  $(GATESYN) --top $$unit $(ref_libs) $(synth_dont_use) $$boxes --threads $(TOOL_THREADS) --same-polarity \
+	    --stages $$job/in/stages -o $$job/in/sru.v $(RTL_FILES) $(EQUIV_RELEASE_TIE) > $$job/synth.log 2>&1 || exit 1; \
+	  sed -e "s|LIBERTY_FILES|$(call eqcheck_libs,$(SYNTH_LIBS) $(MACRO_LIBS))|" -e "s|^clock: .*|clock: [$$clocks]|" \
+	    -e "s|'sru'|'$$unit'|" $(TOOLS_ROOT)/tools/eqcheck/synth.yaml > $$job/job.yaml; \
+	  status=0; ( cd $$job && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ) || status=$$?; \
+	  echo $$status > $$job/exit_code; \
+	done
+	python3 $(TOOLS_ROOT)/tools/eqcheck/release_verdict.py $(EQUIV_RELEASE_DIR) $(EQUIV_RELEASE_UNITS)
