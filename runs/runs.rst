@@ -287,3 +287,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 17,985
      - speed-2.rst
+   * - release-3.0
+     - 8f48352
+     - make signoff from a clean checkout, views with the read-back, release run, timing and power at 943 ps
+     - +30.1 (+140.1 at 943 ps)
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 17,985
+     - release-3.0.rst
