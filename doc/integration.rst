@@ -415,4 +415,4 @@ Hand-off views
 
 The hand-off SDCs hold the clocks, the port budgets, the mode's case analysis, the loads and the exceptions with their reasons. They leave out the block's derates and clock propagation, which the core's own flow sets. The Liberty views are written in functional mode, where ``scan_in`` is a false path, so they carry no timing for ``scan_in``, and shift timing at the pins rests on ``scan_out`` alone.
 
-``make views-timing`` times a wrapper around the macro with ideal clocks at its ports and the hand-off SDCs, one Liberty view to a session. On release 2.0's views the worst slacks through the ports are +120.0 ps of setup at SS (``src_valid``) and +19.1 ps of hold at FF (``s_axi_awaddr[5]``) in functional mode, and +62.0 ps of hold at FF (``scan_out[2]``) in shift (runs/release-2.0.rst). They are estimates, because the views rest on typical-only SRAM views, and the core's own clock arrival at the pins takes from them. On release 1.1's views a session that loaded all three views at once gave -24.2 ps of hold at FF at ``s_axi_bvalid``, because one corner's clock-to-output then stands in for another's, so the views must be timed one corner at a time.
+``make views-timing`` times a wrapper around the macro with ideal clocks at its ports and the hand-off SDCs, one Liberty view to a session. On release 3.0's views at 833 ps the worst slacks through the ports are +89.9 ps of setup at SS (``bnd_valid``) and +19.4 ps of hold at FF (``s_axi_awaddr[5]``) in functional mode, and +73.4 ps of hold at FF (``scan_out[3]``) in shift (runs/release-3.0.rst). They are estimates, because the views rest on typical-only SRAM views, and the core's own clock arrival at the pins takes from them. On release 1.1's views a session that loaded all three views at once gave -24.2 ps of hold at FF at ``s_axi_bvalid``, because one corner's clock-to-output then stands in for another's, so the views must be timed one corner at a time.

@@ -306,7 +306,7 @@ Floorplan
 
 The RTL was frozen at commit b2dbb8e. Its synthesis gives 16,248 um2 of cells and macros (7,174 um2 of SRAM), so at 53% and 1.5:1 the core is 216.864 x 142.560 um and the die 221.184 x 146.880 um (32,488 um2), with the width stepped to whole sites and whole periods of the M7 tracks and the height to whole rows. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
-The outline is fixed from the freeze on. The flow takes the die and core as settings instead of sizing them from the netlist again, so that a closure change cannot move the macro's edges, pins or reserved tracks under the encoder core's plan. The floorplan check compares the layout with the fixed outline and reports the starting utilization that a new netlist gives in it (52.99% after the gating change of commit f8e4e58, against the 53% target with one point of tolerance). Data flows west to east in five bands:
+The outline is fixed from the freeze on. The flow takes the die and core as settings instead of sizing them from the netlist again, so that a closure change cannot move the macro's edges, pins or reserved tracks under the encoder core's plan. The floorplan check compares the layout with the fixed outline and reports the starting utilization that a new netlist gives in it (52.99% after the gating change of commit f8e4e58 and 53.11% for release 3.0's netlist, against the 53% target with one point of tolerance). A netlist synthesized for 833 ps took 54.84%, so synthesis maps for 943 ps (Timing budget). Data flows west to east in five bands:
 
 - west: skid buffers along the west pins, the upscaler, and ``u_bnd_rows`` against the north edge with its pins facing west into the upscaler;
 - window: ``u_win_rows`` against the north edge, back to back with ``u_bnd_rows``, pins facing east into the window unit;
@@ -324,7 +324,7 @@ Signal routing uses M2 to M7. One M7 track in three, counted from the die's west
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 draws 51.0 mW on the sustained workload at TT, against 57.3 mW in release 1.2 and a target of 54.0 mW (runs/power-1.rst to power-3.rst). SRAMs take 20.7 mW, 12.5 mW of it the 2.5 mW that sign-off adds to each, registers 13.0 mW, combinational logic 10.3 mW, the clock tree and gates 6.3 mW and leakage 0.7 mW. The saving is the SRAM clock gates (Memories), 6.1 mW, and the spare groups' gates (Spare cells), 0.1 mW. Three clock edges in four still find a register's D equal to its Q, because the workload never stalls within a column and the stall-driven gates stay open. Enables on the registers that hold longest are the next lever (runs/power-1.rst, "Levers").
+Release 3.0 draws 54.97 mW on the sustained workload at TT at 833 ps and 50.10 mW at 943 ps, 1,186 and 1,224 nJ for the whole workload, against the release's goal of 1,300 nJ (runs/speed-2.rst, runs/release-3.0.rst). The energy of a workload hardly moves with the period, because the same transitions happen in each cycle, and the longer run at 943 ps adds only its leakage and the SRAMs' fixed 2.5 mW each. At 833 ps the SRAMs take 21.8 mW, 12.5 mW of it the 2.5 mW that sign-off adds to each, registers 15.0 mW, combinational logic 11.7 mW, the clock tree and gates 5.7 mW and leakage 0.7 mW. Release 2.0 drew 51.0 mW and 1,247 nJ at 943 ps. Release 3.0 draws less at that period because its repair started from a lighter netlist and left 2% less cell area and 5% less wire, while its 7.4% of SLVT cells add little leakage. The SRAM clock gates (Memories) save 6.1 mW against release 1.2, and the spare groups' gates (Spare cells) 0.1 mW. Three clock edges in four still find a register's D equal to its Q, because the workload never stalls within a column and the stall-driven gates stay open. Enables on the registers that hold longest are the next lever (runs/power-1.rst, "Levers").
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -391,9 +391,9 @@ A group takes 180 sites (2.62 um2). The flip-flop is the scan flip-flop that the
 
 Every spare is RVT. RVT is the Vt of 74% of the placed cells, so most neighbours match, and it draws no threshold implant, whereas the LVT and SLVT implants follow the kit's select-layer rules, at least 108 nm wide (ASAP7 design rule manual, section 3.7). A spare therefore never leaves a narrow implant shape beside a neighbour, and an idle spare leaks less than it would in LVT. SLVT is never used, because a cell that waits unused for the life of the product should not spend the leakage budget. A spare abuts only RVT cells and keeps one free site from any other, which the fill of the neighbour's Vt closes after routing.
 
-The die is cut into 8 x 8 tiles of 27.648 x 18.360 um (16 steps of 1.728 um by 68 rows), and each group is placed around the centre of its tile, widest cell first, on the free sites nearest the centre. Eight centres fall on an SRAM, its halo or its hold room. Each of them moves to the nearest standard-cell area, and is kept if it lands more than half a tile height (9.18 um) from every other group. The five over ``u_bnd_rows`` and the one over the south end of ``u_unit_sums`` are kept, and the two over the rest of ``u_unit_sums`` are not, which leaves 62 groups, each at most 6.6 x 3.8 um in release 2.0. Every point of the standard-cell area lies within 23.1 um (Manhattan distance) of a group's centre, about the distance from a tile's centre to its corner (13.824 + 9.18 um).
+The die is cut into 8 x 8 tiles of 27.648 x 18.360 um (16 steps of 1.728 um by 68 rows), and each group is placed around the centre of its tile, widest cell first, on the free sites nearest the centre. Eight centres fall on an SRAM, its halo or its hold room. Each of them moves to the nearest standard-cell area, and is kept if it lands more than half a tile height (9.18 um) from every other group. The five over ``u_bnd_rows`` and the one over the south end of ``u_unit_sums`` are kept, and the two over the rest of ``u_unit_sums`` are not, which leaves 62 groups, each at most 6.9 x 3.8 um in release 3.0. Every point of the standard-cell area lies within 23.1 um (Manhattan distance) of a group's centre, about the distance from a tile's centre to its corner (13.824 + 9.18 um).
 
-The 62 groups hold 1,364 cells (1,054 gates, 62 clock gates, 124 flip-flops and 124 tie cells) in 179.0 um2, 1.39% of the 12,887 um2 of rows that detailed placement leaves free. The spare flip-flops count in the stall-gated share as flip-flops behind no stall-driven gate.
+The 62 groups hold 1,364 cells (1,054 gates, 62 clock gates, 124 flip-flops and 124 tie cells) in 179.0 um2, 1.38% of the 12,929 um2 of rows that detailed placement leaves free in release 3.0. The spare flip-flops count in the stall-gated share as flip-flops behind no stall-driven gate.
 
 The spares are placed after detailed placement and before the clock tree (``flow/spares.tcl``). They are fixed, so that no later legalization moves them, and the gates, tie cells and tie nets are marked dont_touch, so that no repair resizes, buffers or removes them. The flip-flops and the clock gate are not, because the tree builder cannot connect a dont_touch sink.
 
@@ -429,9 +429,9 @@ The reference model (model/sru_model.sv) is an untimed SystemVerilog package tha
 
 The RTL also asserts, in every RTL run, the rules that the ports cannot show: a capture of the window-row or self-guided memories never loads at the end of a stalled cycle, the upscaler's intake state and preload never load at the end of a stalled cycle in which their lane group lacks no word, and the window never enters the below-edge mode at depth 0. Each assertion sits at the gated clock of the registers that it protects. Both simulators report them on copies of the RTL with the gating change undone (runs/gating-1.rst).
 
-The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, in release 2.0's sign-off as in releases 1.1 and 1.2 (runs/release-2.0.rst). The SRAM clock gates and the spare gates need no bench of their own: a gate whose enable sticks low stops its macro and fails every run, and one whose enable sticks high changes only power. The gate takes one test away, though. The project's macro models give undefined read data after a clock edge without a read, and with the gate a stall gives the macro no edge, so it keeps the word that was read before the stall. The repeated read in the stall's last cycle then returns a word that the macro already shows, and a mutant that drops it, or drops the stall decode that times it, would change nothing that the bench sees. No such mutant was drawn in release 2.0's sign-off. The repeated read stays, because the macros' views do not say that the output holds without an edge.
+The sign-off mutation check passes with 27 of 30 mutants caught over all modules and 20 of 20 in control logic, in release 3.0's sign-off as in releases 1.1 to 2.0 (runs/release-3.0.rst). The SRAM clock gates and the spare gates need no bench of their own: a gate whose enable sticks low stops its macro and fails every run, and one whose enable sticks high changes only power. The gate takes one test away, though. The project's macro models give undefined read data after a clock edge without a read, and with the gate a stall gives the macro no edge, so it keeps the word that was read before the stall. The repeated read in the stall's last cycle then returns a word that the macro already shows, and a mutant that drops it, or drops the stall decode that times it, would change nothing that the bench sees. No such mutant was drawn in the sign-off of release 2.0 or 3.0. The repeated read stays, because the macros' views do not say that the output holds without an edge.
 
-From release 2.0 the bench in tb/ is locked as release 1.2's. A test that a later change needs, of an enable or a gate, goes into an extra bench outside tb/ that the sign-off configuration names. Such a bench counts for coverage and mutants but not in a release run. Release 2.0 needed none. The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
+From release 2.0 the bench in tb/ is locked as release 1.2's. A test that a later change needs, of an enable or a gate, goes into an extra bench outside tb/ that the sign-off configuration names. Such a bench counts for coverage and mutants but not in a release run. Releases 2.0 and 3.0 needed none, since release 3.0's enable change is proved equal to release 2.0's RTL (below). The mutants run on netlists, which hold no assertions. Three survive, and no test at the ports can catch them, because none changes a record or any port behaviour that doc/interface.rst fixes:
 
 - the window's row-source constant for row 1 (``3 + depth``, bit 1 inverted) selects a source only in a state, below an edge at depth 0, that the row state never reaches after a reset, because the window enters that mode only one to three rows from an edge and takes its depth from the same count; the RTL asserts in every run that the state is never entered;
 - the reset value of the core-side copy of ROWS is overwritten at every take, and nothing reads it between a core reset and the next take;
@@ -439,4 +439,6 @@ From release 2.0 the bench in tb/ is locked as release 1.2's. A test that a late
 
 A fourth survived up to release 1.1: the intake's lack decode with its lookahead-count term stuck at 1, which lets the reconstruction intake take words in stalls caused elsewhere. From release 1.2 the interface fixes when ``rec_ready`` is high in such a stall (doc/interface.rst, "Reconstruction words in a stall"), and the bench's backpressure run checks it at the ports, which catches that mutant in both simulators.
 
-Release 2.0's RTL differs from release 1.2's only in the two SRAM wrappers. ``make equiv-release`` proves release 2.0's synthesized netlist against a reference of release 1.2's RTL. It finds the five SRAM clock pins different, with a one-cycle witness in which the chip enable is low, so that release 1.2's pin rises and release 2.0's stays low, and it names no register whose next state differs. The registers that it leaves unpaired are the five new gates and 255 registers of the reference on which no output rests. The search stops at that refuted point and leaves the other 12,864 compare points undecided, so the tool did not prove that the rest of the design is unchanged. That rests on three other results: the sign-off equivalence check proves release 2.0's netlist against release 2.0's RTL, the RTL change is the two wrappers alone (``git diff 1a34a0a`` on rtl/), and every run of the bench passes bit-exact on the RTL and on both netlists. No output depends on the macro clock's edges without an access: a macro without an edge keeps its words, and the capture loads only in the cycle after a read, which always has an edge.
+Release 3.0's RTL differs from release 2.0's only in the enables of the upscaler's three lookahead gates, which now also take the lane group's intake-open term, decoded from the second stall copy ``stall_lane``. ``make equiv-release`` compares the two RTLs unit by unit. Each unit of release 3.0 is synthesized alone and proved equal to a reference of the same unit in release 2.0's RTL, and the top is proved with every unit as a black box, so each compare point of every unit is proved. The upscaler is the one point set aside. With its two stall inputs apart it differs from release 2.0 at exactly the three lookahead enables, and only in a cycle in which ``stall`` is low and ``stall_lane`` is high. The top never gives that cycle, because both inputs come from bits of one register in ``sru_stall`` that load the same decode and reset together, so they are equal from the first clock edge. With the two inputs on one wire, as the top drives them, the upscaler is proved equal. The target fails unless every job ends so. No unit was retimed. A proof of the whole design at once, release 2.0's RTL against release 3.0's netlist, ended with no verdict after 22 minutes and is not used.
+
+Release 2.0's RTL differed from release 1.2's only in the two SRAM wrappers, which gate each macro's clock. Its equivalence with release 1.2 rests on the sign-off equivalence of its netlist with its RTL, the RTL diff and the bench (runs/release-2.0.rst). No output depends on the macro clock's edges without an access: a macro without an edge keeps its words, and the capture loads only in the cycle after a read, which always has an edge.
