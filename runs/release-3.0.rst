@@ -81,7 +81,7 @@ The test command (``.ci/run``, which calls ``make ci``) passed from another clea
 Equivalence with release 2.0
 ----------------------------
 
-``make equiv-release`` (commit f9660b0, whose RTL is the release's) proves release 3.0's RTL against release 2.0's unit by unit, in 18 jobs and about a minute. Every unit but the upscaler, and the top with every unit as a black box, is proved equal. The upscaler is proved equal with its two stall inputs on one wire, as the top drives them. With the inputs apart it differs at exactly the enables of its three lookahead gates, and only with ``stall`` low and ``stall_lane`` high, which the top never gives (doc/plan.rst, "Verification"). No compare point is left undecided. The same target fails against release 1.2's RTL, at the two SRAM wrappers. Its output is in tools/README.rst. A proof of the whole design at once, release 2.0's RTL against release 3.0's synthesized netlist, ended without a verdict after 22 minutes, and release 3.0's RTL against its own netlists is proved by sign-off's ``equiv`` and ``rtl`` checks.
+``make equiv-release`` (commit a6a2d04, whose RTL is the release's) proves release 3.0's RTL against release 2.0's unit by unit, in 18 jobs and about a minute. Every unit but the upscaler, and the top with every unit as a black box, is proved equal. The upscaler is proved equal with its two stall inputs on one wire, as the top drives them. With the inputs apart it differs at exactly the enables of its three lookahead gates, and only with ``stall`` low and ``stall_lane`` high, which the top never gives (doc/plan.rst, "Verification"). No compare point is left undecided. The same target fails against release 1.2's RTL, at the two SRAM wrappers. Its output is in tools/README.rst. A proof of the whole design at once, release 2.0's RTL against release 3.0's synthesized netlist, ended without a verdict after 22 minutes, Release 3.0's final netlist is proved equal to its synthesized netlist by sign-off's ``equiv`` check, in functional mode. Sign-off's ``rtl`` check, against the RTL, proved 34,528 of 36,728 compare points and rests the other 2,200 (arithmetic registers of the box sums and the unit-sum write data, among others) on 20,000 random cycles, and the bench passes bit-exact on the RTL and both netlists.
 
 Release 2.0 against release 3.0
 -------------------------------
