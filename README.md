@@ -1,10 +1,10 @@
 # brehat-sru
 
-`sru` is the AV1 super-resolution upscaler and loop-restoration statistics block of a video encoder core. It upscales a reduced-width reconstruction to full width with the AV1 normative filter, one sample a cycle, gathers Wiener and self-guided statistics for every 64x64 restoration unit, fits both filters with a fixed-point solver and sends one record per unit. It is a flat hard macro in ASAP7 at 833 ps (1.2 GHz), and the same layout is the 1.06 GHz grade at 943 ps. It measures 221.2 x 146.9 um, with about 65,000 cells after synthesis and five SRAMs, carries 62 groups of spare cells for metal-only ECOs and 145 pF of decap, and takes 1,186 nJ for its sustained workload at TT (54.97 mW at 833 ps, 50.10 mW at 943 ps).
+`sru` is the AV1 super-resolution upscaler and loop-restoration statistics block of a video encoder core. It upscales a reduced-width reconstruction to full width with the AV1 normative filter, one sample a cycle, gathers Wiener and self-guided statistics for every 64x64 restoration unit, fits both filters with a fixed-point solver and sends one record per unit. It is a flat hard macro in ASAP7 at 833 ps (1.2 GHz), and the same layout is the 1.06 GHz grade at 943 ps. It measures 221.2 x 146.9 um, with about 65,000 cells after synthesis and five SRAMs, carries 62 groups of spare cells for metal-only ECOs and 145 pF of decap, and takes 1,186 nJ for its sustained workload at TT at 833 ps (54.97 mW) and 1,224 nJ at 943 ps (50.10 mW).
 
 ![Routed layout of release 3.0](doc/img/sru_final.png)
 
-**Release 3.0 is commit 8f48352.** It is a new layout of release 2.0's function, closed at 833 ps at SS with `axi_clk` at 1666 ps, with the same outline, pins, pin order and supply straps: its LEF abstract equals release 2.0's byte for byte. No pipeline stage was added. The flow repairs to 833 ps by threshold voltage and size from a netlist synthesized for 943 ps, which keeps the floorplan's starting utilization (runs/speed-1.rst, speed-2.rst). The lookahead clock gates of the upscaler take the stall at their enables again, which restores their count in the gating share. One `make signoff` from a clean checkout of commit 8f48352 rebuilds the layout and gives **SIGNOFF PASS** with every own script passing. `make views` builds and reads back its views, and the release run of the sign-off command passes (runs/release-3.0.rst). The block meets every target of its specification and the release's period and energy goals, at both grades, and is signed off. signoff/pending is empty. The test command (`.ci/run`, which calls `make ci`) passes from a clean clone of commit 8f48352 with an empty HOME in 6 min 58 s. The records and this README were written after that commit; the figures are those of its release run.
+**Release 3.0 is commit 8f48352.** It is a new layout of release 2.0's function, closed at 833 ps at SS with `axi_clk` at 1666 ps, with the same outline, pins, pin order and supply straps: its LEF abstract equals release 2.0's byte for byte. No pipeline stage was added. The flow repairs to 833 ps by threshold voltage and size from a netlist synthesized for 943 ps, which keeps the floorplan's starting utilization (runs/speed-1.rst, speed-2.rst). The lookahead clock gates of the upscaler take the stall at their enables again, which restores their count in the gating share. One `make signoff` from a clean checkout of commit 8f48352 rebuilds the layout and gives **SIGNOFF PASS** with every own script passing. `make views` builds and reads back its views, and the release run of the sign-off command passes (runs/release-3.0.rst). The block meets every target of its specification and the release's period and energy goals, and is signed off at 833 ps. At 943 ps its timing run and power run pass on the same build, which is what the 1.06 GHz grade rests on. signoff/pending is empty. The test command (`.ci/run`, which calls `make ci`) passes from a clean clone of commit 8f48352 with an empty HOME in 6 min 58 s. The records and this README were written after that commit; the figures are those of its release run.
 
 Earlier releases stay buildable from their commits with the installed tools. Their sign-off stands in their own run records, made against the testbench of their time:
 
