@@ -60,16 +60,21 @@ package sru_model;
   localparam int XQD_MIN [2] = '{-96, -32};
   localparam int XQD_MAX [2] = '{31, 95};
 
-  // slot order of the 24 unit sums
-  localparam int STATS = 24;
+  // order of the unit sums, 24 with one candidate and 29 with two
+  localparam int CANDIDATES_MAX = 2;
+  localparam int STATS = 29;
   localparam int WH = 0;                                // MAA MAB MAC MBB MBC MCC VA VB VC
   localparam int WV = 9;                                // same order
   localparam int ERR0 = 18;
-  localparam int H00 = 19;
-  localparam int H01 = 20;
-  localparam int H11 = 21;
-  localparam int C0 = 22;
-  localparam int C1 = 23;
+  localparam int SGR = 19;                              // five sums a candidate, candidate 0 first
+  localparam int SGR_STATS = 5;
+
+  // offsets within a candidate's sums
+  localparam int H00 = 0;
+  localparam int H01 = 1;
+  localparam int H11 = 2;
+  localparam int C0 = 3;
+  localparam int C1 = 4;
 
   // working rows, sized for the widest strip
   localparam int WINDOW_MAX = 479 + 6;
@@ -355,14 +360,13 @@ package sru_model;
     return term;
   endfunction
 
-  // flat sums of every unit, unit (row, col) at (row * NU + col) * 24
-  function automatic void gather(input column_cfg_t cfg, input int rec[], input int bnd[], input int src[], ref longint sums[]);
+  // flat sums of every unit, unit (row, col) at (row * NU + col) * STATS
+  function automatic void gather(input column_cfg_t cfg, input int rec[], input int bnd[], input int src[], ref longint sums[],
+                                 input int candidates = 1);
     int width = cfg.strip_cols;
     int height = cfg.rows;
     int edges = num_edges(cfg);
     int units = unit_rows(cfg) * unit_cols(cfg);
-    int radius0;
-    int radius1;
     int up_rec[];
     int up_bnd[];
     int pixels[];
@@ -377,8 +381,8 @@ package sru_model;
     check_samples("reconstruction", rec, height * cfg.in_cols);
     check_samples("boundary", bnd, edges * 4 * cfg.in_cols);
     check_samples("source", src, height * width);
-    radius0 = SGR_R0[cfg.set0];
-    radius1 = SGR_R1[cfg.set0];
+    assert (candidates >= 1 && candidates <= CANDIDATES_MAX)
+      else $fatal(1, "sru_model: %0d candidates", candidates);
 
     upscale_rows(cfg, rec, height, up_rec);
     upscale_rows(cfg, bnd, edges * 4, up_bnd);
@@ -398,28 +402,19 @@ package sru_model;
         for (int col = 0; col < width + 6; col++)
           window[dy][col] = window_value(cfg, up_rec, up_bnd, c, c + dy - 3, col - 3);
 
-      // pass 0 reads odd rows only
-      if (radius0 > 0)
-        box_rows(radius0, SGR_S0[cfg.set0], width, (c & 1) != 0 ? 3'b010 : 3'b101, window, a0, b0);
-      if (radius1 > 0)
-        box_rows(radius1, SGR_S1[cfg.set0], width, 3'b111, window, a1, b1);
-
       for (int col = 0; col < unit_cols(cfg); col++)
         for (int i = 0; i < STATS; i++)
           segment[col][i] = 0;
+
+      // Wiener terms
       for (int x = 0; x < width; x++) begin
         int col = unit_col_of(cfg, x);
         int x0 = window[3][x + 3];
         int t = src[c * width + x] - x0;
-        longint d0 = 0;
-        longint d1 = 0;
-        longint e = 16 * t;
 
         pixels[unit_row * unit_cols(cfg) + col]++;
         assert (t >= -SAMPLE_MAX && t <= SAMPLE_MAX)
           else $error("sru_model: source difference %0d out of range", t);
-
-        // Wiener features
         add_wiener(segment, col, WH, t,
                    window[3][x] + window[3][x + 6] - 2 * x0,
                    window[3][x + 1] + window[3][x + 5] - 2 * x0,
@@ -429,19 +424,40 @@ package sru_model;
                    window[1][x + 3] + window[5][x + 3] - 2 * x0,
                    window[2][x + 3] + window[4][x + 3] - 2 * x0);
         segment[col][ERR0] += longint'(t) * t;
+      end
 
-        // self-guided projection
+      // self-guided projection of each candidate
+      for (int k = 0; k < candidates; k++) begin
+        int set = k == 0 ? cfg.set0 : cfg.set1;
+        int radius0 = SGR_R0[set];
+        int radius1 = SGR_R1[set];
+        int base = SGR + k * SGR_STATS;
+
+        // pass 0 reads odd rows only
         if (radius0 > 0)
-          d0 = sgr_filter(0, c, x, x0, a0, b0) - 16 * x0;
+          box_rows(radius0, SGR_S0[set], width, (c & 1) != 0 ? 3'b010 : 3'b101, window, a0, b0);
         if (radius1 > 0)
-          d1 = sgr_filter(1, c, x, x0, a1, b1) - 16 * x0;
-        assert (abs64(d0) <= PROJECTION_MAX && abs64(d1) <= PROJECTION_MAX && abs64(e) <= PROJECTION_MAX)
-          else $error("sru_model: projection term out of range (%0d %0d %0d)", d0, d1, e);
-        segment[col][H00] += sgr_term(d0, d0);
-        segment[col][H01] += sgr_term(d0, d1);
-        segment[col][H11] += sgr_term(d1, d1);
-        segment[col][C0] += sgr_term(e, d0);
-        segment[col][C1] += sgr_term(e, d1);
+          box_rows(radius1, SGR_S1[set], width, 3'b111, window, a1, b1);
+
+        for (int x = 0; x < width; x++) begin
+          int col = unit_col_of(cfg, x);
+          int x0 = window[3][x + 3];
+          longint e = 16 * (src[c * width + x] - x0);
+          longint d0 = 0;
+          longint d1 = 0;
+
+          if (radius0 > 0)
+            d0 = sgr_filter(0, c, x, x0, a0, b0) - 16 * x0;
+          if (radius1 > 0)
+            d1 = sgr_filter(1, c, x, x0, a1, b1) - 16 * x0;
+          assert (abs64(d0) <= PROJECTION_MAX && abs64(d1) <= PROJECTION_MAX && abs64(e) <= PROJECTION_MAX)
+            else $error("sru_model: projection term out of range (%0d %0d %0d)", d0, d1, e);
+          segment[col][base + H00] += sgr_term(d0, d0);
+          segment[col][base + H01] += sgr_term(d0, d1);
+          segment[col][base + H11] += sgr_term(d1, d1);
+          segment[col][base + C0] += sgr_term(e, d0);
+          segment[col][base + C1] += sgr_term(e, d1);
+        end
       end
 
       // row segments into the units
@@ -460,7 +476,7 @@ package sru_model;
         longint value = sums[unit * STATS + i];
         assert (value >= SUM_MIN && value <= SUM_MAX)
           else $error("sru_model: unit %0d sum %0d wraps (%0d)", unit, i, value);
-        assert (i < H00 || abs64(value) < SGR_SUM_MAX)
+        assert (i < SGR || abs64(value) < SGR_SUM_MAX)
           else $error("sru_model: unit %0d self-guided sum %0d exceeds 2^34.3 (%0d)", unit, i, value);
       end
     end
@@ -550,7 +566,8 @@ package sru_model;
     gain = (256 * fv - 2 * ffm) / 16384;
   endfunction
 
-  function automatic void solve_sgr(input longint sums[STATS], input int set,
+  // candidate whose five sums start at base
+  function automatic void solve_sgr(input longint sums[STATS], input int base, input int set,
                                     output int ok, output int w0, output int w1, output longint err);
     longint values[9];
     longint d;
@@ -567,7 +584,7 @@ package sru_model;
     err = sums[ERR0];
 
     // h00 h01 h11 c0 c1
-    values = '{sums[H00], sums[H01], sums[H11], sums[C0], sums[C1], 0, 0, 0, 0};
+    values = '{sums[base + H00], sums[base + H01], sums[base + H11], sums[base + C0], sums[base + C1], 0, 0, 0, 0};
     shift = norm_shift(values, 5);
     for (int i = 0; i < 5; i++)
       values[i] = values[i] >>> shift;
@@ -598,30 +615,44 @@ package sru_model;
     // predicted error with the coded pair
     k0 = longint'(w0);
     k1 = 128 - k0 - longint'(w1);
-    x = 256 * (k0 * sums[C0] + k1 * sums[C1]) - (k0 * k0 * sums[H00] + 2 * k0 * k1 * sums[H01] + k1 * k1 * sums[H11]);
+    x = 256 * (k0 * sums[base + C0] + k1 * sums[base + C1])
+        - (k0 * k0 * sums[base + H00] + 2 * k0 * k1 * sums[base + H01] + k1 * k1 * sums[base + H11]);
     err = clamp64(sums[ERR0] - x / 32768, 0, SUM_MAX);
   endfunction
 
   // RECORD
 
-  function automatic logic [255:0] unit_record(input column_cfg_t cfg, input int unit_row, input int unit_col, input longint sums[STATS]);
+  function automatic logic [255:0] unit_record(input column_cfg_t cfg, input int unit_row, input int unit_col, input longint sums[STATS],
+                                               input int candidates = 1);
     logic [255:0] record = '0;
     int wh_ok;
     int wv_ok;
     int s0_ok;
+    int s1_ok;
     int wh_taps[3];
     int wv_taps[3];
     int w0;
     int w1;
+    int s1_w0;
+    int s1_w1;
     longint gain_h;
     longint gain_v;
     longint err_w;
     longint err_s;
+    longint err_s1;
 
     solve_wiener(sums, WH, cfg.chroma, wh_ok, wh_taps, gain_h);
     solve_wiener(sums, WV, cfg.chroma, wv_ok, wv_taps, gain_v);
-    solve_sgr(sums, cfg.set0, s0_ok, w0, w1, err_s);
+    solve_sgr(sums, SGR, cfg.set0, s0_ok, w0, w1, err_s);
     err_w = clamp64(sums[ERR0] - gain_h - gain_v, 0, SUM_MAX);
+
+    // with one candidate, candidate 1 reports no filter
+    s1_ok = 0;
+    s1_w0 = 0;
+    s1_w1 = 0;
+    err_s1 = sums[ERR0];
+    if (candidates > 1)
+      solve_sgr(sums, SGR + SGR_STATS, cfg.set1, s1_ok, s1_w0, s1_w1, err_s1);
 
     record[7:0] = 8'(cfg.first_unit_col + unit_col);
     record[15:8] = 8'(unit_row);
@@ -629,7 +660,9 @@ package sru_model;
     record[17] = wh_ok != 0;
     record[18] = wv_ok != 0;
     record[19] = s0_ok != 0;
+    record[20] = s1_ok != 0;
     record[27:24] = 4'(cfg.set0);
+    record[31:28] = candidates > 1 ? 4'(cfg.set1) : 4'd0;
     record[39:32] = 8'(wh_taps[0]);
     record[47:40] = 8'(wh_taps[1]);
     record[55:48] = 8'(wh_taps[2]);
@@ -638,34 +671,34 @@ package sru_model;
     record[79:72] = 8'(wv_taps[2]);
     record[87:80] = 8'(w0);
     record[95:88] = 8'(w1);
+    record[103:96] = 8'(s1_w0);
+    record[111:104] = 8'(s1_w1);
     record[147:112] = 36'(sums[ERR0]);
     record[183:148] = 36'(err_w);
     record[219:184] = 36'(err_s);
-
-    // one candidate, so candidate 1 reports no filter
-    record[255:220] = 36'(sums[ERR0]);
+    record[255:220] = 36'(err_s1);
     return record;
   endfunction
 
   // COLUMN
 
   function automatic void run_column(input column_cfg_t cfg, input int rec[], input int bnd[], input int src[],
-                                     ref logic [255:0] records[$]);
+                                     ref logic [255:0] records[$], input int candidates = 1);
     longint sums[];
     longint unit[STATS];
-    gather(cfg, rec, bnd, src, sums);
+    gather(cfg, rec, bnd, src, sums, candidates);
     for (int row = 0; row < unit_rows(cfg); row++)
       for (int col = 0; col < unit_cols(cfg); col++) begin
         for (int i = 0; i < STATS; i++)
           unit[i] = sums[(row * unit_cols(cfg) + col) * STATS + i];
-        records.push_back(unit_record(cfg, row, col, unit));
+        records.push_back(unit_record(cfg, row, col, unit, candidates));
       end
   endfunction
 
   function automatic void unit_sums(input column_cfg_t cfg, input int rec[], input int bnd[], input int src[],
-                                    ref longint sums[$]);
+                                    ref longint sums[$], input int candidates = 1);
     longint flat[];
-    gather(cfg, rec, bnd, src, flat);
+    gather(cfg, rec, bnd, src, flat, candidates);
     foreach (flat[i])
       sums.push_back(flat[i]);
   endfunction
