@@ -1,14 +1,14 @@
 # Scan shift through the eight chains of the stitched layout, simulated with poppy.
-# Include after tools.mk, which gives LAYOUT_LEFS and LAYOUT_LIBS.
+# Include after tools.mk, which gives LAYOUT_LEFS, LAYOUT_LIBS, the level's top and its folder.
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 POPPY ?= poppy
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-CHECKS_DIR        ?= $(CHECKS_ROOT)/build/checks
+CHECKS_DIR        ?= $(LEVEL_DIR)/checks
 SCAN_SHIFT_DIR    := $(CHECKS_DIR)/scan_shift
-SCAN_SHIFT_FLOW   ?= $(CHECKS_ROOT)/build/flow
+SCAN_SHIFT_FLOW   ?= $(LEVEL_DIR)/flow
 SCAN_SHIFT_DEF    ?= $(firstword $(wildcard $(addprefix $(SCAN_SHIFT_FLOW)/,7_eco.def 6_final.def)) \
 	$(SCAN_SHIFT_FLOW)/3_place.def)
 SCAN_SHIFT_CHAINS ?= $(SCAN_SHIFT_FLOW)/scan_chains.txt
@@ -43,7 +43,7 @@ $(SCAN_SHIFT_DIR)/scan_chains.svh: $(SCAN_SHIFT_DIR)/inputs.txt $(SCAN_SHIFT_DEF
 scan-shift: $(SCAN_SHIFT_DIR)/cells.v $(SCAN_SHIFT_DIR)/scan_chains.svh
 	@echo "scan shift on $(SCAN_SHIFT_DEF)$(if $(SCAN_SHIFT_ECO_SPARES), with the ECO record $(SCAN_SHIFT_ECO_SPARES))"
 	@status=0; \
-	cd $(SCAN_SHIFT_DIR) && $(POPPY) sim --timescale 1ns/1ps -nospecify -I $(SCAN_SHIFT_DIR) \
+	cd $(SCAN_SHIFT_DIR) && $(POPPY) sim --timescale 1ns/1ps -nospecify -I $(SCAN_SHIFT_DIR) -D SRU_TOP=$(TOP) \
 	  cells.v $(SCAN_SHIFT_MODELS) sru_scan.v $(SCAN_SHIFT_BENCH)/scan_shift_tb.sv \
 	  --top scan_shift_tb --seed 1 --threads 4 > sim.log 2>&1 || status=$$?; \
 	grep -v '^$$' sim.log | tail -20; \

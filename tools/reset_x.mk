@@ -1,8 +1,9 @@
-# Four-state reset check of sru, run with poppy from unknown flops.
+# Four-state reset check of the level's top, run with poppy from unknown flops.
+# Include after tools.mk, which gives the level's top and RTL.
 RESET_X_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 POPPY ?= poppy
-RESET_X_RTL ?= $(RESET_X_ROOT)/rtl/sru_pkg.sv $(filter-out %/sru_pkg.sv,$(wildcard $(RESET_X_ROOT)/rtl/*.sv))
+RESET_X_RTL ?= $(addprefix $(RESET_X_ROOT)/,$(RTL_FILES))
 RESET_X_MODELS ?= $(wildcard $(RESET_X_ROOT)/tb/models/*.v)
 RESET_X_BENCH ?= $(RESET_X_ROOT)/tests/reset_x/reset_x_tb.sv
 
@@ -10,7 +11,7 @@ RESET_X_BENCH ?= $(RESET_X_ROOT)/tests/reset_x/reset_x_tb.sv
 .PHONY: reset_x
 reset_x:
 	@status=0; \
-	out=$$($(POPPY) sim $(RESET_X_RTL) $(RESET_X_MODELS) $(RESET_X_BENCH) --top reset_x_tb --seed 1 2>&1) || status=$$?; \
+	out=$$($(POPPY) sim -D SRU_TOP=$(TOP) $(RESET_X_RTL) $(RESET_X_MODELS) $(RESET_X_BENCH) --top reset_x_tb --seed 1 2>&1) || status=$$?; \
 	printf '%s\n' "$$out"; \
 	test $$status -eq 0 || exit 1; \
 	case "$$out" in *"reset_x: passed"*) ;; *) exit 1 ;; esac

@@ -16,7 +16,7 @@ foreach lef $env(SYNTH_LEFS) {
 set_dont_use $env(SYNTH_DONT_USE)
 
 # DESIGN
-read_rtl -top sru $env(SYNTH_RTL)
+read_rtl -top $env(SYNTH_TOP) $env(SYNTH_RTL)
 set_reset_inputs {rst_n axi_rst_n}
 if {$env(SYNTH_KEEP) ne ""} {
     set_keep_hierarchy $env(SYNTH_KEEP)
@@ -50,12 +50,12 @@ write_netlist $env(SYNTH_NETLIST)
 write_register_record $out/registers.tsv
 
 # CELLS BY UNIT
-# A unit is the first level of the instance name; glue logic of the top counts as sru.
+# A unit is the first level of the instance name; glue logic of the top counts as the top.
 proc unit_of {name} {
     if {[regexp {^([^/.]+)[/.]} $name -> unit]} {
         return $unit
     }
-    return sru
+    return $::env(SYNTH_TOP)
 }
 
 foreach cell [get_cells -hierarchical *] {

@@ -7,11 +7,17 @@ OPENROAD ?= openroad
 TOOL_THREADS ?= 8
 
 # DESIGN
-design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(TOOLS_ROOT)/design.json)
+# The level's design file (DESIGN_FILE, from the Makefile) names its top, RTL, bench and clocks, and
+# every output of the level goes under LEVEL_DIR.
+DESIGN_FILE ?= design.json
+LEVEL_DIR   ?= $(TOOLS_ROOT)/build/sru
+design_value = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))$(1))' $(TOOLS_ROOT)/$(DESIGN_FILE))
+design_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(TOOLS_ROOT)/$(DESIGN_FILE))
+TOP            := $(call design_value,["top"])
 RTL_FILES      := $(call design_list,["files"])
-BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(TOOLS_ROOT)/design.json"))["bench"]["top"])')
+BENCH_TOP      := $(call design_value,["bench"]["top"])
 BENCH_FILES    := $(call design_list,["bench"]["files"])
-CLOCK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(TOOLS_ROOT)/design.json"))["clocks"][0]["period_ns"])')
+CLOCK_PERIOD_NS := $(call design_value,["clocks"][0]["period_ns"])
 SIM_MODELS     := tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v tb/models/asap7_icg.v
 
 # LIBRARIES
@@ -33,7 +39,7 @@ LAYOUT_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 # SYNTHESIS
 # The flow's list of barred cells, less the clock gates that the RTL instantiates, with the flops
 # and latches that have no scan twin of the same polarity and the scan flops themselves.
-SYNTH_DIR      := $(TOOLS_ROOT)/build/synth
+SYNTH_DIR      := $(LEVEL_DIR)/synth
 SYNTH_SDC      := $(TOOLS_ROOT)/constraints/sru_func.sdc
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
 SYNTH_KEEP     := sru_regs sru_in_buf sru_stall sru_upscale sru_bnd_rows sru_window sru_box sru_wiener \
@@ -52,23 +58,23 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 # start the layout again.
 $(SYNTH_DIR)/synthesized: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	cd $(TOOLS_ROOT) && SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/sru.new.v SYNTH_THREADS=$(TOOL_THREADS) \
+	cd $(TOOLS_ROOT) && SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).new.v SYNTH_THREADS=$(TOOL_THREADS) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  SYNTH_RTL="$(RTL_FILES)" SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_SDC=$(SYNTH_SDC) SRU_PERIOD=$(SYNTH_PERIOD) \
+	  SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_SDC=$(SYNTH_SDC) SRU_PERIOD=$(SYNTH_PERIOD) \
 	  $(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
-	if cmp -s $(SYNTH_DIR)/sru.new.v $(SYNTH_DIR)/sru.v; then rm $(SYNTH_DIR)/sru.new.v; \
-	else mv $(SYNTH_DIR)/sru.new.v $(SYNTH_DIR)/sru.v; fi
+	if cmp -s $(SYNTH_DIR)/$(TOP).new.v $(SYNTH_DIR)/$(TOP).v; then rm $(SYNTH_DIR)/$(TOP).new.v; \
+	else mv $(SYNTH_DIR)/$(TOP).new.v $(SYNTH_DIR)/$(TOP).v; fi
 	cat $(SYNTH_DIR)/units.txt
 	touch $@
 
-$(SYNTH_DIR)/sru.v: $(SYNTH_DIR)/synthesized
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synthesized
 	@test -f $@
 
 # EQUIVALENCE
 # eqcheck refuses paths through the build link and inputs in its own folder, so each job runs in
 # the real folder with its inputs copied one level below.
-EQCHECK_DIR := $(shell realpath -m $(TOOLS_ROOT)/build)/eqcheck
+EQCHECK_DIR := $(shell realpath -m $(LEVEL_DIR))/eqcheck
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -80,45 +86,46 @@ equiv: $(EQCHECK_DIR)/synth/passed
 equiv-placed: $(EQCHECK_DIR)/placed/passed
 
 # Synthesized netlist against the RTL
+# The job files name the top sru, which becomes the level's top.
 $(EQCHECK_DIR)/synth/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_DIR)/sru.v $(RTL_FILES) $(TOOLS_ROOT)/tools/eqcheck/synth.yaml,)
+	$(call content_stamp,$(SYNTH_DIR)/$(TOP).v $(RTL_FILES) $(TOOLS_ROOT)/tools/eqcheck/synth.yaml,)
 
-$(EQCHECK_DIR)/synth/passed: $(EQCHECK_DIR)/synth/inputs.sha256 $(SYNTH_DIR)/sru.v
+$(EQCHECK_DIR)/synth/passed: $(EQCHECK_DIR)/synth/inputs.sha256 $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(@D)/in && mkdir -p $(@D)/in
-	cd $(TOOLS_ROOT) && $(GATESYN) ref --top sru $(ref_libs) -o $(@D)/in/ref.v \
+	cd $(TOOLS_ROOT) && $(GATESYN) ref --top $(TOP) $(ref_libs) -o $(@D)/in/ref.v \
 	  --findings $(@D)/in/ref.findings $(RTL_FILES) > $(@D)/ref.log 2>&1
-	cp $(SYNTH_DIR)/sru.v $(@D)/in/sru.v
+	cp $(SYNTH_DIR)/$(TOP).v $(@D)/in/sru.v
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
-	sed 's|LIBERTY_FILES|$(call eqcheck_libs,$(SYNTH_LIBS) $(MACRO_LIBS))|' \
+	sed -e 's|LIBERTY_FILES|$(call eqcheck_libs,$(SYNTH_LIBS) $(MACRO_LIBS))|' -e "s|'sru'|'$(TOP)'|" \
 	  $(TOOLS_ROOT)/tools/eqcheck/synth.yaml > $(@D)/job.yaml
 	cd $(@D) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 	touch $@
 
 # Placed netlist, with scan, against the RTL
 # The scan outputs are taken off both sides, and scan_en is held low.
-EQCHECK_PLACED_DEF ?= $(TOOLS_ROOT)/build/flow/3_place.def
+EQCHECK_PLACED_DEF ?= $(LEVEL_DIR)/flow/3_place.def
 
 $(EQCHECK_DIR)/placed/inputs.sha256: FORCE
 	$(call content_stamp,$(EQCHECK_PLACED_DEF) $(RTL_FILES) $(TOOLS_ROOT)/tools/eqcheck/placed.yaml \
 	  $(TOOLS_ROOT)/tools/eqcheck/placed_netlist.tcl $(TOOLS_ROOT)/tools/eqcheck/remove_ports.py,)
 
-$(EQCHECK_DIR)/placed/passed: $(EQCHECK_DIR)/placed/inputs.sha256 $(EQCHECK_PLACED_DEF) $(SYNTH_DIR)/sru.v
+$(EQCHECK_DIR)/placed/passed: $(EQCHECK_DIR)/placed/inputs.sha256 $(EQCHECK_PLACED_DEF) $(SYNTH_DIR)/$(TOP).v
 	rm -rf $(@D)/in && mkdir -p $(@D)/in
-	cd $(TOOLS_ROOT) && $(GATESYN) ref --top sru $(ref_libs) --remove-port scan_out -o $(@D)/in/ref.v \
+	cd $(TOOLS_ROOT) && $(GATESYN) ref --top $(TOP) $(ref_libs) --remove-port scan_out -o $(@D)/in/ref.v \
 	  --findings $(@D)/in/ref.findings $(RTL_FILES) > $(@D)/ref.log 2>&1
 	EQCHECK_LEFS="$(LAYOUT_LEFS)" EQCHECK_DEF=$(EQCHECK_PLACED_DEF) EQCHECK_NETLIST=$(@D)/placed.v \
 	  $(OPENROAD) -exit -no_init $(TOOLS_ROOT)/tools/eqcheck/placed_netlist.tcl > $(@D)/netlist.log 2>&1
 	python3 $(TOOLS_ROOT)/tools/eqcheck/remove_ports.py $(@D)/placed.v $(@D)/in/sru.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
-	sed 's|LIBERTY_FILES|$(call eqcheck_libs,$(LAYOUT_LIBS) $(MACRO_LIBS))|' \
+	sed -e 's|LIBERTY_FILES|$(call eqcheck_libs,$(LAYOUT_LIBS) $(MACRO_LIBS))|' -e "s|'sru'|'$(TOP)'|" \
 	  $(TOOLS_ROOT)/tools/eqcheck/placed.yaml > $(@D)/job.yaml
 	cd $(@D) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 	touch $@
 
 # SIMULATION
 # Each run of the bench that design.json lists, on the RTL, with the period last as sign-off adds it.
-SIM_DIR := $(TOOLS_ROOT)/build/sim
-BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(json.load(open("$(TOOLS_ROOT)/design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
+SIM_DIR := $(LEVEL_DIR)/sim
+BENCH_RUNS := $(shell python3 -c 'import json; print("\n".join(json.load(open("$(TOOLS_ROOT)/$(DESIGN_FILE)"))["bench"]["plusargs"]))' | tr ' ' ',')
 
 $(SIM_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS),$(BENCH_RUNS))
