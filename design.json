@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/sru/config.mk",
     "sdc": [
       "constraints/sru_func.sdc"
     ]

@@ -1,17 +1,16 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # DESIGN
-export DESIGN_NAME     = sru
-export DESIGN_NICKNAME = sru
-export PLATFORM        = asap7
-export NUM_CORES       = 8
+# Each level's configuration (flow/LEVEL/config.mk) names its design, outline and macro plan, and
+# includes this file. flow.mk passes the level's netlist.
+export PLATFORM  = asap7
+export NUM_CORES = 8
 
 # Placement must still see FOOTPRINT_TCL, or it places the pins a second time.
 export KEEP_VARS = 1
 
-# NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/synth/sru.v
-export SDC_FILE            ?= $(FLOW_ROOT)/constraints/sru_func.sdc
+# CONSTRAINTS
+export SDC_FILE ?= $(FLOW_ROOT)/constraints/sru_func.sdc
 
 # LIBRARIES
 # LVT comes first, so flops, taps and clock buffers are taken from it.
@@ -34,11 +33,6 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SRU_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDFL* ICG*
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze, so that no later netlist can move it. It was drawn for
-# 53% starting utilization at 1.5:1 on the row, M4 track and reserved M7 grids, which
-# floorplan.tcl checks it against.
-export DIE_AREA      = 0 0 221.184 146.880
-export CORE_AREA     = 2.16 2.16 219.024 144.720
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export SRU_PIN_TABLE = $(FLOW_ROOT)/flow/pins.txt
 
@@ -58,7 +52,7 @@ export PDN_TCL = $(FLOW_ROOT)/flow/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export PRE_RESIZE_TCL               = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS                  = 8
-export SCAN_EXCLUDE                 = u_core_rst* u_axi_rst*
+export SCAN_EXCLUDE                 = *u_core_rst* *u_axi_rst*
 export SCAN_ASYNC_PORTS             = rst_n axi_rst_n
 export SCAN_CHAIN_FILE              = $(WORK_HOME)/scan_chains.txt
 

@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match *stall* $name]} {
     dict set sources $name stall
-  } elseif {[string match u_window/g_copy* $name]} {
+  } elseif {[string match *u_window/g_copy* $name]} {
     dict set sources $name broadcast
   }
 }
@@ -226,15 +226,22 @@ foreach entry [lsort -integer -index 0 $ordered] {
 global_connect
 
 # REPORT
-# By the five floorplan bands, split on the band lines as the floorplan draws them.
-set band_count 5
-set band_width [expr {double([$core dx]) / $band_count}]
+# By the floorplan's bands, split on the band lines as the floorplan draws them.
+set band_names {}
+set band_shares {}
+foreach {name share} $::env(SRU_BANDS) {
+  lappend band_names $name
+  lappend band_shares $share
+}
+set bands [lsearch -all [lrepeat [llength $band_names] 1] 1]
+set band_width [expr {double([$core dx]) / [tcl::mathop::+ {*}$band_shares]}]
 set band_lines {}
-for {set line 0} {$line <= $band_count} {incr line} {
+set line 0
+foreach share [concat 0 $band_shares] {
+  set line [expr {$line + $share}]
   lappend band_lines [expr {[$core xMin] + round($line * $band_width / $site_width) * $site_width}]
 }
 lset band_lines end [expr {[$core xMax] + 1}]
-set band_names {west window centre candidate east}
 
 proc band_of {band_lines x} {
   for {set band 0} {$band < [llength $band_lines] - 2} {incr band} {
@@ -245,7 +252,7 @@ proc band_of {band_lines x} {
   return $band
 }
 
-foreach band {0 1 2 3 4} {
+foreach band $bands {
   set band_free($band) 0.0
   set band_cells($band) 0
   set band_area($band) 0.0
@@ -254,7 +261,7 @@ foreach band {0 1 2 3 4} {
 foreach gap $gaps {
   lassign $gap y x sites
   set end [expr {$x + $sites * $site_width}]
-  foreach band {0 1 2 3 4} {
+  foreach band $bands {
     set overlap [expr {min($end, [lindex $band_lines $band+1]) - max($x, [lindex $band_lines $band])}]
     if {$overlap > 0} {
       set band_free($band) [expr {$band_free($band) + $overlap / $site_width * $site_area}]
@@ -277,7 +284,7 @@ set total_cells 0
 set total_area 0.0
 set total_free 0.0
 set total_fF 0.0
-foreach band {0 1 2 3 4} {
+foreach band $bands {
   puts [format "Decap: %-10s %7d %10.1f %9.1f %6.1f%% %7.1f" [lindex $band_names $band] \
     $band_cells($band) $band_area($band) $band_free($band) \
     [expr {100.0 * $band_area($band) / max($band_free($band), 1e-9)}] [expr {$band_fF($band) / 1000}]]

@@ -74,31 +74,32 @@ foreach shift {1 2} {
 $grid addGridPatternY $m7_y_origin $m7_y_count $m7_y_step
 
 # MACROS
-# Bands run west to east. Each macro sits on a band line, to its west or east, against the
-# north or south edge, turned so that its pins face the logic it serves.
-set band_count 5
-set band_width [expr {double([$core dx]) / $band_count}]
-set band_lines {}
-for {set line 0} {$line <= $band_count} {incr line} {
-  lappend band_lines [expr {[$core xMin] + [round_to [expr {$line * $band_width}] [$site getWidth]]}]
+# Bands run west to east, as the level's configuration gives them. Each macro sits on a band
+# line, to its west or east, against the north or south edge, turned so that its pins face the
+# logic it serves.
+set band_names {}
+set band_shares {}
+foreach {name share} $::env(SRU_BANDS) {
+  lappend band_names $name
+  lappend band_shares $share
 }
-
-set macro_plan {
-  u_bnd_rows  fakeram_256x128 1 west north R0
-  u_win_rows  fakeram_256x128 1 east north MY
-  u_sgr0_a    fakeram_256x128 3 east south MY
-  u_sgr0_b    fakeram_256x128 4 west south R0
-  u_unit_sums fakeram7_64x256 5 west north R0
+set band_width [expr {double([$core dx]) / [tcl::mathop::+ {*}$band_shares]}]
+set band_lines {}
+set line 0
+foreach share [concat 0 $band_shares] {
+  set line [expr {$line + $share}]
+  lappend band_lines [expr {[$core xMin] + [round_to [expr {$line * $band_width}] [$site getWidth]]}]
 }
 
 set hold_buffer [[ord::get_db] findMaster [lindex $::env(HOLD_BUF_CELL) 0]]
 set buffer_area [expr {double([$hold_buffer getWidth]) * [$hold_buffer getHeight]}]
 
+# A macro is found by its master and by its wrapper's instance name, anywhere in the hierarchy.
 set macro_spans {}
-foreach {unit master_name line side edge orient} $macro_plan {
+foreach {unit master_name line side edge orient} $::env(SRU_MACRO_PLAN) {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match "${unit}*" [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp "(^|\[./\])$unit\[./\]" [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -190,8 +191,9 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" $east_split $east_top] -
 set_io_pin_constraint -region [format "right:%.3f-%.3f" $core_south $east_split] -pin_names [port_names s_axi_*]
 
 # South: clocks and resets under the centre band, each scan chain's pair in its own stretch.
-set centre_west [microns [lindex $band_lines 2]]
-set centre_east [microns [lindex $band_lines 3]]
+set centre [lsearch -exact $band_names centre]
+set centre_west [microns [lindex $band_lines $centre]]
+set centre_east [microns [lindex $band_lines [expr {$centre + 1}]]]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $centre_west $centre_east] \
   -pin_names [port_names {clk axi_clk rst_n axi_rst_n scan_en}]
 
@@ -265,9 +267,10 @@ place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
   -min_distance [format %.3f $pin_spacing] {*}$excluded
 
 # RELEASED PINS
-# The encoder core is wired to the pins of the released abstract, so every signal pin goes back
-# to its place there (flow/pins.txt). The placer above still runs on the same constraints, and
-# the pins that it would have put elsewhere are counted.
+# The encoder core is wired to the pins of the released abstract (flow/pins.txt). A level that
+# keeps that abstract puts every signal pin back to its place there. A level of another outline
+# keeps the places that the placer chose above and deals them out along each edge in the table's
+# order, so that each side holds the same pins in the same order.
 set pin_table [open $::env(SRU_PIN_TABLE)]
 set released [dict create]
 while {[gets $pin_table line] >= 0} {
@@ -281,7 +284,25 @@ while {[gets $pin_table line] >= 0} {
 }
 close $pin_table
 
+set table_width 0.0
+set table_height 0.0
+dict for {name place} $released {
+  lassign $place layer x1 y1 x2 y2
+  set table_width  [expr {max($table_width, $x2)}]
+  set table_height [expr {max($table_height, $y2)}]
+}
+
+proc pin_side {x1 y1 x2 y2 width height} {
+  if {$x1 <= 0} { return west }
+  if {$x2 >= $width} { return east }
+  if {$y1 <= 0} { return south }
+  if {$y2 >= $height} { return north }
+  return none
+}
+
 set moved 0
+set slots [dict create]
+set ranks [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -292,15 +313,45 @@ foreach bterm [$block getBTerms] {
   }
   lassign [dict get $released $name] layer x1 y1 x2 y2
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[microns [$box xMin]] != $x1 || [microns [$box yMin]] != $y1} {
-    incr moved
+  if {$::env(SRU_PIN_PLACES) eq "table"} {
+    if {[microns [$box xMin]] != $x1 || [microns [$box yMin]] != $y1} {
+      incr moved
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  } else {
+    set side [pin_side [$box xMin] [$box yMin] [$box xMax] [$box yMax] $die_width $die_height]
+    if {$side ne [pin_side $x1 $y1 $x2 $y2 $table_width $table_height]} {
+      utl::error FLW 906 "Floorplan: port $name is on the $side side, and on another in the pin table."
+    }
+    set along [expr {$side in {west east} ? "y" : "x"}]
+    set centre [expr {$along eq "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    dict lappend slots $side [list $centre [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] \
+      [microns [$box dx]] [microns [$box dy]] [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    dict lappend ranks $side [list [expr {$along eq "y" ? $y1 : $x1}] $name $centre]
   }
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
   dict unset released $name
 }
 if {[dict size $released]} {
   utl::error FLW 905 "Floorplan: the pin table names ports that the design lacks: [dict keys $released]"
 }
-puts "Floorplan: every signal pin placed from the pin table, $moved of them away from the placer's place."
+
+if {$::env(SRU_PIN_PLACES) eq "table"} {
+  puts "Floorplan: every signal pin placed from the pin table, $moved of them away from the placer's place."
+} else {
+  dict for {side entries} $slots {
+    set places [lsort -integer -index 0 $entries]
+    set names [lsort -real -index 0 [dict get $ranks $side]]
+    foreach place $places entry $names {
+      lassign $place centre layer width height x y
+      lassign $entry rank name placed
+      if {$centre != $placed} {
+        incr moved
+      }
+      place_pin -pin_name $name -layer [$layer getName] -location [list $x $y] -pin_size [list $width $height]
+    }
+  }
+  puts "Floorplan: every signal pin dealt out along its side in the pin table's order, $moved of them away from the placer's place."
+}

@@ -2,20 +2,22 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 include $(FLOW_ROOT)/tools/pnr.mk
 
-FLOW_DIR      ?= $(FLOW_ROOT)/build/flow
-FLOW_NETLIST  ?= $(FLOW_ROOT)/build/synth/sru.v
+# The level's design file names its flow configuration, which includes flow/config.mk, and its
+# clock, whose period the layout is closed at.
+FLOW_DIR      ?= $(LEVEL_DIR)/flow
+FLOW_NETLIST  ?= $(LEVEL_DIR)/synth/$(TOP).v
 FLOW_SDC      ?= $(FLOW_ROOT)/constraints/sru_func.sdc
-FLOW_CONFIG   := $(FLOW_ROOT)/flow/config.mk
-FLOW_RESULTS  := $(FLOW_DIR)/results/asap7/sru/base
-FLOW_ECO      := $(FLOW_DIR)/results/asap7/sru/eco
+FLOW_CONFIG   := $(FLOW_ROOT)/$(call design_value,["flow"]["config"])
+FLOW_RESULTS  := $(FLOW_DIR)/results/asap7/$(TOP)/base
+FLOW_ECO      := $(FLOW_DIR)/results/asap7/$(TOP)/eco
 FLOW_THREADS  := 8
-CHECK_DIR     ?= $(FLOW_ROOT)/build/check
+CHECK_DIR     ?= $(LEVEL_DIR)/check
 FLOW_OPENROAD ?= $(shell command -v openroad)
 
 # ORFS stages run one by one (its do- targets), and each stage here keeps a DEF as its stamp.
 # DONT_USE_CELLS and FILL_CELLS go on the command line because the platform changes them. The
 # period is set here, so that an SRU_PERIOD left in the shell cannot move the layout's clock.
-FLOW_PERIOD ?= 833
+FLOW_PERIOD ?= $(shell python3 -c 'print(round(1000 * $(CLOCK_PERIOD_NS)))')
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) SRU_PERIOD=$(FLOW_PERIOD) \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
@@ -52,7 +54,7 @@ flow-global-place:  $(FLOW_DIR)/3_global_place.def
 flow-scan-stitch:   $(FLOW_DIR)/3_scan_stitch.def
 flow-place:         $(FLOW_DIR)/3_place.def
 flow-cts:           $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/4_cts_report.log
-flow-global-route:  $(FLOW_DIR)/5_1_grt.def $(FLOW_DIR)/5_1_grt_report.log $(FLOW_DIR)/sru_grt.png
+flow-global-route:  $(FLOW_DIR)/5_1_grt.def $(FLOW_DIR)/5_1_grt_report.log $(FLOW_DIR)/$(TOP)_grt.png
 flow-route:         $(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route_report.log
 flow-final:         $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
 flow-eco:           $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/7_eco_report.log
@@ -60,8 +62,8 @@ flow-eco:           $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/7_ec
 # FLOORPLAN
 # The flow leaves scan_en free, so shift paths are timed and repaired with the functional
 # clocks. Sign-off holds it in each mode.
-$(FLOW_DIR)/2_floorplan.def: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/floorplan.tcl \
-  $(FLOW_ROOT)/flow/pins.txt
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pins.txt
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	sed '/^set_case_analysis .*scan_en/d' $(FLOW_SDC) > $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -116,7 +118,7 @@ $(FLOW_DIR)/5_1_grt_report.log: $(FLOW_DIR)/5_1_grt.def $(FLOW_REPORT_SCRIPTS)
 
 # The global route's own congestion report is reports/.../congestion.rpt. The picture shows the
 # estimated congestion over the placement.
-$(FLOW_DIR)/sru_grt.png: $(FLOW_DIR)/5_1_grt.def $(FLOW_ROOT)/flow/picture.tcl
+$(FLOW_DIR)/$(TOP)_grt.png: $(FLOW_DIR)/5_1_grt.def $(FLOW_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
 	  IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 'IMAGE_HEATMAP=Estimated Congestion (RUDY)' \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_grt run \
@@ -190,9 +192,11 @@ $(FLOW_DIR)/7_eco_report.log: $(FLOW_DIR)/7_eco.def $(FLOW_REPORT_SCRIPTS)
 # The hand-off views are written from the layout after the ECO stage, each corner's Liberty and
 # SPEF in a session of its own, from the functional SDC without its set_driving_cell lines. The
 # timing model would otherwise count the driving cell into every arc from the clock port. The
-# hand-off SDCs are the committed ones, rewritten for the block's boundary.
+# hand-off SDCs are the committed ones, rewritten for the block's boundary. Only sru has views
+# so far, so the targets exist at that level alone.
+ifeq ($(LEVEL),sru)
 VIEW_LAYOUT    := eco
-VIEW_DIR       ?= $(FLOW_ROOT)/build/views
+VIEW_DIR       ?= $(LEVEL_DIR)/views
 VIEW_STAGE     := 7_eco
 VIEW_RTL_TOP   := $(FLOW_ROOT)/rtl/sru.sv
 VIEW_WORK      := $(VIEW_DIR)/work
@@ -205,7 +209,7 @@ VIEW_FILES     := sru.gds sru.lef sru.v $(foreach mode,$(VIEW_MODES),sru_$(mode)
 
 # The sessions log to VIEW_WORK, so that the layout's folder is only read.
 FLOW_PNR_VIEW = $(FLOW_PNR) FLOW_VARIANT=$(VIEW_LAYOUT) NUM_CORES=$(VIEW_THREADS) LOG_DIR=$(VIEW_WORK) \
-  VIEW_ODB=$(FLOW_DIR)/results/asap7/sru/$(VIEW_LAYOUT)/6_final.odb VIEW_DIR=$(VIEW_DIR)
+  VIEW_ODB=$(FLOW_DIR)/results/asap7/$(TOP)/$(VIEW_LAYOUT)/6_final.odb VIEW_DIR=$(VIEW_DIR)
 
 .PHONY: views-check
 
@@ -283,6 +287,7 @@ views-timing: $(VIEW_WORK)/checked
 	    > $(VIEW_WORK)/timing_$${mode}_$$corner.log 2>&1 || { echo "FAIL timing $$mode $$corner"; exit 1; }; \
 	  grep -E '^(TIMING|FAIL) ' $(VIEW_WORK)/timing_$${mode}_$$corner.log; \
 	done; done
+endif
 
 # DECAP CAPACITANCE
 # The kit's decap cells, and the logic cells that take most of the block's area, are simulated
@@ -330,12 +335,12 @@ flow-check: $(CHECK_DEF)
 
 flow-picture: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
-	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/sru_place.png IMAGE_WIDTH=900 \
+	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/$(TOP)_place.png IMAGE_WIDTH=900 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 
 flow-picture-final: $(FLOW_DIR)/7_eco.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
-	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/sru_final.png IMAGE_WIDTH=900 \
+	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/$(TOP)_final.png IMAGE_WIDTH=900 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final run
 
 # Slack after global placement and after detailed placement, with a trial global route.
@@ -358,8 +363,8 @@ PATHS_OUTPUT      ?= $(FLOW_DIR)/paths.tsv
 
 .PHONY: flow-paths
 flow-paths:
-	$(FLOW_PNR) PATHS_ODB=$(FLOW_DIR)/results/asap7/sru/$(PATHS_STAGE).odb \
-	  PATHS_SPEF=$(FLOW_DIR)/results/asap7/sru/$(PATHS_STAGE).spef \
+	$(FLOW_PNR) PATHS_ODB=$(FLOW_DIR)/results/asap7/$(TOP)/$(PATHS_STAGE).odb \
+	  PATHS_SPEF=$(FLOW_DIR)/results/asap7/$(TOP)/$(PATHS_STAGE).spef \
 	  PATHS_SDC=$(abspath $(PATHS_SDC)) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_SLACK=$(PATHS_SLACK) \
 	  PATHS_OUTPUT=$(abspath $(PATHS_OUTPUT)) RUN_SCRIPT=$(FLOW_ROOT)/scripts/path_classes.tcl \
 	  RUN_LOG_NAME_STEM=paths run

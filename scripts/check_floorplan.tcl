@@ -4,23 +4,16 @@ source [file join [file dirname [info script]] read_design.tcl]
 set target_utilization 53.0
 set utilization_tolerance 1.0       ;# percentage points
 set target_aspect 1.5               ;# core width over height
-set frozen_die {0 0 221.184 146.880} ;# outline fixed at RTL freeze, um
-set frozen_core {2.16 2.16 219.024 144.720}
 set aspect_tolerance 0.02           ;# relative
+set outlines {
+  sru      {{0 0 221.184 146.880} {2.16 2.16 219.024 144.720}}
+}
 set min_layer M2
 set max_layer M7
 set max_strap_width 0.096
 set chain_count 8
 set chain_domains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 axi_clk}
 set chain_spread 1                  ;# most flops a chain may differ from another of its clock
-
-set macro_plan {
-  u_bnd_rows  fakeram_256x128 north R0
-  u_win_rows  fakeram_256x128 north MY
-  u_sgr0_a    fakeram_256x128 south MY
-  u_sgr0_b    fakeram_256x128 south R0
-  u_unit_sums fakeram7_64x256 north R0
-}
 
 set pin_sides {
   west  {rec_* bnd_* src_*}
@@ -164,9 +157,14 @@ proc same_box {a b} {
 
 set outline_figures [format "die {%s} core {%s} um, DIE_AREA {%s} CORE_AREA {%s}" \
   [box_microns $die] [box_microns $core] [setting DIE_AREA] [setting CORE_AREA]]
-verdict outline [expr {[same_box [box_microns $die] $frozen_die] && [same_box [box_microns $core] $frozen_core]
-                       && [same_box [setting DIE_AREA] $frozen_die] && [same_box [setting CORE_AREA] $frozen_core]}] \
-  "$outline_figures (fixed: die {$frozen_die} core {$frozen_core})"
+if {[dict exists $outlines [$block getName]]} {
+  lassign [dict get $outlines [$block getName]] frozen_die frozen_core
+  verdict outline [expr {[same_box [box_microns $die] $frozen_die] && [same_box [box_microns $core] $frozen_core]
+                         && [same_box [setting DIE_AREA] $frozen_die] && [same_box [setting CORE_AREA] $frozen_core]}] \
+    "$outline_figures (fixed: die {$frozen_die} core {$frozen_core})"
+} else {
+  verdict outline 0 "$outline_figures, no fixed outline for [$block getName]"
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -260,20 +258,24 @@ proc overlap {a_x1 a_y1 a_x2 a_y2 b_x1 b_y1 b_x2 b_y2} {
   return [expr {max(0, min($a_x2, $b_x2) - max($a_x1, $b_x1)) * max(0, min($a_y2, $b_y2) - max($a_y1, $b_y1))}]
 }
 
+# The level's macro plan gives each macro's wrapper, master, band line, side, edge and orientation.
+set macro_plan [setting SRU_MACRO_PLAN]
+set planned [expr {[llength $macro_plan] / 6}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macros $inst
   }
 }
-verdict macro_count [expr {[llength $macros] == [llength $macro_plan] / 4}] \
-  "[llength $macros] macros (plan [expr {[llength $macro_plan] / 4}])"
+verdict macro_count [expr {[llength $macros] == $planned && [llength $macro_plan] % 6 == 0}] \
+  "[llength $macros] macros (plan $planned)"
 
 set keepouts {}
-foreach {unit master_name edge orient} $macro_plan {
+set columns {}
+foreach {unit master_name line side edge orient} $macro_plan {
   set found {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master_name && [string match "${unit}*" [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp "(^|\[./\])$unit\[./\]" [$inst getName]]} {
       lappend found $inst
     }
   }
@@ -299,6 +301,7 @@ foreach {unit master_name edge orient} $macro_plan {
       [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
 
   lappend keepouts [list $unit [expr {$x1 - $keep_x}] [expr {$y1 - $keep_y}] [expr {$x2 + $keep_x}] [expr {$y2 + $keep_y}]]
+  lappend columns [list $unit $edge [expr {$x1 - $keep_x}] [expr {$x2 + $keep_x}]]
 
   # Hold room: the soft blockage in front of the pins, deep enough for five buffers an input
   set inputs 0
@@ -370,6 +373,21 @@ verdict keepout [expr {$intruders == 0 && $row_intrusions == 0}] \
   [format "%d cells and %d rows within %.3f x %.3f um of a macro" $intruders $row_intrusions \
     [microns $keep_x] [microns $keep_y]]
 
+# No x range may hold a macro against each edge: with the halos, a north and a south macro over
+# one column either overlap or leave the logic a channel too narrow to pass.
+set stacked {}
+foreach north $columns {
+  foreach south $columns {
+    lassign $north north_unit north_edge north_x1 north_x2
+    lassign $south south_unit south_edge south_x1 south_x2
+    if {$north_edge eq "north" && $south_edge eq "south" && $north_x1 < $south_x2 && $south_x1 < $north_x2} {
+      lappend stacked "$north_unit over $south_unit"
+    }
+  }
+}
+verdict macro_columns [expr {[llength $stacked] == 0}] \
+  "[llength $stacked] north and south macros share an x range[expr {[llength $stacked] ? ": [join $stacked {, }]" : ""}]"
+
 # PINS
 set wrong_side {}
 set placed 0
@@ -407,6 +425,63 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $wrong_side] == 0 && $placed >= $total}] \
   "$placed of $total pins placed, [llength $wrong_side] off their side[expr {[llength $wrong_side] ? ": [join [lrange $wrong_side 0 9] {, }]" : ""}]"
+
+# Along each edge the pins keep the order of the released abstract (the flow's pin table).
+set table [dict create]
+set table_width 0.0
+set table_height 0.0
+if {[catch {
+  set file [open [setting SRU_PIN_TABLE]]
+  while {[gets $file line] >= 0} {
+    if {![string match #* $line] && [llength $line] == 6} {
+      lassign $line name layer x1 y1 x2 y2
+      dict set table $name [list $x1 $y1 $x2 $y2]
+      set table_width  [expr {max($table_width, $x2)}]
+      set table_height [expr {max($table_height, $y2)}]
+    }
+  }
+  close $file
+} message]} {
+  verdict pin_order 0 "cannot read the pin table: $message"
+} else {
+  proc edge_order {places width height} {
+    set order [dict create]
+    dict for {name box} $places {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= 0} {
+        dict lappend order west [list $y1 $name]
+      } elseif {$x2 >= $width} {
+        dict lappend order east [list $y1 $name]
+      } elseif {$y1 <= 0} {
+        dict lappend order south [list $x1 $name]
+      } else {
+        dict lappend order north [list $x1 $name]
+      }
+    }
+    dict for {side entries} $order {
+      dict set order $side [lmap entry [lsort -real -index 0 $entries] {lindex $entry 1}]
+    }
+    return $order
+  }
+  set layout [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      dict set layout [$bterm getName] [box_microns [$bterm getBBox]]
+    }
+  }
+  set expected [edge_order $table $table_width $table_height]
+  set actual [edge_order $layout [microns [$die xMax]] [microns [$die yMax]]]
+  set out_of_order {}
+  foreach side {west east south north} {
+    set want [expr {[dict exists $expected $side] ? [dict get $expected $side] : {}}]
+    set have [expr {[dict exists $actual $side] ? [dict get $actual $side] : {}}]
+    if {$want ne $have} {
+      lappend out_of_order $side
+    }
+  }
+  verdict pin_order [expr {[dict size $table] == $total && [llength $out_of_order] == 0}] \
+    "[dict size $table] pins in the table, [dict size $layout] in the layout, [llength $out_of_order] sides out of the table's order[expr {[llength $out_of_order] ? ": [join $out_of_order {, }]" : ""}]"
+}
 
 # LAYERS
 set top_level [[$tech findLayer $max_layer] getRoutingLevel]

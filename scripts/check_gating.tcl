@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] read_design.tcl]
 
 set limit 80.0                   ;# percent of flops behind stall-driven gates, at least
 set stall_patterns {*stall*}
-set reset_patterns {u_core_rst* u_axi_rst*}
+set reset_patterns {*u_core_rst* *u_axi_rst*}
 set levels 4                    ;# logic levels searched behind an enable
 if {[info exists ::env(GATING_LEVELS)]} {
   set levels $::env(GATING_LEVELS)

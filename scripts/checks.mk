@@ -2,9 +2,9 @@ SCRIPTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 OPENROAD ?= openroad
 
-CHECKS_DIR     ?= $(SCRIPTS_ROOT)/build/checks
-CHECKS_NETLIST ?= $(SCRIPTS_ROOT)/build/synth/sru.v
-CHECKS_FLOW    ?= $(SCRIPTS_ROOT)/build/flow
+CHECKS_DIR     ?= $(LEVEL_DIR)/checks
+CHECKS_NETLIST ?= $(LEVEL_DIR)/synth/$(TOP).v
+CHECKS_FLOW    ?= $(LEVEL_DIR)/flow
 CHECKS_DEF     ?= $(firstword $(wildcard $(addprefix $(CHECKS_FLOW)/,7_eco.def 6_final.def)) \
 	$(CHECKS_FLOW)/3_place.def)
 CHECKS_ECO_SPARES ?=
@@ -18,7 +18,7 @@ define run_checks
 	@status=0; \
 	for check in vt gating; do \
 	  log=$(CHECKS_DIR)/$${check}_$(1).log; \
-	  CHECK_DEF=$(2) CHECK_NETLIST=$(3) CHECK_ECO_SPARES=$(4) $(OPENROAD) -exit -no_init -threads 4 \
+	  CHECK_DEF=$(2) CHECK_NETLIST=$(3) CHECK_TOP=$(TOP) CHECK_ECO_SPARES=$(4) $(OPENROAD) -exit -no_init -threads 4 \
 	    $(SCRIPTS_ROOT)/scripts/check_$$check.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL $$check: no verdict in $$log"; status=1; }; \
 	done; \

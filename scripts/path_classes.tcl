@@ -24,19 +24,19 @@ set rules {
   {sram_write       end   {*u_macro/*}}
   {gate_enable      end   {*/ENA}}
   {stall            start {*stall*}}
-  {broadcast        start {u_window/g_copy*}}
-  {position_loop    end   {u_upscale/p_pos_q*}}
-  {upscaler         end   {u_upscale/*}}
-  {window           end   {u_window/*}}
-  {boundary_rows    end   {u_bnd_rows/*}}
-  {box_sums         end   {u_box/*}}
-  {wiener           end   {u_wiener/*}}
-  {self_guided      end   {u_sgr0/*}}
-  {unit_sums        end   {u_unit*}}
-  {solver           end   {u_solver/*}}
-  {result           end   {u_result/*}}
-  {registers        end   {u_regs/*}}
-  {input_buffers    end   {u_*_buf/*}}
+  {broadcast        start {*u_window/g_copy*}}
+  {position_loop    end   {*u_upscale/p_pos_q*}}
+  {upscaler         end   {*u_upscale/*}}
+  {window           end   {*u_window/*}}
+  {boundary_rows    end   {*u_bnd_rows/*}}
+  {box_sums         end   {*u_box/*}}
+  {wiener           end   {*u_wiener/*}}
+  {self_guided      end   {*u_sgr[0-9]/*}}
+  {unit_sums        end   {*u_unit*}}
+  {solver           end   {*u_solver/*}}
+  {result           end   {*u_result/*}}
+  {registers        end   {*u_regs/*}}
+  {input_buffers    end   {*u_*_buf/*}}
 }
 
 # Paths from an unclocked start, such as a bounded reset pin, have no launch clock.

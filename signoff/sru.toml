@@ -1,15 +1,15 @@
 include = "signoff/sru.limits.toml"
 design = "design.json"
 
-# An earlier layout can stand in for the final one: -D layout=build/flow/3_place
+# An earlier layout can stand in for the final one: -D layout=build/sru/flow/3_place
 # The 1.06 GHz grade is the same layout at 943 ps: -D period_ps=943 -D workload_period=+period_ns=0.943
 [vars]
-layout = "build/flow/7_eco"
+layout = "build/sru/flow/7_eco"
 period_ps = "833"
 workload_period = "+period_ns=0.833"
 
 [files]
-synth = "build/synth/sru.v"
+synth = "build/sru/synth/sru.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

@@ -1,4 +1,9 @@
-// Four-state reset check of sru from unknown flops.
+// Four-state reset check of the level's top from unknown flops.
+
+`ifndef SRU_TOP
+`define SRU_TOP sru  // the level under test, with the ports of sru
+`endif
+
 module reset_x_tb;
 
   localparam int CORE_RESET_CYCLES = 8;
@@ -38,7 +43,7 @@ module reset_x_tb;
   logic [1:0]  s_axi_rresp;
   logic [7:0]  scan_out;
 
-  sru u_sru (
+  `SRU_TOP u_sru (
     .clk           (clk),
     .rst_n         (rst_n),
     .axi_clk       (axi_clk),

@@ -1,4 +1,9 @@
 // Scan shift through all eight chains of the stitched netlist.
+
+`ifndef SRU_TOP
+`define SRU_TOP sru  // the level under test, with the ports of sru
+`endif
+
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -39,7 +44,7 @@ module scan_shift_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
 
-  sru u_sru (
+  `SRU_TOP u_sru (
     .clk           (clk),
     .rst_n         (1'b1),
     .axi_clk       (axi_clk),
