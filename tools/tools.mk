@@ -144,21 +144,19 @@ $(SIM_DIR)/passed: $(SIM_DIR)/inputs.sha256
 .PHONY: FORCE
 FORCE:
 
-# RELEASE 2.0 AGAINST HEAD
+# RELEASE 3.0 AGAINST HEAD
 # Each unit of HEAD's RTL is synthesized alone and proved against a reference of the same unit in
-# release 2.0's RTL, and the top with every unit as a black box. The upscaler is proved with its
-# two stall inputs on one wire (eqcheck/upscale_tied.sv), as the top drives them from copies of one
-# register: since release 3.0 its lookahead gates also take the second copy. With the inputs apart
-# the two RTLs differ, and the run requires that they differ at exactly those three enables and only
-# while the copies differ. Every other job must end EQUIVALENT.
-EQUIV_RELEASE_COMMIT ?= c79e3ae
+# release 3.0's RTL, and the top with every unit as a black box. Every job must end EQUIVALENT.
+# Since release 3.0 some units take the candidate count, so HEAD's netlist names their boxes by
+# their parameters; eqcheck/box_names.py gives each the plain name of the reference where its
+# parameters are sru's, the defaults under which the unit's own job proved it.
+EQUIV_RELEASE_COMMIT ?= 8f48352
 EQUIV_RELEASE_DIR    := $(EQCHECK_DIR)/release
 EQUIV_RELEASE_UNITS  := sru_reset_sync sru_clock_gate sru_regs sru_in_buf sru_stall sru_bnd_rows \
 	sru_sram_256x128 sru_sram_64x256 sru_window sru_box sru_wiener sru_sgr sru_unit sru_solver sru_result \
-	sru_upscale_tied sru_upscale sru
-EQUIV_RELEASE_BOXES  := $(filter-out sru_upscale_tied sru_clock_gate sru_reset_sync sru,$(EQUIV_RELEASE_UNITS)) \
-	sru_reset_sync
-EQUIV_RELEASE_TIE    := $(TOOLS_ROOT)/tools/eqcheck/upscale_tied.sv
+	sru_upscale sru
+EQUIV_RELEASE_BOXES  := $(filter-out sru_clock_gate sru,$(EQUIV_RELEASE_UNITS))
+EQUIV_RELEASE_PARAMETERS := .CANDIDATES(32'sh00000001)
 synth_dont_use = $(foreach pattern,$(SYNTH_DONT_USE),--dont-use '$(pattern)')
 
 .PHONY: equiv-release
@@ -170,9 +168,11 @@ equiv-release:
 	  boxes=""; if [ $$unit = sru ]; then boxes="--boxes-by-parameters $(addprefix --blackbox ,$(EQUIV_RELEASE_BOXES))"; fi; \
 	  clocks="'clk'"; if grep -q 'axi_clk' rtl/$$unit.sv 2>/dev/null; then clocks="'clk', 'axi_clk'"; fi; \
 	  ( cd $(EQUIV_RELEASE_DIR)/old && $(GATESYN) ref --top $$unit $(ref_libs) $$boxes -o $$job/in/ref.v \
-	    --findings $$job/in/ref.findings $(RTL_FILES) $(EQUIV_RELEASE_TIE) ) > $$job/ref.log 2>&1 || exit 1; \
+	    --findings $$job/in/ref.findings $(RTL_FILES) ) > $$job/ref.log 2>&1 || exit 1; \
 	  $(GATESYN) --top $$unit $(ref_libs) $(synth_dont_use) $$boxes --threads $(TOOL_THREADS) --same-polarity \
-	    --stages $$job/in/stages -o $$job/in/sru.v $(RTL_FILES) $(EQUIV_RELEASE_TIE) > $$job/synth.log 2>&1 || exit 1; \
+	    --stages $$job/in/stages -o $$job/in/sru.v $(RTL_FILES) > $$job/synth.log 2>&1 || exit 1; \
+	  if [ $$unit = sru ]; then python3 $(TOOLS_ROOT)/tools/eqcheck/box_names.py $$job/synth.log \
+	    $$job/in/ref.v.boxes $$job/in/sru.v "$(EQUIV_RELEASE_PARAMETERS)" > $$job/box_names.log || exit 1; fi; \
 	  sed -e "s|LIBERTY_FILES|$(call eqcheck_libs,$(SYNTH_LIBS) $(MACRO_LIBS))|" -e "s|^clock: .*|clock: [$$clocks]|" \
 	    -e "s|'sru'|'$$unit'|" $(TOOLS_ROOT)/tools/eqcheck/synth.yaml > $$job/job.yaml; \
 	  status=0; ( cd $$job && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 ) || status=$$?; \
