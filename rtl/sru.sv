@@ -75,7 +75,9 @@ module sru
   logic        span_on;
   logic        status_stall;   // stall copy that STATUS samples
 
-  sru_regs u_regs (
+  sru_regs #(
+    .CANDIDATES (CANDIDATES)
+  ) u_regs (
     .clk           (clk),
     .core_rst      (core_rst),
     .axi_clk       (axi_clk),
@@ -365,10 +367,10 @@ module sru
     .seg_sums  (wnr_seg_sums)
   );
 
-  // SELF-GUIDED CANDIDATE
+  // SELF-GUIDED CANDIDATES
   logic         sgr_seg_valid;
   seg_tag_t     sgr_seg_tag;
-  sgr_sums_t    sgr_seg_sums;
+  sgr_sums_t [CANDIDATES-1:0] sgr_seg_sums;
   logic         sgr_a_ce;
   logic         sgr_a_we;
   logic [7:0]   sgr_a_addr;
@@ -401,7 +403,7 @@ module sru
     .b_rdata   (sgr_b_rdata),
     .seg_valid (sgr_seg_valid),
     .seg_tag   (sgr_seg_tag),
-    .seg_sums  (sgr_seg_sums)
+    .seg_sums  (sgr_seg_sums[0])
   );
 
   sru_sram_256x128 u_sgr0_a (
@@ -428,6 +430,77 @@ module sru
     .rdata       (sgr_b_rdata)
   );
 
+  // Candidate 1 sees the same columns on its own broadcast copy and stall copy, so its segments
+  // end in the same cycles as candidate 0's, with the same tag, and only its sums are taken.
+  if (CANDIDATES > 1) begin : g_candidate1
+    logic         seg_valid;
+    seg_tag_t     seg_tag;
+    logic         a_ce;
+    logic         a_we;
+    logic [7:0]   a_addr;
+    logic [127:0] a_wdata;
+    logic [127:0] a_rdata;
+    logic         b_ce;
+    logic         b_we;
+    logic [7:0]   b_addr;
+    logic [127:0] b_wdata;
+    logic [127:0] b_rdata;
+
+    sru_sgr u_sgr1 (
+      .clk       (clk),
+      .rst       (core_rst),
+      .stall     (stall_sgr[1]),
+      .test_en   (scan_en),
+      .cfg       (cfg),
+      .set       (cfg.set1),
+      .col       (sgr_col[1]),
+      .box       (box_sums),
+      .a_ce      (a_ce),
+      .a_we      (a_we),
+      .a_addr    (a_addr),
+      .a_wdata   (a_wdata),
+      .a_rdata   (a_rdata),
+      .b_ce      (b_ce),
+      .b_we      (b_we),
+      .b_addr    (b_addr),
+      .b_wdata   (b_wdata),
+      .b_rdata   (b_rdata),
+      .seg_valid (seg_valid),
+      .seg_tag   (seg_tag),
+      .seg_sums  (sgr_seg_sums[1])
+    );
+
+    sru_sram_256x128 u_sgr1_a (
+      .clk         (clk),
+      .test_en     (scan_en),
+      .stall       (stall_sgr[1]),
+      .stall_ahead (stall_ahead),
+      .ce          (a_ce),
+      .we          (a_we),
+      .addr        (a_addr),
+      .wdata       (a_wdata),
+      .rdata       (a_rdata)
+    );
+
+    sru_sram_256x128 u_sgr1_b (
+      .clk         (clk),
+      .test_en     (scan_en),
+      .stall       (stall_sgr[1]),
+      .stall_ahead (stall_ahead),
+      .ce          (b_ce),
+      .we          (b_we),
+      .addr        (b_addr),
+      .wdata       (b_wdata),
+      .rdata       (b_rdata)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!scan_en) begin
+        assert ((seg_valid === sgr_seg_valid) && (!seg_valid || (seg_tag === sgr_seg_tag)));
+      end
+    end
+  end
+
   // UNIT SUMS
   logic         sums_ce;
   logic         sums_we;
@@ -438,16 +511,18 @@ module sru
   logic         solve_take;
   logic         solve_done;
   logic         solve_chroma;
-  logic [3:0]   solve_set;
+  logic [CANDIDATES-1:0][3:0] solve_set;
   logic [7:0]   solve_unit_col;
   logic [7:0]   solve_unit_row;
   logic         word_want;
   logic [1:0]   word_index;
   logic         word_held;
-  logic [255:0] word_data;
+  logic [solver_word_bits(CANDIDATES)-1:0] word_data;
   logic         record_room;
 
-  sru_unit u_unit (
+  sru_unit #(
+    .CANDIDATES (CANDIDATES)
+  ) u_unit (
     .clk            (clk),
     .rst            (core_rst),
     .stall          (stall_unit),
@@ -495,7 +570,9 @@ module sru
   logic         record_load;
   logic [255:0] record;
 
-  sru_solver u_solver (
+  sru_solver #(
+    .CANDIDATES (CANDIDATES)
+  ) u_solver (
     .clk            (clk),
     .rst            (core_rst),
     .test_en        (scan_en),

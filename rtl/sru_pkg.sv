@@ -81,6 +81,12 @@ package sru_pkg;
   // Candidate segment order: H00 H01 H11 C0 C1.
   typedef logic [SGR_STATS-1:0][STAT_BITS-1:0] sgr_sums_t;
 
+  // Width of the word that the solver reads. With two candidates ERR0 has no room in a slot, so the
+  // unit puts the slot's ERR0 in place of the four spare bits as an eighth statistic.
+  function automatic int solver_word_bits(input int candidates);
+    return (candidates > 1) ? 8 * STAT_BITS : 256;
+  endfunction
+
   // BOX SUMS
   // Sums over rows and columns of V for the self-guided passes of one window centre. Each lane
   // holds the sum of V plus 2, so that d = sum >> 2, and a = Round2(sum of V^2, 4).

@@ -1,7 +1,9 @@
 // AXI4-Lite registers, the START handshake and the core's configuration snapshot.
 module sru_regs
   import sru_pkg::*;
-(
+#(
+  parameter int CANDIDATES = 1
+) (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        axi_clk,
@@ -52,7 +54,8 @@ module sru_regs
   localparam logic [3:0] INDEX_SPAN_CYCLES = 4'd12;
   localparam logic [3:0] INDEX_UNMAPPED = 4'd15;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5352_0002;
+  // Bits 9:8 give firmware the candidate count less one.
+  localparam logic [31:0] BLOCK_ID = 32'h5352_0002 | (32'(CANDIDATES - 1) << 8);
 
   function automatic logic [3:0] word_index(input logic [11:0] address);
     if (address[11:6] == 6'd0) begin

@@ -1,7 +1,9 @@
 // Unit solver: Wiener and self-guided fits, predicted errors and the unit's record.
 module sru_solver
   import sru_pkg::*;
-(
+#(
+  parameter int CANDIDATES = 1
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_en,
@@ -10,13 +12,13 @@ module sru_solver
   output logic         solve_take,
   output logic         solve_done,
   input  logic         solve_chroma,
-  input  logic [3:0]   solve_set,
+  input  logic [CANDIDATES-1:0][3:0] solve_set,
   input  logic [7:0]   solve_unit_col,
   input  logic [7:0]   solve_unit_row,
   output logic         word_want,
   output logic [1:0]   word_index,
   input  logic         word_held,
-  input  logic [255:0] word_data,
+  input  logic [solver_word_bits(CANDIDATES)-1:0] word_data,
 
   input  logic         record_room,
   output logic         record_load,
@@ -24,6 +26,7 @@ module sru_solver
 );
 
   localparam int LANES = 7;
+  localparam int WORD_LANES = solver_word_bits(CANDIDATES) / STAT_BITS;
   localparam int NORM_BITS = 18;
   localparam int MASK_BITS = STAT_BITS - 1 - (NORM_BITS - 1);
   localparam int HALF_BITS = 9;
@@ -54,7 +57,9 @@ module sru_solver
     OP_LOOP,
     OP_JUMP,
     OP_IF_CHROMA,
-    OP_RECORD
+    OP_RECORD,
+    OP_NEXT,
+    OP_LOAD_ERR0
   } op_e;
 
   typedef enum logic [1:0] {
@@ -121,6 +126,8 @@ module sru_solver
   localparam logic [3:0] SCAN_MATRIX = 4'd0;
   localparam logic [3:0] SCAN_CACHE = 4'd1;
   localparam logic [3:0] SCAN_CANDIDATE = 4'd2;
+  localparam logic [3:0] SCAN_SECOND_H = 4'd3;
+  localparam logic [3:0] SCAN_SECOND_C = 4'd4;
 
   localparam logic [3:0] OK_NONE = 4'd0;
   localparam logic [3:0] OK_WIENER = 4'd1;
@@ -137,6 +144,8 @@ module sru_solver
   localparam logic [6:0] PC_CHROMA = 7'd61;
   localparam logic [6:0] PC_CANDIDATE = 7'd76;
   localparam logic [6:0] PC_GAIN = 7'd88;
+  localparam logic [6:0] PC_ERROR = 7'd108;
+  localparam logic [6:0] PC_SECOND = 7'd121;
 
   function automatic step_t control(input op_e op, input logic [7:0] arg);
     control = '0;
@@ -331,22 +340,45 @@ module sru_solver
       7'd119: microcode = control(OP_RECORD, 8'd0);
       default: microcode = control(OP_IDLE, 8'd0);
     endcase
+
+    // TWO CANDIDATES: both fits, the Wiener error, candidate 1's error, candidate 0's error. OP_NEXT
+    // jumps and flips the candidate while the candidate equals its flag. Candidate 1 normalizes
+    // across words 2 and 3 and keeps C0 and C1 in the cache, so each product reads word 2.
+    if (CANDIDATES > 1) begin
+      case (pc)
+        7'd86:  microcode = control(OP_NEXT, {1'b0, PC_SECOND});
+        7'd87:  microcode = control(OP_LOAD_ERR0, 8'd0);
+        7'd119: microcode = control(OP_NEXT, {1'b1, PC_ERROR});
+        7'd120: microcode = control(OP_RECORD, 8'd0);
+        7'd121: microcode = control(OP_SCAN, {SCAN_SECOND_H, 4'd0});
+        7'd122: microcode = control(OP_SCAN, {SCAN_SECOND_C, 4'd0});
+        7'd123: microcode = control(OP_LOAD_CACHE, {4'd0, SYM_C0});
+        7'd124: microcode = control(OP_LOAD_CACHE, {4'd0, SYM_C1});
+        7'd125: microcode = control(OP_JUMP, {1'b0, PC_CANDIDATE + 7'd1});
+        default: begin
+        end
+      endcase
+    end
   endfunction
 
   // SUM LOCATIONS
   // Horizontal system: A to P in word 0, R and S in word 1. Vertical system: A to E in word 1,
   // F to S in word 2. Sums outside the matrix word are normalized into the cache (F, P, R, S in
-  // entries 0 to 3) so that every product reads a single memory word.
+  // entries 0 to 3) so that every product reads a single memory word. Candidate 1 has H00 to H11
+  // in word 2 and C0 and C1 in word 3, cached in entries 0 and 1. With two candidates ERR0 is
+  // lane 7 of every word.
   typedef struct packed {
     logic [1:0] word;
     logic [2:0] lane;
     logic       cached;
     logic [1:0] entry;
+    logic       free;      // held beside every word
   } place_t;
 
-  function automatic place_t locate(input logic vertical, input logic [3:0] sym);
+  function automatic place_t locate(input logic vertical, input logic second, input logic [3:0] sym);
     locate.entry = 2'(sym - SYM_F);
     locate.cached = 1'b0;
+    locate.free = 1'b0;
     if (sym <= SYM_E) begin
       locate.word = vertical ? 2'd1 : 2'd0;
       locate.lane = vertical ? 3'(sym + 4'd2) : 3'(sym);
@@ -366,16 +398,28 @@ module sru_solver
     end else if (sym <= SYM_C1) begin
       locate.word = 2'd3;
       locate.lane = 3'(sym - SYM_H00);
+      if (second && sym <= SYM_H11) begin
+        locate.word = 2'd2;
+        locate.lane = 3'(sym - SYM_H00 + 4'd4);
+      end else if (second) begin
+        locate.lane = 3'(sym - SYM_C0 + 4'd5);
+        locate.cached = 1'b1;
+        locate.entry = 2'(sym - SYM_C0);
+      end
+    end else if (CANDIDATES > 1) begin
+      locate.word = 2'd2;
+      locate.lane = 3'd7;
+      locate.free = 1'b1;
     end else begin
       locate.word = 2'd2;
       locate.lane = 3'd4;
     end
   endfunction
 
-  function automatic logic [STAT_BITS-1:0] lane_of(input logic [255:0] data,
-                                                   input logic [2:0]   lane);
+  function automatic logic [STAT_BITS-1:0] lane_of(input logic [solver_word_bits(CANDIDATES)-1:0] data,
+                                                   input logic [2:0] lane);
     lane_of = '0;
-    for (int index = 0; index < LANES; index++) begin
+    for (int index = 0; index < WORD_LANES; index++) begin
       if (lane == 3'(index)) begin
         lane_of = data[STAT_BITS*index +: STAT_BITS];
       end
@@ -396,6 +440,10 @@ module sru_solver
       end else begin
         scan_lanes = vertical ? 7'b0001111 : 7'b0000011;
       end
+    end else if (CANDIDATES > 1 && kind == SCAN_SECOND_H) begin
+      scan_lanes = 7'b1110000;
+    end else if (CANDIDATES > 1 && kind == SCAN_SECOND_C) begin
+      scan_lanes = 7'b1100000;
     end else begin
       scan_lanes = 7'b0011111;
     end
@@ -406,6 +454,8 @@ module sru_solver
       scan_word = vertical ? 2'd1 : 2'd0;
     end else if (kind == SCAN_CACHE) begin
       scan_word = vertical ? 2'd2 : 2'd1;
+    end else if (CANDIDATES > 1 && kind == SCAN_SECOND_H) begin
+      scan_word = 2'd2;
     end else begin
       scan_word = 2'd3;
     end
@@ -429,6 +479,7 @@ module sru_solver
   logic negative_q;
   logic [2:0] divide_dest_q;
   logic divide_vertical_q;
+  logic divide_second;
   logic [3:0] divide_count_q;
   logic divide_busy_q;
   logic signed [4:0] wh_a_q;
@@ -439,9 +490,12 @@ module sru_solver
   logic signed [6:0] wv_c_q;
   logic wh_ok_q;
   logic wv_ok_q;
-  logic s_ok_q;
-  logic signed [7:0] w0_q;
-  logic signed [7:0] w1_q;
+  logic s_ok_q [CANDIDATES];
+  logic signed [7:0] w0_q [CANDIDATES];
+  logic signed [7:0] w1_q [CANDIDATES];
+  logic second_q;                          // candidate 1 is being fitted or weighed
+  logic divide_second_q;
+  logic [STAT_BITS-1:0] errs_second_q;     // candidate 1's predicted error
 
   // CONTROL
   place_t place_a;
@@ -454,11 +508,21 @@ module sru_solver
   logic execute;
   logic step_end;
   logic is_mul;
+  logic op_next;
+  logic op_load_err0;
+  logic next_taken;
+  logic second;
+  logic [3:0] set;
   logic [6:0] pc_next;
 
-  assign place_a = locate(vertical_q, step_q.a_arg);
-  assign place_b = locate(vertical_q, step_q.b_arg);
+  assign second = (CANDIDATES > 1) & second_q;
+  assign set = solve_set[second];
+  assign place_a = locate(vertical_q, second, step_q.a_arg);
+  assign place_b = locate(vertical_q, second, step_q.b_arg);
   assign is_mul = (step_q.op == OP_MUL);
+  assign op_next = (CANDIDATES > 1) && (step_q.op == OP_NEXT);
+  assign op_load_err0 = (CANDIDATES > 1) && (step_q.op == OP_LOAD_ERR0);
+  assign next_taken = op_next & (second == step_q.a_arg[3]);
 
   always_comb begin
     needs_word = 1'b0;
@@ -466,7 +530,7 @@ module sru_solver
     case (step_q.op)
       OP_MUL: begin
         if (step_q.a_source == A_RAW || (step_q.a_source == A_NORM && !place_a.cached)) begin
-          needs_word = 1'b1;
+          needs_word = ~place_a.free;
           needed_word = place_a.word;
         end else if (step_q.b_source == B_NORM && !place_b.cached) begin
           needs_word = 1'b1;
@@ -482,7 +546,7 @@ module sru_solver
         needed_word = place_b.word;
       end
       OP_RECORD: begin
-        needs_word = 1'b1;
+        needs_word = (CANDIDATES == 1);
         needed_word = 2'd2;
       end
       default: begin
@@ -505,6 +569,12 @@ module sru_solver
       OP_MUL: uses_divider = (step_q.a_source == A_SMALL) | (step_q.b_source == B_SMALL);
       default: uses_divider = 1'b0;
     endcase
+    if (op_next) begin
+      reads_acc = 1'b1;
+    end
+    if (op_load_err0) begin
+      uses_divider = 1'b1;
+    end
   end
 
   assign interlock = (reads_acc & ((issue_q[0].acc != ACC_NONE) | (issue_q[1].acc != ACC_NONE)))
@@ -537,6 +607,9 @@ module sru_solver
         pc_next = pc_q + 7'd1;
       end
     endcase
+    if (next_taken) begin
+      pc_next = {step_q.a_arg[2:0], step_q.b_arg};
+    end
   end
 
   assign word_want = needs_word;
@@ -560,8 +633,8 @@ module sru_solver
   logic pass0_off;
   logic pass1_off;
 
-  assign pass0_off = (solve_set >= 4'd10) && (solve_set <= 4'd13);
-  assign pass1_off = (solve_set >= 4'd14);
+  assign pass0_off = (set >= 4'd10) && (set <= 4'd13);
+  assign pass1_off = (set >= 4'd14);
 
   function automatic logic signed [NORM_BITS-1:0] normalize(
     input logic [STAT_BITS-1:0] sum,
@@ -591,6 +664,7 @@ module sru_solver
 
   logic [STAT_BITS-1:0] lane_a;
   logic [STAT_BITS-1:0] lane_b;
+  logic [STAT_BITS-1:0] err0;
   logic signed [NORM_BITS-1:0] norm_a;
   logic signed [NORM_BITS-1:0] norm_b;
 
@@ -604,7 +678,7 @@ module sru_solver
   logic signed [NORM_BITS-1:0] small_a;
   logic signed [NORM_BITS-1:0] small_b;
 
-  assign k1 = s_ok_q ? (10'sd128 - 10'(w0_q) - 10'(w1_q)) : 10'sd0;
+  assign k1 = s_ok_q[second] ? (10'sd128 - 10'(w0_q[second]) - 10'(w1_q[second])) : 10'sd0;
 
   function automatic logic signed [NORM_BITS-1:0] small_value(
     input logic [3:0]        index,
@@ -629,9 +703,9 @@ module sru_solver
   endfunction
 
   assign small_a = small_value(step_q.a_arg, vertical_q, wh_a_q, wh_b_q, wh_c_q, wv_a_q, wv_b_q,
-                               wv_c_q, w0_q, k1);
+                               wv_c_q, w0_q[second], k1);
   assign small_b = small_value(step_q.b_arg, vertical_q, wh_a_q, wh_b_q, wh_c_q, wv_a_q, wv_b_q,
-                               wv_c_q, w0_q, k1);
+                               wv_c_q, w0_q[second], k1);
 
   logic signed [PRODUCT_BITS-1:0] product;
   logic signed [STAT_BITS-1:0] value_a;
@@ -763,6 +837,7 @@ module sru_solver
   assign fitted = negative_q ? -11'(quotient) : 11'(quotient);
   assign acc_positive = ~acc_negative & (|acc_q);
   assign direction_ok = divide_vertical_q ? wv_ok_q : wh_ok_q;
+  assign divide_second = (CANDIDATES > 1) & divide_second_q;
 
   // REGISTERS
   // The solver runs outside the stall, on gates of its own.
@@ -781,10 +856,10 @@ module sru_solver
   logic [3:0] cache_write;
   logic result_write;
 
-  assign d_write = execute & ((step_q.op == OP_STORE_D) | (step_q.op == OP_CLAMP_D));
+  assign d_write = execute & ((step_q.op == OP_STORE_D) | (step_q.op == OP_CLAMP_D) | op_load_err0);
   assign cache_write = (execute & (step_q.op == OP_LOAD_CACHE) & place_b.cached)
                        ? (4'd1 << place_b.entry) : 4'd0;
-  assign result_write = solve_take | divide_store | (execute & (step_q.op == OP_STORE_D));
+  assign result_write = solve_take | divide_store | (execute & ((step_q.op == OP_STORE_D) | op_next));
 
   sru_clock_gate u_gate_step (
     .clk     (clk),
@@ -888,6 +963,18 @@ module sru_solver
     end
   end
 
+  if (CANDIDATES > 1) begin : g_second
+    always_ff @(posedge gclk_step) begin
+      if (rst) begin
+        second_q <= 1'b0;
+      end else if (next_taken) begin
+        second_q <= ~second_q;
+      end
+    end
+  end else begin : g_one
+    assign second_q = 1'b0;
+  end
+
   // OPERANDS AND PARTIAL PRODUCTS
   always_ff @(posedge gclk_operand) begin
     operand_a_q <= value_a;
@@ -919,6 +1006,8 @@ module sru_solver
   always_ff @(posedge gclk_d) begin
     if (step_q.op == OP_CLAMP_D) begin
       d_q <= D_BITS'(acc_error);
+    end else if (op_load_err0) begin
+      d_q <= D_BITS'(err0);
     end else begin
       d_q <= acc_q[D_BITS-1:0];
     end
@@ -942,7 +1031,7 @@ module sru_solver
   end
 
   always_ff @(posedge gclk_scan) begin
-    if (step_q.a_arg == SCAN_CACHE) begin
+    if (step_q.a_arg == SCAN_CACHE || (CANDIDATES > 1 && step_q.a_arg == SCAN_SECOND_C)) begin
       mask_q <= mask_q | scan_bits;
     end else begin
       mask_q <= scan_bits;
@@ -976,6 +1065,7 @@ module sru_solver
       negative_q <= acc_negative;
       divide_dest_q <= step_q.a_arg[2:0];
       divide_vertical_q <= vertical_q;
+      divide_second_q <= second;
       divide_count_q <= 4'd0;
     end else begin
       divide_count_q <= divide_count_q + 4'd1;
@@ -996,9 +1086,11 @@ module sru_solver
       wv_c_q <= '0;
       wh_ok_q <= 1'b0;
       wv_ok_q <= 1'b0;
-      s_ok_q <= 1'b0;
-      w0_q <= '0;
-      w1_q <= '0;
+      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+        s_ok_q[candidate] <= 1'b0;
+        w0_q[candidate] <= '0;
+        w1_q[candidate] <= '0;
+      end
     end
     if (execute && step_q.op == OP_STORE_D) begin
       if (step_q.a_arg == OK_WIENER && !vertical_q) begin
@@ -1008,8 +1100,11 @@ module sru_solver
         wv_ok_q <= acc_positive;
       end
       if (step_q.a_arg == OK_CANDIDATE) begin
-        s_ok_q <= acc_positive;
+        s_ok_q[second] <= acc_positive;
       end
+    end
+    if (next_taken && step_q.a_arg[3]) begin
+      errs_second_q <= acc_error;
     end
     if (divide_store) begin
       case ({1'b0, divide_dest_q})
@@ -1035,41 +1130,53 @@ module sru_solver
           end
         end
         DEST_WEIGHT_0: begin
-          w0_q <= s_ok_q ? 8'(clamp(fitted, -96, 31)) : '0;
+          w0_q[divide_second] <= s_ok_q[divide_second] ? 8'(clamp(fitted, -96, 31)) : '0;
         end
         default: begin
-          w1_q <= s_ok_q ? 8'(clamp(11'sd128 - 11'(w0_q) - fitted, -32, 95)) : '0;
+          w1_q[divide_second] <= s_ok_q[divide_second]
+                                 ? 8'(clamp(11'sd128 - 11'(w0_q[divide_second]) - fitted, -32, 95)) : '0;
         end
       endcase
     end
   end
 
   // RECORD
-  logic [STAT_BITS-1:0] err0;
+  // With one candidate the candidate-1 fields are zero and ERRS1 is ERR0.
+  logic [STAT_BITS-1:0] errs1;
+  logic [7:0] s1_w0;
+  logic [7:0] s1_w1;
+  logic [3:0] s1_set;
+  logic s1_ok;
 
-  assign err0 = lane_of(word_data, 3'd4);
+  assign err0 = (CANDIDATES > 1) ? lane_of(word_data, 3'd7) : lane_of(word_data, 3'd4);
+  assign errs1 = (CANDIDATES > 1) ? errs_second_q : err0;
+  assign s1_w0 = (CANDIDATES > 1) ? w0_q[CANDIDATES-1] : 8'd0;
+  assign s1_w1 = (CANDIDATES > 1) ? w1_q[CANDIDATES-1] : 8'd0;
+  assign s1_set = (CANDIDATES > 1) ? solve_set[CANDIDATES-1] : 4'd0;
+  assign s1_ok = (CANDIDATES > 1) ? s_ok_q[CANDIDATES-1] : 1'b0;
   assign record_load = execute & (step_q.op == OP_RECORD);
   assign solve_done = record_load;
 
   assign record = {
-    err0,                   // ERRS1
+    errs1,
     acc_error,              // ERRS0
     d_q[STAT_BITS-1:0],     // ERRW
-    err0,                   // ERR0
-    16'd0,                  // S1_W1, S1_W0
-    w1_q,
-    w0_q,
+    err0,
+    s1_w1,
+    s1_w0,
+    w1_q[0],
+    w0_q[0],
     8'(wv_c_q),
     8'(wv_b_q),
     8'(wv_a_q),
     8'(wh_c_q),
     8'(wh_b_q),
     8'(wh_a_q),
-    4'd0,                   // S1_SET
-    solve_set,
+    s1_set,
+    solve_set[0],
     3'd0,
-    1'b0,                   // S1_OK
-    s_ok_q,
+    s1_ok,
+    s_ok_q[0],
     wv_ok_q,
     wh_ok_q,
     solve_chroma,

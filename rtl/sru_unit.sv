@@ -1,7 +1,9 @@
 // Unit sums: segment updates of the slot memory, slot configuration and the solve queue.
 module sru_unit
   import sru_pkg::*;
-(
+#(
+  parameter int CANDIDATES = 1
+) (
   input  logic          clk,
   input  logic          rst,
   input  logic          stall,
@@ -11,9 +13,9 @@ module sru_unit
   input  logic          wnr_seg_valid,
   input  seg_tag_t      wnr_seg_tag,
   input  wiener_sums_t  wnr_seg_sums,
-  input  logic          sgr_seg_valid,
+  input  logic          sgr_seg_valid,    // the candidates run in lockstep and share the tag
   input  seg_tag_t      sgr_seg_tag,
-  input  sgr_sums_t     sgr_seg_sums,
+  input  sgr_sums_t [CANDIDATES-1:0] sgr_seg_sums,
 
   output logic [15:0]   slot_busy,
 
@@ -27,13 +29,13 @@ module sru_unit
   input  logic          solve_take,       // the solver takes the oldest finished unit
   input  logic          solve_done,       // its record is written and the slot is free
   output logic          solve_chroma,
-  output logic [3:0]    solve_set,
+  output logic [CANDIDATES-1:0][3:0] solve_set,
   output logic [7:0]    solve_unit_col,
   output logic [7:0]    solve_unit_row,
   input  logic          word_want,
   input  logic [1:0]    word_index,
   output logic          word_held,        // word_data holds word_index of the solver's slot
-  output logic [255:0]  word_data,
+  output logic [solver_word_bits(CANDIDATES)-1:0] word_data,
   input  logic          record_pending,
 
   output logic          solving,
@@ -48,7 +50,7 @@ module sru_unit
   // The captures and the slot configuration load only with a segment, in an advancing cycle, so
   // their stall gates also wait for the segment's valid. The update that reads them runs on clk.
   localparam int WIENER_GATES = (WIENER_STATS + 1) / 2;
-  localparam int CANDIDATE_GATES = (SGR_STATS + 1) / 2;
+  localparam int CANDIDATE_GATES = (CANDIDATES * SGR_STATS + 1) / 2;
 
   logic [WIENER_GATES-1:0] wnr_gclk;
   logic [CANDIDATE_GATES-1:0] sgr_gclk;
@@ -80,7 +82,7 @@ module sru_unit
   } update_tag_t;
 
   logic signed [SUM_BITS-1:0] wnr_sums [WIENER_STATS];
-  logic signed [SUM_BITS-1:0] sgr_sums [SGR_STATS];
+  logic signed [SUM_BITS-1:0] sgr_sums [CANDIDATES][SGR_STATS];
   logic [3:0] wnr_seg_slot;
   logic [3:0] sgr_seg_slot;
   update_tag_t wnr_tag_q;
@@ -99,14 +101,16 @@ module sru_unit
     assign wnr_sums[stat] = sum_q;
   end
 
-  for (genvar stat = 0; stat < SGR_STATS; stat++) begin : g_sgr_capture
-    logic signed [SUM_BITS-1:0] sum_q;
+  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
+    for (genvar stat = 0; stat < SGR_STATS; stat++) begin : g_sgr_capture
+      logic signed [SUM_BITS-1:0] sum_q;
 
-    always_ff @(posedge sgr_gclk[stat / 2]) begin
-      sum_q <= sgr_seg_sums[stat][SUM_BITS-1:0];
+      always_ff @(posedge sgr_gclk[(candidate * SGR_STATS + stat) / 2]) begin
+        sum_q <= sgr_seg_sums[candidate][stat][SUM_BITS-1:0];
+      end
+
+      assign sgr_sums[candidate][stat] = sum_q;
     end
-
-    assign sgr_sums[stat] = sum_q;
   end
 
   always_ff @(posedge wnr_gclk[WIENER_GATES-1]) begin
@@ -119,11 +123,13 @@ module sru_unit
 
   // SLOT CONFIGURATION
   // A plane of at most 8191 rows has unit rows 0 to 127, so a slot keeps seven bits of its row.
+  localparam int SET_BITS = 4 * CANDIDATES;
+
   typedef struct packed {
-    logic       chroma;
-    logic [3:0] set;
-    logic [7:0] unit_col;
-    logic [6:0] unit_row;
+    logic                       chroma;
+    logic [CANDIDATES-1:0][3:0] set;
+    logic [7:0]                 unit_col;
+    logic [6:0]                 unit_row;
   } slot_config_t;
 
   slot_config_t slot_config [SLOTS];
@@ -133,7 +139,7 @@ module sru_unit
   assign config_write = wnr_seg_valid & wnr_seg_tag.unit_row_first;
 
   assign new_config.chroma = cfg.chroma;
-  assign new_config.set = cfg.set0;
+  assign new_config.set = SET_BITS'({cfg.set1, cfg.set0});
   assign new_config.unit_col = cfg.first_unit_col + {5'd0, wnr_seg_tag.unit_col};
   assign new_config.unit_row = wnr_seg_tag.unit_row[6:0];
 
@@ -160,7 +166,8 @@ module sru_unit
 
   // UPDATE SEQUENCE
   // Wiener: read 0, read 1, write 0, write 1, read 2, gap, write 2. Candidate: read 3, gap,
-  // write 3. Each write comes two cycles after its read, when the wrapper's capture holds the word.
+  // write 3, or with two candidates read 2, read 3, write 2, write 3. Each write comes two cycles
+  // after its read, when the wrapper's capture holds the word.
   typedef enum logic [1:0] {
     UPDATE_NONE,
     UPDATE_WIENER,
@@ -168,7 +175,7 @@ module sru_unit
   } update_e;
 
   localparam logic [2:0] WIENER_LAST = 3'd6;
-  localparam logic [2:0] CANDIDATE_LAST = 3'd2;
+  localparam logic [2:0] CANDIDATE_LAST = (CANDIDATES > 1) ? 3'd3 : 3'd2;
 
   update_e update_q;
   logic [2:0] step_q;
@@ -179,6 +186,7 @@ module sru_unit
   logic [3:0] port_slot_q;
   logic [1:0] port_word_q;
   logic port_solver_q;
+  logic port_candidate_q;
 
   logic wnr_last_step;
   logic sgr_last_step;
@@ -253,9 +261,15 @@ module sru_unit
         endcase
       end
       UPDATE_CANDIDATE: begin
-        next_ce = (step_next != 3'd1);
-        next_we = (step_next == 3'd2);
-        next_word = 2'd3;
+        if (CANDIDATES > 1) begin
+          next_ce = 1'b1;
+          next_we = step_next[1];
+          next_word = {1'b1, step_next[0]};
+        end else begin
+          next_ce = (step_next != 3'd1);
+          next_we = (step_next == 3'd2);
+          next_word = 2'd3;
+        end
       end
       default: begin
         next_ce = solver_read;
@@ -283,6 +297,7 @@ module sru_unit
       port_solver_q <= solver_read;
     end
     port_word_q <= next_word;
+    port_candidate_q <= (update_next == UPDATE_CANDIDATE);
     if (update_next == UPDATE_WIENER) begin
       port_slot_q <= wnr_tag_q.slot;
     end else if (update_next == UPDATE_CANDIDATE) begin
@@ -297,15 +312,27 @@ module sru_unit
   assign sums_addr = {port_slot_q, port_word_q};
 
   // WRITE DATA
-  // The first row of a unit writes its segment in place of the stale slot contents.
+  // The first row of a unit writes its segment in place of the stale slot contents. With two
+  // candidates word 2 holds Wiener lanes 0 to 3 and candidate 1's lanes 4 to 6, so each update
+  // adds to and clears only its own lanes and writes the others back as read.
+  localparam int WIENER_SHARED = 4;  // Wiener lanes of word 2 with two candidates
+
   logic write_first;
   logic signed [SUM_BITS-1:0] addend [LANES];
+  logic [LANES-1:0] owned;
 
-  assign write_first = (port_word_q == 2'd3) ? sgr_tag_q.first : wnr_tag_q.first;
+  always_comb begin
+    if (CANDIDATES > 1) begin
+      write_first = port_candidate_q ? sgr_tag_q.first : wnr_tag_q.first;
+    end else begin
+      write_first = (port_word_q == 2'd3) ? sgr_tag_q.first : wnr_tag_q.first;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       addend[lane] = '0;
+      owned[lane] = 1'b1;
       case (port_word_q)
         2'd0: begin
           addend[lane] = wnr_sums[lane];
@@ -314,13 +341,22 @@ module sru_unit
           addend[lane] = wnr_sums[LANES + lane];
         end
         2'd2: begin
-          if (lane < WIENER_STATS - 2 * LANES) begin
+          if (CANDIDATES > 1) begin
+            owned[lane] = ((lane >= WIENER_SHARED) == port_candidate_q);
+            if (lane < WIENER_SHARED) begin
+              addend[lane] = wnr_sums[2 * LANES + lane];
+            end else begin
+              addend[lane] = sgr_sums[CANDIDATES-1][lane - WIENER_SHARED];
+            end
+          end else if (lane < WIENER_STATS - 2 * LANES) begin
             addend[lane] = wnr_sums[2 * LANES + lane];
           end
         end
         default: begin
           if (lane < SGR_STATS) begin
-            addend[lane] = sgr_sums[lane];
+            addend[lane] = sgr_sums[0][lane];
+          end else if (CANDIDATES > 1) begin
+            addend[lane] = sgr_sums[CANDIDATES-1][lane - (LANES - SGR_STATS)];
           end
         end
       endcase
@@ -330,8 +366,9 @@ module sru_unit
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [STAT_BITS-1:0] stored;
 
-    assign stored = write_first ? '0 : sums_rdata[STAT_BITS*lane +: STAT_BITS];
-    assign sums_wdata[STAT_BITS*lane +: STAT_BITS] = stored + STAT_BITS'(addend[lane]);
+    assign stored = (write_first & owned[lane]) ? '0 : sums_rdata[STAT_BITS*lane +: STAT_BITS];
+    assign sums_wdata[STAT_BITS*lane +: STAT_BITS] = stored
+                                                     + (owned[lane] ? STAT_BITS'(addend[lane]) : '0);
   end
 
   assign sums_wdata[255:STAT_BITS*LANES] = '0;
@@ -348,7 +385,7 @@ module sru_unit
   assign word_held = owner_valid_q & (owner_word_q == word_index);
   assign solver_read = port_free & ~wnr_pending_q & ~sgr_pending_q & active_q & word_want
                        & ~word_held & ~port_solver_q & ~read_solver_q;
-  assign word_data = sums_rdata;
+  assign word_data[251:0] = sums_rdata[251:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -441,5 +478,41 @@ module sru_unit
   assign solve_unit_row = {1'b0, slot_config[active_slot_q].unit_row};
   assign solving = solving_q;
   assign pipe_busy = wnr_pending_q | sgr_pending_q | (update_q != UPDATE_NONE);
+
+  // ERR0 REGISTER FILE
+  // With two candidates ERR0 of each slot is kept here, beside the solver. The Wiener update adds
+  // the segment's ERR0 in the cycle of its word-2 write, outside the stall like the memory.
+  if (CANDIDATES > 1) begin : g_err0
+    logic [STAT_BITS-1:0] err0 [SLOTS];
+    logic err0_write;
+    logic [STAT_BITS-1:0] err0_stored;
+    logic [STAT_BITS-1:0] err0_next;
+
+    assign err0_write = port_ce_q & port_we_q & (port_word_q == 2'd2) & ~port_candidate_q;
+    assign err0_stored = wnr_tag_q.first ? '0 : err0[port_slot_q];
+    assign err0_next = err0_stored + STAT_BITS'(wnr_sums[WIENER_STATS-1]);
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      logic gclk;
+      logic [STAT_BITS-1:0] err0_q;
+
+      sru_clock_gate u_gate (
+        .clk     (clk),
+        .en      (err0_write & (port_slot_q == slot)),
+        .test_en (test_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        err0_q <= err0_next;
+      end
+
+      assign err0[slot] = err0_q;
+    end
+
+    assign word_data[8*STAT_BITS-1:7*STAT_BITS] = err0[active_slot_q];
+  end else begin : g_spare_bits
+    assign word_data[255:252] = sums_rdata[255:252];
+  end
 
 endmodule

@@ -1,0 +1,86 @@
+// Super-resolution upscaler and loop-restoration statistics block with two self-guided candidates.
+module sru_dual (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+
+  input  logic        rec_valid,
+  output logic        rec_ready,
+  input  logic [31:0] rec_data,
+  input  logic        bnd_valid,
+  output logic        bnd_ready,
+  input  logic [31:0] bnd_data,
+  input  logic        src_valid,
+  output logic        src_ready,
+  input  logic [31:0] src_data,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [63:0] res_data,
+
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  input  logic [11:0] s_axi_araddr,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  sru #(
+    .CANDIDATES (2)
+  ) u_sru (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .bnd_valid     (bnd_valid),
+    .bnd_ready     (bnd_ready),
+    .bnd_data      (bnd_data),
+    .src_valid     (src_valid),
+    .src_ready     (src_ready),
+    .src_data      (src_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+endmodule
