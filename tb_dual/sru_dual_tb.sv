@@ -1,0 +1,2247 @@
+`timescale 1ns/1ps
+
+module sru_dual_tb;
+
+  import sru_model::column_cfg_t;
+  import sru_tb_pkg::*;
+
+  // Handshake outputs are low from the values after the second edge that sees a reset input low,
+  // which the bench samples at the third
+  localparam int CORE_QUIET_EDGES = 3;
+  localparam int AXI_QUIET_EDGES  = 3;
+
+  localparam int          CANDIDATES = 2;
+  localparam logic [31:0] DUAL_ID    = 32'h5352_0102;   // candidate count less one in bits 9:8
+
+  // CLOCKS
+
+  real     period_ns = 0.943;
+  realtime high_time;
+  realtime low_time;
+  logic    clk = 1'b0;
+  logic    axi_clk = 1'b0;
+  longint  edges = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_time = real'(int'(period_ns * 500.0)) / 1000.0;
+    low_time = real'(int'(period_ns * 1000.0)) / 1000.0 - high_time;
+    forever begin
+      #(low_time);
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      #(high_time);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) edges <= edges + 1;
+
+  // DEVICE UNDER TEST
+
+  logic        rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  wire         rec_valid;
+  wire         rec_ready;
+  wire  [31:0] rec_data;
+  wire         bnd_valid;
+  wire         bnd_ready;
+  wire  [31:0] bnd_data;
+  wire         src_valid;
+  wire         src_ready;
+  wire  [31:0] src_data;
+  wire         res_valid;
+  logic        res_ready = 1'b0;
+  wire  [63:0] res_data;
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_wvalid = 1'b0;
+  wire         s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  wire  [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  wire  [7:0]  scan_out;
+
+  sru_dual dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .bnd_valid     (bnd_valid),
+    .bnd_ready     (bnd_ready),
+    .bnd_data      (bnd_data),
+    .src_valid     (src_valid),
+    .src_ready     (src_ready),
+    .src_data      (src_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  sru_tb_source #(.NAME("rec"), .STREAM(1)) u_rec (.clk(clk), .valid(rec_valid), .data(rec_data), .ready(rec_ready));
+  sru_tb_source #(.NAME("bnd"), .STREAM(2)) u_bnd (.clk(clk), .valid(bnd_valid), .data(bnd_data), .ready(bnd_ready));
+  sru_tb_source #(.NAME("src"), .STREAM(3)) u_src (.clk(clk), .valid(src_valid), .data(src_data), .ready(src_ready));
+
+  // RANDOM NUMBERS OF THE EDGE PROCESSES
+
+  localparam int RANDOM_RESULT = 0;
+  localparam int RANDOM_AXI    = 1;
+  localparam int RANDOM_PAUSE  = 2;
+
+  longint unsigned edge_random[3];
+
+  function automatic int unsigned edge_draw(int which);
+    edge_random[which] = rng_step(edge_random[which]);
+    return rng_value(edge_random[which]);
+  endfunction
+
+  function automatic bit edge_chance(int which, int percent);
+    return rng_scale(edge_draw(which), 0, 99) < percent;
+  endfunction
+
+  // VERDICT
+
+  string  test_name = "workload";
+  int     errors = 0;
+  bit     finished = 1'b0;
+  longint watchdog_edges = 400000;
+  longint records_checked = 0;
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("%s: %0d errors, %0d records checked, %0d cycles", test_name, errors, records_checked, edges);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    if (finished) return;
+    errors++;
+    $display("ERROR cycle %0d: %s", edges, text);
+    if (errors >= 8) finish_run();
+  endfunction
+
+  function automatic void note(string text);
+    if (!finished) $display("cycle %0d: %s", edges, text);
+  endfunction
+
+  always @(negedge clk) begin
+    if (u_rec.errors + u_bnd.errors + u_src.errors != 0) begin
+      fail($sformatf("stream words accepted beyond the started columns (rec %0d, bnd %0d, src %0d)",
+                     u_rec.errors, u_bnd.errors, u_src.errors));
+      u_rec.errors = 0;
+      u_bnd.errors = 0;
+      u_src.errors = 0;
+    end
+    if (edges > watchdog_edges) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_edges));
+      finish_run();
+    end
+  end
+
+  task automatic tick(input int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Returns at a falling clk edge that is followed by a rising axi_clk edge
+  task automatic axi_align();
+    @(negedge clk);
+    if (axi_clk === 1'b1) @(negedge clk);
+  endtask
+
+  // RESULT STREAM
+
+  logic [255:0] expected_records[$];
+  logic [255:0] alternate_records[$];
+  bit           has_alternate[$];
+  int           expected_tags[$];
+  int           expected_units[$];
+  int           column_choice[int];   // 1 expected, 2 alternate
+  logic [255:0] record_beats = '0;
+  int           beat = 0;
+  longint       records_since_reset = 0;
+  longint       beats_seen = 0;
+  int           res_ready_percent = 100;
+  bit           res_hold = 1'b0;
+  int           res_budget = -1;      // beats still allowed, -1 for no limit
+  bit           result_flush = 1'b0;
+  bit           result_capture = 1'b1;
+  bit           core_checks = 1'b0;
+  logic [7:0]   core_history = '0;    // rst_n at the last eight edges, bit 0 newest
+  int           core_low_edges = 0;
+  logic         res_valid_last = 1'b0;
+  logic         res_ready_last = 1'b0;
+  logic [63:0]  res_data_last = '0;
+
+  function automatic void check_record(logic [255:0] got);
+    logic [255:0] want;
+    logic [255:0] other;
+    bit alternate;
+    int tag;
+    int unit;
+    records_since_reset++;
+    if (expected_records.size() == 0) begin
+      fail($sformatf("record not expected: UCOL %0d UROW %0d", got[7:0], got[15:8]));
+      return;
+    end
+    want = expected_records.pop_front();
+    other = alternate_records.pop_front();
+    alternate = has_alternate.pop_front();
+    tag = expected_tags.pop_front();
+    unit = expected_units.pop_front();
+    if (alternate && !column_choice.exists(tag)) column_choice[tag] = (got === other && got !== want) ? 2 : 1;
+    if (alternate && column_choice[tag] == 2) want = other;
+    if (got !== want)
+      fail($sformatf("column %0d record %0d (UCOL %0d UROW %0d) differs:%s", tag, unit, want[7:0], want[15:8],
+                     record_diff(got, want)));
+    else records_checked++;
+  endfunction
+
+  always @(posedge clk) begin
+    core_history = {core_history[6:0], rst_n === 1'b1};
+    core_low_edges = rst_n === 1'b1 ? 0 : core_low_edges + 1;
+    if (core_low_edges >= CORE_QUIET_EDGES) records_since_reset = 0;
+
+    if (result_flush) begin
+      expected_records.delete();
+      alternate_records.delete();
+      has_alternate.delete();
+      expected_tags.delete();
+      expected_units.delete();
+      beat = 0;
+      result_flush = 1'b0;
+    end
+
+    if (core_checks && !finished) begin
+      if (core_low_edges >= CORE_QUIET_EDGES && {rec_ready, bnd_ready, src_ready, res_valid} !== 4'b0000)
+        fail($sformatf("core reset: ready %b%b%b, res_valid %b at edge %0d of the reset",
+                       rec_ready, bnd_ready, src_ready, res_valid, core_low_edges));
+      if (core_history == 8'hFF) begin
+        if ($isunknown({rec_ready, bnd_ready, src_ready, res_valid}))
+          fail("unknown value on a stream handshake output");
+        else if (res_valid && $isunknown(res_data))
+          fail("unknown value on res_data while res_valid");
+        if (res_valid_last && !res_ready_last && (res_valid !== 1'b1 || res_data !== res_data_last))
+          fail("res_valid withdrawn or res_data changed before the transfer");
+      end
+    end
+
+    if (result_capture && core_checks && res_valid === 1'b1 && res_ready === 1'b1) begin
+      beats_seen++;
+      record_beats[beat * 64 +: 64] = res_data;
+      if (res_budget > 0) res_budget--;
+      beat++;
+      if (beat == 4) begin
+        beat = 0;
+        check_record(record_beats);
+      end
+    end
+
+    res_valid_last = res_valid === 1'b1;
+    res_ready_last = res_ready === 1'b1;
+    res_data_last = res_data;
+    res_ready <= !res_hold && res_budget != 0 &&
+                 (res_ready_percent >= 100 || edge_chance(RANDOM_RESULT, res_ready_percent));
+  end
+
+  // RECONSTRUCTION INTAKE IN A STALL
+  // With rec_valid held high, rec_ready is high exactly in the cycle after the upscaler takes a
+  // word, and the buffer holds two words while it is high and three while it is low. The source
+  // words fix the window's column, and the upscaler runs five columns ahead of it. The stall cycles
+  // between two source words lie before the column that waited: a unit's first column, else the
+  // one that takes the second word. Only columns without a stripe edge are followed, because the
+  // boundary lanes could also hold the pipeline unseen.
+
+  bit          intake_on = 1'b0;
+  bit          intake_paced;         // source words one at a time, else source always valid
+  column_cfg_t intake_cfg;
+  longint      intake_rec_skip;      // words of earlier columns still to pass
+  longint      intake_src_skip;
+  longint      intake_cycle;
+  longint      intake_rec_seen;
+  longint      intake_src_seen;
+  bit          intake_ready[$];      // rec_ready in each cycle
+  longint      intake_accepted[$];   // words of the column accepted before each cycle
+  longint      intake_src_edge[$];   // cycle in which each source word was accepted
+  int          intake_next;          // next source word whose stall is checked
+  bit          intake_done;
+  int          intake_n;             // N
+  int          intake_row_words;
+  int          intake_src_row_words;
+  int          intake_preload;       // words of a row that its first column needs
+  longint      intake_total;
+  int          intake_stalls = 0;
+  int          intake_stall_cycles = 0;
+  int          intake_unit_stalls = 0;
+  int          intake_row_start_stalls = 0;
+  int          intake_lack_cycles = 0;
+
+  function automatic int floor_div3(int value);
+    return value >= 0 ? value / 3 : -((2 - value) / 3);
+  endfunction
+
+  // Word at which the upscaler's window starts each row
+  function automatic int first_window_word(column_cfg_t cfg);
+    return max2(-4, floor_div3((cfg.position >>> 14) - 6));
+  endfunction
+
+  // Whether the upscaler moves its window on before column 1, which comes right after a row start
+  function automatic bit shifts_at_column_one(column_cfg_t cfg);
+    int p0;
+    int p1;
+    p0 = cfg.position >>> 14;
+    p1 = (cfg.position + cfg.step) >>> 14;
+    return p0 - 3 - 3 * first_window_word(cfg) + (p1 - p0) >= 6;
+  endfunction
+
+  function automatic void intake_start(column_cfg_t cfg, bit paced, longint rec_skip, longint src_skip);
+    intake_cfg = cfg;
+    intake_paced = paced;
+    intake_rec_skip = rec_skip;
+    intake_src_skip = src_skip;
+    intake_cycle = 0;
+    intake_rec_seen = 0;
+    intake_src_seen = 0;
+    intake_ready.delete();
+    intake_accepted.delete();
+    intake_src_edge.delete();
+    intake_next = 1;
+    intake_done = 1'b0;
+    intake_n = row_columns(cfg);
+    intake_row_words = words_for(cfg.in_cols);
+    intake_src_row_words = words_for(cfg.strip_cols);
+    intake_preload = min2(first_window_word(cfg) + 6, intake_row_words);
+    intake_total = rec_words(cfg);
+    if (edge_count(cfg) != 0) fail("intake check: the column has a stripe edge");
+    intake_on = 1'b1;
+  endfunction
+
+  // Window column, counted from the column's first row, that takes source word k
+  function automatic longint source_column(int k);
+    return longint'(k / intake_src_row_words + 3) * intake_n + apron_left(intake_cfg) +
+           3 * (k % intake_src_row_words);
+  endfunction
+
+  function automatic bit unit_start_column(longint column);
+    int c;
+    int x;
+    c = int'(column / intake_n) - 3;
+    x = int'(column % intake_n) - apron_left(intake_cfg);
+    if (c < 0 || x < 0 || x >= intake_cfg.strip_cols || x % 64 != 0 || x / 64 > unit_cols(intake_cfg) - 1)
+      return 1'b0;
+    return c == 0 || ((c + intake_cfg.stripe_offset) % 64 == 0 &&
+                      (c + intake_cfg.stripe_offset) / 64 <= unit_rows(intake_cfg) - 1);
+  endfunction
+
+  function automatic bit intake_known(longint t);
+    return t >= 0 && t + 1 < intake_cycle && intake_accepted[t] >= 3 && intake_accepted[t + 1] < intake_total;
+  endfunction
+
+  function automatic longint intake_taken(longint t);
+    return intake_accepted[t] - (intake_ready[t] ? 2 : 3);
+  endfunction
+
+  // The upscaled column due next lacks a word: a row start whose words are not all taken
+  function automatic bit intake_lacks(longint held, longint t);
+    int row;
+    if (held % intake_n != 0) return 1'b0;
+    row = int'(held / intake_n);
+    if (row >= 1 && row < intake_cfg.rows)
+      return intake_taken(t) < longint'(row) * intake_row_words + intake_preload;
+    if (row == intake_cfg.rows) return intake_taken(t) < intake_total;
+    return 1'b0;
+  endfunction
+
+  function automatic string intake_state(longint held, longint t);
+    return $sformatf("upscaled row %0d column %0d next, %0d words taken, %0d accepted", held / intake_n,
+                     held % intake_n, intake_taken(t), intake_accepted[t]);
+  endfunction
+
+  function automatic longint source_used(int k);
+    return intake_paced ? intake_src_edge[k] + 2 : intake_src_edge[k + 3] - 1;
+  endfunction
+
+  // Checks the stall cycles between the use of source words k-1 and k
+  function automatic void intake_between(int k);
+    longint first;
+    longint last;
+    longint wait_column;
+    longint now;
+    longint spare;
+    longint held;
+    int stall;
+    bit pop;
+    bit lack;
+
+    first = source_column(k - 1);
+    last = source_column(k);
+    now = source_used(k - 1);
+    spare = source_used(k) - now - (last - first);
+    wait_column = last;
+    for (longint column = first + 1; column < last; column++)
+      if (unit_start_column(column)) wait_column = column;
+
+    // With source words one at a time, a unit's first column between two of them leaves it open
+    // where the pipeline waited
+    if (intake_paced && wait_column != last) return;
+    if (spare < 0) begin
+      fail($sformatf("intake check: source word %0d taken %0d cycles after word %0d, %0d columns on", k,
+                     source_used(k) - now, k - 1, last - first));
+      intake_done = 1'b1;
+      return;
+    end
+
+    for (longint column = first + 1; column <= last; column++) begin
+      held = column + 5;
+      stall = 0;
+      if (column == wait_column) begin
+        stall = int'(spare);
+        if (stall > 0) begin
+          intake_stalls++;
+          if (unit_start_column(column)) intake_unit_stalls++;
+          if (held % intake_n == 1) intake_row_start_stalls++;
+        end
+      end else begin
+        while (intake_known(now + stall + 1) && intake_lacks(held, now + stall + 1)) stall++;
+        spare -= stall;
+        if (spare < 0) begin
+          fail($sformatf("intake check: row start before source word %0d waited beyond the cycles seen", k));
+          intake_done = 1'b1;
+          return;
+        end
+      end
+      for (longint t = now + 1; t <= now + stall; t++) begin
+        if (!intake_known(t)) begin
+          intake_done = 1'b1;
+          return;
+        end
+        pop = intake_ready[t + 1];
+        lack = intake_lacks(held, t);
+        intake_stall_cycles++;
+        if (lack) intake_lack_cycles++;
+        if (pop && !lack)
+          fail($sformatf("intake check: word taken in stalled cycle %0d before source word %0d, %s", t, k,
+                         intake_state(held, t)));
+        if (lack && !pop)
+          fail($sformatf("intake check: lacking word not taken in stalled cycle %0d before source word %0d, %s",
+                         t, k, intake_state(held, t)));
+      end
+      now += stall + 1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (intake_on && !finished) begin
+      intake_ready.push_back(rec_ready === 1'b1);
+      intake_accepted.push_back(max2(0, int'(intake_rec_seen - intake_rec_skip)));
+      if (rec_valid === 1'b1 && rec_ready === 1'b1) intake_rec_seen++;
+      if (src_valid === 1'b1 && src_ready === 1'b1) begin
+        if (intake_src_seen >= intake_src_skip) intake_src_edge.push_back(intake_cycle);
+        intake_src_seen++;
+      end
+      intake_cycle++;
+      while (!intake_done && intake_next + (intake_paced ? 0 : 3) < intake_src_edge.size() &&
+             source_used(intake_next) < intake_cycle - 1) begin
+        intake_between(intake_next);
+        intake_next++;
+      end
+    end
+  end
+
+  // AXI MASTER AND REGISTER MODEL
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          delay;        // axi_clk cycles before valid rises
+    longint      not_before;   // clk edge before which valid stays low
+  } axi_item_t;
+
+  axi_item_t   aw_queue[$];
+  axi_item_t   w_queue[$];
+  axi_item_t   ar_queue[$];
+  bit          aw_started = 1'b0;
+  bit          w_started = 1'b0;
+  bit          ar_started = 1'b0;
+  int          aw_wait = 0;
+  int          w_wait = 0;
+  int          ar_wait = 0;
+  int          b_ready_percent = 100;
+  int          r_ready_percent = 100;
+  bit          b_hold = 1'b0;
+  bit          r_hold = 1'b0;
+  longint      writes_issued = 0;
+  longint      writes_answered = 0;
+  longint      reads_issued = 0;
+  longint      reads_answered = 0;
+  logic [31:0] read_results[longint];
+  int          axi_epoch = 0;
+  bit          axi_checks = 1'b0;
+
+  logic [31:0] shadow[REGISTERS];
+  logic [11:0] aw_arrived[$];
+  logic [31:0] w_arrived_data[$];
+  logic [3:0]  w_arrived_strb[$];
+  logic [11:0] pending_addr[$];
+  logic [31:0] pending_data[$];
+  logic [3:0]  pending_strb[$];
+  int          responses_owed = 0;
+  logic [11:0] read_addresses[$];
+  logic [31:0] read_values[$];
+  longint      last_write_edge = 0;
+  longint      last_read_edge = 0;
+  longint      last_start_edge = 0;
+  longint      starts_written = 0;
+  int          axi_low_edges = 0;
+  logic        bvalid_last = 1'b0;
+  logic        bready_last = 1'b0;
+  logic [1:0]  bresp_last = '0;
+  logic        rvalid_last = 1'b0;
+  logic        rready_last = 1'b0;
+  logic [31:0] rdata_last = '0;
+  logic [1:0]  rresp_last = '0;
+
+  function automatic void shadow_reset();
+    for (int index = 0; index < REGISTERS; index++) shadow[index] = '0;
+  endfunction
+
+  function automatic logic [31:0] shadow_read(logic [11:0] addr);
+    if (addr == ADDR_ID) return DUAL_ID;
+    if (addr[1:0] == 2'b00 && addr <= ADDR_SPAN && reg_is_config(int'(addr >> 2))) return shadow[addr >> 2];
+    return '0;
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    int index;
+    logic [31:0] bytes;
+    if (addr[1:0] != 2'b00 || addr > ADDR_SPAN) return;
+    index = int'(addr >> 2);
+    if (addr == ADDR_CTRL && strb[0] && data[0]) begin
+      starts_written++;
+      last_start_edge = edges + 1;
+    end
+    if (!reg_is_config(index)) return;
+    for (int b = 0; b < 4; b++) bytes[b * 8 +: 8] = {8{strb[b]}};
+    shadow[index] = ((shadow[index] & ~bytes) | (data & bytes)) & reg_mask(index);
+  endfunction
+
+  always @(posedge axi_clk) begin
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    logic [11:0] addr;
+    logic [31:0] value;
+    aw_done = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+    w_done = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+    b_done = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+    ar_done = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+    r_done = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+
+    if (axi_rst_n !== 1'b1 || !axi_checks) begin
+      // Everything outstanding is lost; the register model returns to the reset values
+      if (axi_rst_n !== 1'b1) begin
+        axi_low_edges++;
+        if (axi_low_edges == 1) axi_epoch++;
+        if (axi_checks && axi_low_edges >= AXI_QUIET_EDGES &&
+            {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b00000)
+          fail($sformatf("AXI reset: awready %b wready %b bvalid %b arready %b rvalid %b", s_axi_awready,
+                         s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+        shadow_reset();
+      end
+      aw_queue.delete();
+      w_queue.delete();
+      ar_queue.delete();
+      aw_started = 1'b0;
+      w_started = 1'b0;
+      ar_started = 1'b0;
+      writes_answered = writes_issued;
+      reads_answered = reads_issued;
+      aw_arrived.delete();
+      w_arrived_data.delete();
+      w_arrived_strb.delete();
+      pending_addr.delete();
+      pending_data.delete();
+      pending_strb.delete();
+      read_addresses.delete();
+      read_values.delete();
+      responses_owed = 0;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+      s_axi_rready <= 1'b0;
+      bvalid_last = 1'b0;
+      rvalid_last = 1'b0;
+    end else begin
+      axi_low_edges = 0;
+
+      // Protocol
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("unknown value on an AXI handshake output");
+      if ({s_axi_bresp, s_axi_rresp} !== 4'b0000)
+        fail($sformatf("response codes %b and %b, always OKAY", s_axi_bresp, s_axi_rresp));
+      if (bvalid_last && !bready_last && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_last))
+        fail("bvalid withdrawn or bresp changed before bready");
+      if (rvalid_last && !rready_last && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== rdata_last ||
+                                          s_axi_rresp !== rresp_last))
+        fail("rvalid withdrawn or read data changed before rready");
+      if (s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1 && (aw_done || w_done))
+        fail("write address or data accepted while a write response waits on bready");
+      if (s_axi_rvalid === 1'b1 && s_axi_rready !== 1'b1 && ar_done)
+        fail("read address accepted while read data waits on rready");
+
+      // A read sees the registers before any write of the same edge
+      if (ar_done) begin
+        read_addresses.push_back(s_axi_araddr);
+        read_values.push_back(shadow_read(s_axi_araddr));
+        last_read_edge = edges + 1;
+      end
+      if (aw_done) aw_arrived.push_back(s_axi_awaddr);
+      if (w_done) begin
+        w_arrived_data.push_back(s_axi_wdata);
+        w_arrived_strb.push_back(s_axi_wstrb);
+      end
+      // A write takes effect on the edge after both halves have arrived, so the reads of that
+      // edge still see the old value
+      while (pending_addr.size() > 0) begin
+        shadow_write(pending_addr.pop_front(), pending_data.pop_front(), pending_strb.pop_front());
+        last_write_edge = edges + 1;
+      end
+      while (aw_arrived.size() > 0 && w_arrived_data.size() > 0) begin
+        pending_addr.push_back(aw_arrived.pop_front());
+        pending_data.push_back(w_arrived_data.pop_front());
+        pending_strb.push_back(w_arrived_strb.pop_front());
+        responses_owed++;
+      end
+
+      if (b_done) begin
+        if (responses_owed == 0) fail("write response without a complete write");
+        else responses_owed--;
+        if (s_axi_bresp !== 2'b00) fail($sformatf("write response %b, not OKAY", s_axi_bresp));
+        writes_answered++;
+      end
+      if (r_done) begin
+        if (read_addresses.size() == 0) begin
+          fail("read data without a read address");
+        end else begin
+          addr = read_addresses.pop_front();
+          value = read_values.pop_front();
+          if (s_axi_rresp !== 2'b00) fail($sformatf("read response %b, not OKAY", s_axi_rresp));
+          if (reg_is_predictable(addr) && s_axi_rdata !== value)
+            fail($sformatf("read of %s gave 0x%08h, expected 0x%08h", reg_name(addr), s_axi_rdata, value));
+          if (addr == ADDR_STATUS && s_axi_rdata[31:5] !== '0)
+            fail($sformatf("STATUS unused bits set: 0x%08h", s_axi_rdata));
+          if (addr == ADDR_RECORDS && s_axi_rdata[31:16] !== '0)
+            fail($sformatf("RECORDS unused bits set: 0x%08h", s_axi_rdata));
+        end
+        reads_answered++;
+        read_results[reads_answered] = s_axi_rdata;
+      end
+
+      // Write address channel
+      if (aw_done) begin
+        void'(aw_queue.pop_front());
+        aw_started = 1'b0;
+      end
+      if (!(s_axi_awvalid === 1'b1 && !aw_done)) begin
+        if (aw_queue.size() > 0 && !aw_started && edges + 1 >= aw_queue[0].not_before) begin
+          aw_started = 1'b1;
+          aw_wait = aw_queue[0].delay;
+        end
+        if (aw_started && aw_wait == 0) begin
+          s_axi_awvalid <= 1'b1;
+          s_axi_awaddr <= aw_queue[0].addr;
+        end else begin
+          if (aw_started) aw_wait--;
+          s_axi_awvalid <= 1'b0;
+          s_axi_awaddr <= 12'(edge_draw(RANDOM_AXI));
+        end
+      end
+
+      // Write data channel
+      if (w_done) begin
+        void'(w_queue.pop_front());
+        w_started = 1'b0;
+      end
+      if (!(s_axi_wvalid === 1'b1 && !w_done)) begin
+        if (w_queue.size() > 0 && !w_started && edges + 1 >= w_queue[0].not_before) begin
+          w_started = 1'b1;
+          w_wait = w_queue[0].delay;
+        end
+        if (w_started && w_wait == 0) begin
+          s_axi_wvalid <= 1'b1;
+          s_axi_wdata <= w_queue[0].data;
+          s_axi_wstrb <= w_queue[0].strb;
+        end else begin
+          if (w_started) w_wait--;
+          s_axi_wvalid <= 1'b0;
+          s_axi_wdata <= edge_draw(RANDOM_AXI);
+          s_axi_wstrb <= 4'(edge_draw(RANDOM_AXI));
+        end
+      end
+
+      // Read address channel
+      if (ar_done) begin
+        void'(ar_queue.pop_front());
+        ar_started = 1'b0;
+      end
+      if (!(s_axi_arvalid === 1'b1 && !ar_done)) begin
+        if (ar_queue.size() > 0 && !ar_started && edges + 1 >= ar_queue[0].not_before) begin
+          ar_started = 1'b1;
+          ar_wait = ar_queue[0].delay;
+        end
+        if (ar_started && ar_wait == 0) begin
+          s_axi_arvalid <= 1'b1;
+          s_axi_araddr <= ar_queue[0].addr;
+        end else begin
+          if (ar_started) ar_wait--;
+          s_axi_arvalid <= 1'b0;
+          s_axi_araddr <= 12'(edge_draw(RANDOM_AXI));
+        end
+      end
+
+      bvalid_last = s_axi_bvalid === 1'b1;
+      bready_last = s_axi_bready === 1'b1;
+      bresp_last = s_axi_bresp;
+      rvalid_last = s_axi_rvalid === 1'b1;
+      rready_last = s_axi_rready === 1'b1;
+      rdata_last = s_axi_rdata;
+      rresp_last = s_axi_rresp;
+      s_axi_bready <= !b_hold && (b_ready_percent >= 100 || edge_chance(RANDOM_AXI, b_ready_percent));
+      s_axi_rready <= !r_hold && (r_ready_percent >= 100 || edge_chance(RANDOM_AXI, r_ready_percent));
+    end
+  end
+
+  // REGISTER ACCESS
+
+  task automatic issue_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                             input int aw_delay = 0, input int w_delay = 0, input longint not_before = 0);
+    aw_queue.push_back('{addr: addr, data: '0, strb: '0, delay: aw_delay, not_before: not_before});
+    w_queue.push_back('{addr: '0, data: data, strb: strb, delay: w_delay, not_before: not_before});
+    writes_issued++;
+  endtask
+
+  task automatic issue_read(input logic [11:0] addr, input int delay, output longint index);
+    ar_queue.push_back('{addr: addr, data: '0, strb: '0, delay: delay, not_before: 0});
+    reads_issued++;
+    index = reads_issued;
+  endtask
+
+  task automatic wait_writes();
+    longint start;
+    start = edges;
+    while (writes_answered < writes_issued) begin
+      tick();
+      if (edges - start > 4000) begin
+        fail($sformatf("no write response after %0d cycles", edges - start));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_read(input longint index, output logic [31:0] data);
+    longint start;
+    start = edges;
+    while (reads_answered < index) begin
+      tick();
+      if (edges - start > 4000) begin
+        fail($sformatf("no read data after %0d cycles", edges - start));
+        finish_run();
+      end
+    end
+    data = read_results.exists(index) ? read_results[index] : 'x;
+    if (read_results.exists(index)) read_results.delete(index);
+  endtask
+
+  // COLUMNS
+
+  typedef struct {
+    column_cfg_t cfg;
+    int          rec_words;
+    int          bnd_words;
+    int          src_words;
+    int          records;
+    string       what;
+  } column_t;
+
+  column_t     columns[$];
+  int          unsolved_wiener = 0;     // expected records with a Wiener direction not solved
+  int          usable_pairs[4];         // expected records by {S1_OK, S0_OK}
+  int          same_set_records = 0;    // expected records with SET0 equal to SET1
+  bit [15:0]   sets_seen[CANDIDATES];   // parameter sets of each candidate in the expected records
+
+  // CONTENT AND MODEL
+
+  // Reconstruction and boundary rows alternate between 0 and 1023 from row to row, so every box of
+  // either radius holds both values. With every set but 15, A then saturates on every box of one pass
+  // at least, that pass leaves F at 16 times the centre, and the candidate is unusable.
+  localparam int CONTENT_STRIPES = 4;
+
+  function automatic string content_text(int content);
+    return content == CONTENT_STRIPES ? "stripes" : content_name(content_t'(content));
+  endfunction
+
+  function automatic int stripe_value(int row);
+    return row % 2 != 0 ? 1023 : 0;
+  endfunction
+
+  // The package's column builder with the model at two candidates
+  function automatic void build_dual_column(column_cfg_t cfg, int content, bit alternate, column_cfg_t other);
+    logic [255:0] records[$];
+    int edge_first;
+    int row;
+
+    make_content(cfg, content == CONTENT_STRIPES ? CONTENT_NATURAL : content_t'(content));
+    if (content == CONTENT_STRIPES) begin
+      foreach (rec_samples[i]) rec_samples[i] = stripe_value(i / cfg.in_cols);
+      for (int k = 0; k < edge_count(cfg); k++) begin
+        edge_first = (k + 1) * cfg.stripe_height - cfg.stripe_offset;
+        for (int j = 0; j < 4; j++) begin
+          row = j < 3 ? edge_first - 2 + j : min2(edge_first + 1, cfg.rows - 1);
+          for (int i = 0; i < cfg.in_cols; i++) bnd_samples[(k * 4 + j) * cfg.in_cols + i] = stripe_value(row);
+        end
+      end
+    end
+
+    for (int pass = 0; pass < (alternate ? 2 : 1); pass++) begin
+      records.delete();
+      sru_model::run_column(pass == 0 ? cfg : other, rec_samples, bnd_samples, src_samples, records, CANDIDATES);
+      if (pass == 0) model_records = records;
+      model_alternates = records;
+    end
+
+    rec_stream.delete();
+    bnd_stream.delete();
+    src_stream.delete();
+    pack_rows(0, cfg.rows, cfg.in_cols);
+    pack_rows(1, 4 * edge_count(cfg), cfg.in_cols);
+    pack_rows(2, cfg.rows, cfg.strip_cols);
+  endfunction
+
+  // Candidate 1 on candidate 0's set must repeat candidate 0's fields
+  function automatic bit same_candidates(logic [255:0] record);
+    return record[20] == record[19] && record[31:28] == record[27:24] && record[103:96] == record[87:80] &&
+           record[111:104] == record[95:88] && record[255:220] == record[219:184];
+  endfunction
+
+  function automatic void allow_words(int tag);
+    u_rec.allowed += columns[tag].rec_words;
+    u_bnd.allowed += columns[tag].bnd_words;
+    u_src.allowed += columns[tag].src_words;
+  endfunction
+
+  task automatic flush_streams();
+    u_rec.flush = 1'b1;
+    u_bnd.flush = 1'b1;
+    u_src.flush = 1'b1;
+    result_flush = 1'b1;
+    tick();
+  endtask
+
+  task automatic set_gaps(input int percent, input int longest);
+    u_rec.gap_percent = percent;
+    u_bnd.gap_percent = percent;
+    u_src.gap_percent = percent;
+    u_rec.gap_longest = longest;
+    u_bnd.gap_longest = longest;
+    u_src.gap_longest = longest;
+  endtask
+
+  function automatic longint progress();
+    return u_rec.accepted + u_bnd.accepted + u_src.accepted + beats_seen;
+  endfunction
+
+  // OPERATIONS
+
+  // Every longer operation runs in this one process and the runs only hand it their arguments, so
+  // that the simulator builds the code of each operation once
+  typedef enum int {
+    OP_PREPARE,
+    OP_START,
+    OP_WRITE,
+    OP_READ,
+    OP_WAIT_STATUS,
+    OP_EXPECT_STATUS,
+    OP_WAIT_IDLE,
+    OP_READ_ALL,
+    OP_CHECK_RECORDS,
+    OP_WRITE_CONFIG,
+    OP_READ_SPAN,
+    OP_WATCH_TAKE,
+    OP_DROP
+  } operation_t;
+
+  operation_t  op_kind;
+  column_cfg_t op_cfg;
+  column_cfg_t op_other;
+  int          op_content;
+  bit          op_flag;
+  string       op_text;
+  int          op_tag;
+  logic [11:0] op_addr;
+  logic [31:0] op_data;
+  logic [31:0] op_mask;
+  logic [3:0]  op_strb;
+  int          op_first_delay;
+  int          op_second_delay;
+  event        op_request;
+  event        op_done;
+
+  task automatic call(input operation_t kind);
+    op_kind = kind;
+    ->op_request;
+    @(op_done);
+  endtask
+
+  task automatic do_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                          input int aw_delay, input int w_delay);
+    issue_write(addr, data, strb, aw_delay, w_delay);
+    wait_writes();
+  endtask
+
+  task automatic do_read(input logic [11:0] addr, output logic [31:0] data);
+    longint index;
+    issue_read(addr, 0, index);
+    wait_read(index, data);
+  endtask
+
+  task automatic do_wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    longint start;
+    start = edges;
+    forever begin
+      do_read(ADDR_STATUS, status);
+      if ((status & mask) === value) return;
+      if (edges - start > 200000) begin
+        fail($sformatf("%s: STATUS 0x%08h after %0d cycles", what, status, edges - start));
+        finish_run();
+      end
+      tick(4);
+    end
+  endtask
+
+  task automatic do_check_records();
+    logic [31:0] value;
+    do_read(ADDR_RECORDS, value);
+    if (value !== 32'(records_since_reset[15:0]))
+      fail($sformatf("RECORDS reads %0d, %0d records arrived since the core reset", value, records_since_reset));
+  endtask
+
+  task automatic do_write_config(input column_cfg_t cfg);
+    for (int index = 4; index <= 11; index++) do_write(12'(index * 4), cfg_register(cfg, index), 4'hF, 0, 0);
+  endtask
+
+  task automatic do_prepare(input column_cfg_t cfg, input int content, input string what,
+                            input bit alternate, input column_cfg_t other, output int tag);
+    column_t column;
+    string why;
+
+    if (!cfg_in_range(cfg, why)) fail($sformatf("%s: %s out of range in %s", what, why, cfg_text(cfg)));
+    build_dual_column(cfg, content, alternate, other);
+    if (model_records.size() != unit_rows(cfg) * unit_cols(cfg))
+      fail($sformatf("%s: model gave %0d records for %0d units", what, model_records.size(),
+                     unit_rows(cfg) * unit_cols(cfg)));
+    if (sru_model::num_edges(cfg) != edge_count(cfg))
+      fail($sformatf("%s: model counts %0d stripe edges, the bench %0d", what, sru_model::num_edges(cfg),
+                     edge_count(cfg)));
+
+    tag = columns.size();
+    foreach (model_records[i]) begin
+      if (model_records[i][17] == 1'b0 || model_records[i][18] == 1'b0) unsolved_wiener++;
+      usable_pairs[model_records[i][20:19]]++;
+      sets_seen[0][model_records[i][27:24]] = 1'b1;
+      sets_seen[1][model_records[i][31:28]] = 1'b1;
+      if (cfg.set0 == cfg.set1) begin
+        same_set_records++;
+        if (CANDIDATES > 1 && !same_candidates(model_records[i]))
+          fail($sformatf("%s: the model's candidates differ on one parameter set in record %0d", what, i));
+      end
+      expected_records.push_back(model_records[i]);
+      alternate_records.push_back(model_alternates[i]);
+      has_alternate.push_back(alternate);
+      expected_tags.push_back(tag);
+      expected_units.push_back(i);
+    end
+    foreach (rec_stream[i]) u_rec.words.push_back(rec_stream[i]);
+    foreach (bnd_stream[i]) u_bnd.words.push_back(bnd_stream[i]);
+    foreach (src_stream[i]) u_src.words.push_back(src_stream[i]);
+
+    column.cfg = cfg;
+    column.records = model_records.size();
+    column.what = what;
+    column.rec_words = rec_stream.size();
+    column.bnd_words = bnd_stream.size();
+    column.src_words = src_stream.size();
+    columns.push_back(column);
+    note($sformatf("column %0d %s (%s): %s, set1=%0d, %0d records", tag, what, content_text(content),
+                   cfg_text(cfg), cfg.set1, model_records.size()));
+  endtask
+
+  task automatic do_start(input int tag, input bit configure);
+    do_wait_status(1 << STATUS_PENDING, 0, "waiting for the core to take the previous START");
+    if (configure) do_write_config(columns[tag].cfg);
+    allow_words(tag);
+    do_write(ADDR_CTRL, 32'h1, 4'hF, 0, 0);
+  endtask
+
+  task automatic do_wait_idle(input string what);
+    longint last_progress;
+    longint last_edge;
+    last_progress = -1;
+    last_edge = edges;
+    while (expected_records.size() > 0 || u_rec.words.size() > 0 || u_bnd.words.size() > 0 ||
+           u_src.words.size() > 0) begin
+      tick();
+      if (progress() != last_progress) begin
+        last_progress = progress();
+        last_edge = edges;
+      end else if (edges - last_edge > 40000) begin
+        fail($sformatf("%s: no transfer for 40000 cycles, %0d records and %0d/%0d/%0d rec/bnd/src words left",
+                       what, expected_records.size(), u_rec.words.size(), u_bnd.words.size(), u_src.words.size()));
+        finish_run();
+      end
+    end
+    do_wait_status(32'h7, 0, what);
+    do_check_records();
+  endtask
+
+  // Rate of a finished column from SPAN_CYCLES, which holds only the last column taken
+  task automatic do_read_span(input int tag, output logic [31:0] rate);
+    logic [31:0] span;
+    longint samples;
+    do_wait_status(32'h3, 0, "waiting for RUNNING to fall");
+    do_read(ADDR_SPAN, span);
+    samples = longint'(columns[tag].cfg.rows) * row_columns(columns[tag].cfg);
+    rate = span == 0 ? 0 : 32'((1000 * samples) / longint'(span));
+    note($sformatf("column %0d: SPAN_CYCLES %0d for %0d upscaled samples", tag, span, samples));
+    if (span < samples) fail($sformatf("SPAN_CYCLES %0d is below H*N = %0d", span, samples));
+  endtask
+
+  // START with STATUS read back to back across the take. The first read that finds RUNNING set
+  // comes within two AXI cycles of the take, too early for the new column to have held.
+  task automatic do_watch_take(input int tag, input bit stalled_before);
+    logic [31:0] status;
+    longint first;
+    longint index;
+    bit taken;
+
+    do_wait_status(32'h7, 0, "idle before a watched START");
+    do_write_config(columns[tag].cfg);
+    allow_words(tag);
+    axi_align();
+    issue_write(ADDR_CTRL, 32'h1);
+    first = reads_issued + 1;
+    repeat (6) issue_read(ADDR_STATUS, 0, index);
+    wait_writes();
+
+    taken = 1'b0;
+    for (longint read = first; read <= index; read++) begin
+      wait_read(read, status);
+      if (taken) continue;
+      taken = status[STATUS_RUNNING] === 1'b1;
+      if (taken && status[STATUS_STALLED] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h just after the take of column %0d", status, tag));
+      if (!taken && status[STATUS_STALLED] !== stalled_before)
+        fail($sformatf("STATUS 0x%08h before the take of column %0d", status, tag));
+    end
+    if (!taken) fail($sformatf("column %0d not seen running in %0d STATUS reads", tag, index - first + 1));
+  endtask
+
+  // Takes a column that was never started out of the queues (its words are the last ones queued)
+  task automatic do_drop(input int tag);
+    repeat (columns[tag].rec_words) void'(u_rec.words.pop_back());
+    repeat (columns[tag].bnd_words) void'(u_bnd.words.pop_back());
+    repeat (columns[tag].src_words) void'(u_src.words.pop_back());
+    while (expected_tags.size() > 0 && expected_tags[$] == tag) begin
+      void'(expected_records.pop_back());
+      void'(alternate_records.pop_back());
+      void'(has_alternate.pop_back());
+      void'(expected_tags.pop_back());
+      void'(expected_units.pop_back());
+    end
+  endtask
+
+  initial forever begin
+    logic [31:0] value;
+    @(op_request);
+    case (op_kind)
+      OP_PREPARE:       do_prepare(op_cfg, op_content, op_text, op_flag, op_other, op_tag);
+      OP_START:         do_start(op_tag, op_flag);
+      OP_WRITE:         do_write(op_addr, op_data, op_strb, op_first_delay, op_second_delay);
+      OP_READ:          do_read(op_addr, op_data);
+      OP_WAIT_STATUS:   do_wait_status(op_mask, op_data, op_text);
+      OP_EXPECT_STATUS: begin
+        do_read(ADDR_STATUS, value);
+        if ((value & op_mask) !== op_data) fail($sformatf("%s: STATUS 0x%08h", op_text, value));
+      end
+      OP_WAIT_IDLE:     do_wait_idle(op_text);
+      OP_READ_ALL:      for (int index = 0; index < REGISTERS; index++) do_read(12'(index * 4), value);
+      OP_CHECK_RECORDS: do_check_records();
+      OP_WRITE_CONFIG:  do_write_config(op_cfg);
+      OP_READ_SPAN:     do_read_span(op_tag, op_data);
+      OP_WATCH_TAKE:    do_watch_take(op_tag, op_flag);
+      default:          do_drop(op_tag);
+    endcase
+    ->op_done;
+  end
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF,
+                           input int aw_delay = 0, input int w_delay = 0);
+    op_addr = addr;
+    op_data = data;
+    op_strb = strb;
+    op_first_delay = aw_delay;
+    op_second_delay = w_delay;
+    call(OP_WRITE);
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data);
+    op_addr = addr;
+    call(OP_READ);
+    data = op_data;
+  endtask
+
+  task automatic read_all_registers();
+    call(OP_READ_ALL);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    op_mask = mask;
+    op_data = value;
+    op_text = what;
+    call(OP_WAIT_STATUS);
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    op_mask = mask;
+    op_data = value;
+    op_text = what;
+    call(OP_EXPECT_STATUS);
+  endtask
+
+  task automatic check_records_register();
+    call(OP_CHECK_RECORDS);
+  endtask
+
+  task automatic write_config(input column_cfg_t cfg);
+    op_cfg = cfg;
+    call(OP_WRITE_CONFIG);
+  endtask
+
+  // Queues the words of a column and its expected records. With alternate set, the records may
+  // instead follow the other configuration, which must have the same stream lengths.
+  task automatic prepare_either(input column_cfg_t cfg, input int content, input string what,
+                                output int tag, input bit alternate, input column_cfg_t other);
+    op_cfg = cfg;
+    op_content = content;
+    op_text = what;
+    op_flag = alternate;
+    op_other = other;
+    call(OP_PREPARE);
+    tag = op_tag;
+  endtask
+
+  task automatic prepare_column(input column_cfg_t cfg, input int content, input string what,
+                                output int tag);
+    prepare_either(cfg, content, what, tag, 1'b0, cfg);
+  endtask
+
+  task automatic start_column(input int tag, input bit configure = 1'b1);
+    op_tag = tag;
+    op_flag = configure;
+    call(OP_START);
+  endtask
+
+  task automatic start_watched(input int tag, input bit stalled_before);
+    op_tag = tag;
+    op_flag = stalled_before;
+    call(OP_WATCH_TAKE);
+  endtask
+
+  task automatic issue_column(input column_cfg_t cfg, input int content, input string what, output int tag);
+    prepare_column(cfg, content, what, tag);
+    start_column(tag);
+  endtask
+
+  task automatic wait_idle(input string what);
+    op_text = what;
+    call(OP_WAIT_IDLE);
+  endtask
+
+  task automatic read_span(input int tag, output int rate);
+    op_tag = tag;
+    call(OP_READ_SPAN);
+    rate = int'(op_data);
+  endtask
+
+  task automatic drop_column(input int tag);
+    op_tag = tag;
+    call(OP_DROP);
+  endtask
+
+  // RUNS
+
+  task automatic test_workload();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+    int rate;
+    int set0;
+    int set1;
+
+    // One stripe edge and two unit rows
+    plane = make_plane(320, 100, 1'b0, 12);
+    set0 = rng_range(0, 15);
+    set1 = rng_range(0, 15);
+    cfg = strip_units(plane, 1, 2, set0, set1);
+    issue_column(cfg, CONTENT_NATURAL, "workload strip", tag);
+    read_span(tag, rate);
+    $display("FIGURE upscaled_per_kcycle %0d", rate);
+    if (rate < 1000) fail($sformatf("rate %0d upscaled samples per 1000 cycles with no stream stalling", rate));
+    if (rate > 1000) fail($sformatf("rate %0d is above one upscaled sample a cycle", rate));
+    expect_status(1 << STATUS_STALLED, 0, "STALLED after a column with no stream stalling");
+    wait_idle("workload strip");
+
+    // Rows of an odd number of columns, with an apron of three on the left and none on the right
+    plane = make_plane(420, 60, 1'b0, 10);
+    set0 = rng_range(0, 15);
+    set1 = rng_range(0, 15);
+    cfg = strip_units(plane, 4, 3, set0, set1);
+    issue_column(cfg, CONTENT_NATURAL, "odd row length", tag);
+    read_span(tag, rate);
+    if (rate != 1000) fail($sformatf("odd row length: rate %0d with no stream stalling", rate));
+    wait_idle("odd row length");
+  endtask
+
+  task automatic test_gaps();
+    plane_t plane;
+    int tag;
+    int rate;
+
+    set_gaps(35, 6);
+    res_ready_percent = 55;
+    plane = make_plane(256, 72, 1'b0, 13, 0, 150, -2500);
+    issue_column(strip_units(plane, 1, 2, 6, 1), CONTENT_NATURAL, "gaps, interior with restart", tag);
+    plane = make_plane(128, 40, 1'b1, 9);
+    issue_column(strip_units(plane, 0, 1, 13, 2), CONTENT_NOISE, "gaps, chroma left edge", tag);
+    wait_idle("moderate gaps");
+    read_span(tag, rate);
+    if (rate >= 1000) fail("moderate gaps never held the chroma column");
+    expect_status(1 << STATUS_STALLED, 1 << STATUS_STALLED, "STALLED after a column with gaps");
+
+    set_gaps(70, 12);
+    res_ready_percent = 30;
+    b_ready_percent = 50;
+    r_ready_percent = 50;
+    plane = make_plane(90, 60, 1'b0, 15);
+    issue_column(strip_units(plane, 0, 2, 0, 3), CONTENT_EXTREME, "heavy gaps, both edges", tag);
+    plane = make_plane(228, 64, 1'b0, 11);
+    issue_column(strip_units(plane, 2, 2, 9, 4), CONTENT_NATURAL, "heavy gaps, right edge", tag);
+    wait_idle("heavy gaps");
+  endtask
+
+  task automatic test_edges();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+
+    set_gaps(10, 3);
+    res_ready_percent = 80;
+
+    plane = make_plane(100, 60, 1'b0, 16);
+    issue_column(strip_units(plane, 0, 2, 1, 8), CONTENT_NATURAL, "both plane edges", tag);
+    plane = make_plane(300, 57, 1'b0, 9);
+    issue_column(strip_units(plane, 0, 2, 7, 6), CONTENT_NATURAL, "left edge, last stripe one row", tag);
+    plane = make_plane(300, 58, 1'b0, 9);
+    issue_column(strip_units(plane, 2, 3, 3, 2), CONTENT_NOISE, "right edge, last stripe two rows", tag);
+    plane = make_plane(256, 130, 1'b0, 11);
+    issue_column(strip_units(plane, 1, 1, 12, 15), CONTENT_NATURAL, "two stripe edges", tag);
+
+    // Rows of two words are shorter than the upscaler's preload, so the boundary lanes step past
+    // the row's end when they load the rows of an edge
+    plane = make_plane(8, 60, 1'b0, 16);
+    issue_column(strip_units(plane, 0, 1, 6, 1), CONTENT_NOISE, "two-word rows across an edge", tag);
+    wait_idle("edge strips");
+
+    // Largest strip, 479 columns at step 1.0, with unused samples in front so that U is 493
+    set_gaps(0, 1);
+    res_ready_percent = 100;
+    plane = make_plane(543, 60, 1'b0, 8);
+    cfg = strip_units(plane, 1, 7, 4, 7);
+    cfg = strip_units(plane, 1, 7, 4, 7, 493 - cfg.in_cols);
+    if (cfg.strip_cols != 479 || cfg.in_cols != 493 || cfg.step != 16384)
+      fail($sformatf("largest strip came out as %s", cfg_text(cfg)));
+    issue_column(cfg, CONTENT_NATURAL, "largest strip", tag);
+    wait_idle("largest strip");
+  endtask
+
+  task automatic test_columns();
+    plane_t plane;
+    int tag;
+    int first;
+
+    // One plane in two processing columns, the second tile column starting inside the second strip
+    plane = make_plane(228, 70, 1'b0, 14, 0, 160, 3100);
+    issue_column(strip_units(plane, 0, 2, 5, 12), CONTENT_NATURAL, "plane strip 0", tag);
+    issue_column(strip_units(plane, 2, 2, 5, 12), CONTENT_NATURAL, "plane strip 1, restart", tag);
+    wait_idle("two strips of one plane");
+
+    // Wide, narrow, wide on 64 rows while records are held back, so the solver falls behind and
+    // the second wide strip waits for its slots
+    plane = make_plane(384, 64, 1'b0, 12);
+    issue_column(strip_units(plane, 0, 5, 8, 11), CONTENT_NATURAL, "wide", first);
+    while (u_rec.words.size() > 0) tick(16);
+    res_hold = 1'b1;
+    issue_column(strip_units(plane, 5, 1, 11, 10), CONTENT_NOISE, "narrow", tag);
+    plane = make_plane(384, 64, 1'b0, 10);
+    issue_column(strip_units(plane, 0, 5, 14, 9), CONTENT_NATURAL, "wide again", tag);
+    tick(9000);
+    note($sformatf("records released with %0d reconstruction words of the last strip waiting", u_rec.words.size()));
+    if (u_rec.words.size() == 0) fail("the second wide strip never waited for its unit slots");
+    res_hold = 1'b0;
+    wait_idle("wide, narrow, wide");
+    expect_status(1 << STATUS_STALLED, 1 << STATUS_STALLED, "STALLED after a column held by its unit slots");
+
+    // STALLED cleared by the next take
+    plane = make_plane(64, 16, 1'b0, 12);
+    prepare_column(strip_units(plane, 0, 1, 3, 2), CONTENT_NATURAL, "taken after a held column", tag);
+    start_watched(tag, 1'b1);
+    wait_idle("taken after a held column");
+  endtask
+
+  // Columns that keep the left apron of the column before while the width and unit count change.
+  // Flags derived from AL alone can go stale only where a START leaves AL as it was.
+  task automatic test_widths();
+    plane_t luma;
+    plane_t luma_tall;
+    plane_t luma_small;
+    plane_t chroma;
+    int tag;
+
+    luma = make_plane(448, 24, 1'b0, 12);
+    luma_tall = make_plane(448, 58, 1'b0, 10);
+    luma_small = make_plane(40, 20, 1'b0, 14);
+    chroma = make_plane(256, 30, 1'b1, 13);
+
+    // Left edge
+    issue_column(strip_units(luma, 0, 3, 3, 2), CONTENT_NATURAL, "AL 0, 3 units", tag);
+    issue_column(strip_units(luma, 0, 1, 8, 11), CONTENT_NOISE, "AL 0, 1 unit", tag);
+    issue_column(strip_units(luma_tall, 0, 2, 12, 15), CONTENT_NATURAL, "AL 0, 2 units", tag);
+    issue_column(strip_units(luma_small, 0, 1, 5, 12), CONTENT_EXTREME, "AL 0, both edges, 40 columns", tag);
+    wait_idle("luma, left edge");
+
+    // Inside the plane, then at its right edge
+    set_gaps(10, 3);
+    issue_column(strip_units(luma, 1, 4, 6, 1), CONTENT_NATURAL, "AL 3, 4 units", tag);
+    issue_column(strip_units(luma, 2, 1, 14, 9), CONTENT_NOISE, "AL 3, 1 unit", tag);
+    issue_column(strip_units(luma_tall, 4, 3, 9, 0), CONTENT_NATURAL, "AL 3, right edge, 3 units", tag);
+    issue_column(strip_units(luma, 6, 1, 2, 13), CONTENT_NATURAL, "AL 3, right edge, 1 unit", tag);
+    wait_idle("luma, inside the plane");
+
+    // Chroma, and luma after chroma with the same apron
+    set_gaps(0, 1);
+    issue_column(strip_units(chroma, 0, 1, 10, 5), CONTENT_NATURAL, "chroma, AL 0, 1 unit", tag);
+    issue_column(strip_units(chroma, 0, 2, 4, 7), CONTENT_NOISE, "chroma, AL 0, 2 units", tag);
+    issue_column(strip_units(chroma, 0, 1, 13, 4), CONTENT_NATURAL, "chroma, AL 0, 1 unit", tag);
+    issue_column(strip_units(chroma, 1, 3, 7, 6), CONTENT_NATURAL, "chroma, AL 3, right edge, 3 units", tag);
+    issue_column(strip_units(chroma, 2, 1, 0, 3), CONTENT_EXTREME, "chroma, AL 3, 1 unit", tag);
+    issue_column(strip_units(chroma, 1, 2, 12, 15), CONTENT_NATURAL, "chroma, AL 3, 2 units", tag);
+    issue_column(strip_units(luma, 2, 1, 11, 10), CONTENT_NATURAL, "luma after chroma, AL 3, 1 unit", tag);
+    wait_idle("chroma and luma");
+
+    // First column after a reset of the core, or of both domains. The reset sets AL and W to 0, so
+    // a column at the left edge then keeps AL with a new width.
+    for (int round = 0; round < 3; round++) begin
+      case (round)
+        0:       issue_column(strip_units(luma, 1, 3, 5, 12), CONTENT_NATURAL, "AL 3 before a core reset", tag);
+        1:       issue_column(strip_units(chroma, 0, 2, 3, 2), CONTENT_NATURAL, "AL 0 before a core reset", tag);
+        default: issue_column(strip_units(chroma, 2, 1, 9, 0), CONTENT_NOISE, "AL 3 before both resets", tag);
+      endcase
+      wait_idle("column before the reset");
+      axi_align();
+      rst_n = 1'b0;
+      if (round == 2) axi_rst_n = 1'b0;
+      tick(5);
+      flush_streams();
+      tick(2);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      tick(8);
+      expect_status(32'h1F, 0, "after the reset");
+      case (round)
+        0:       issue_column(strip_units(luma, 0, 1, 12, 15), CONTENT_NATURAL, "AL 0 after a core reset", tag);
+        1:       issue_column(strip_units(chroma, 0, 1, 6, 1), CONTENT_NATURAL, "AL 0 after a core reset", tag);
+        default: issue_column(strip_units(luma, 0, 3, 15, 14), CONTENT_NATURAL, "AL 0 after both resets", tag);
+      endcase
+      wait_idle("column after the reset");
+    end
+  endtask
+
+  // A strip of one unit column reuses its two slots every second unit row, so a solve that overran
+  // its budget would hold the pipeline
+  task automatic test_narrow();
+    plane_t plane;
+    int tag;
+    int rate;
+
+    set_gaps(0, 1);
+    res_ready_percent = 100;
+    plane = make_plane(448, 600, 1'b0, 12);
+    issue_column(strip_units(plane, 3, 1, 9, 2), CONTENT_NATURAL, "narrow luma strip, nine unit rows", tag);
+    read_span(tag, rate);
+    if (rate != 1000) fail($sformatf("narrow luma strip: rate %0d with no stream stalling", rate));
+    expect_status(1 << STATUS_STALLED, 0, "STALLED after the narrow luma strip");
+    wait_idle("narrow luma strip");
+
+    plane = make_plane(64, 300, 1'b1, 10);
+    issue_column(strip_units(plane, 0, 1, 13, 4), CONTENT_NATURAL, "narrow chroma strip, five unit rows", tag);
+    read_span(tag, rate);
+    if (rate != 1000) fail($sformatf("narrow chroma strip: rate %0d with no stream stalling", rate));
+    expect_status(1 << STATUS_STALLED, 0, "STALLED after the narrow chroma strip");
+    wait_idle("narrow chroma strip");
+  endtask
+
+  task automatic test_chroma();
+    plane_t plane;
+    int tag;
+
+    set_gaps(5, 2);
+    plane = make_plane(160, 70, 1'b1, 12);
+    issue_column(strip_units(plane, 1, 1, 3, 2), CONTENT_NATURAL, "chroma, two stripe edges", tag);
+    plane = make_plane(90, 36, 1'b1, 10);
+    issue_column(strip_units(plane, 0, 2, 10, 5), CONTENT_NOISE, "chroma, both edges", tag);
+    wait_idle("chroma strips");
+
+    // Luma followed at once by chroma with other sets
+    plane = make_plane(256, 64, 1'b0, 9);
+    issue_column(strip_units(plane, 1, 1, 2, 13), CONTENT_NATURAL, "luma before chroma", tag);
+    plane = make_plane(128, 40, 1'b1, 13);
+    issue_column(strip_units(plane, 0, 2, 14, 9), CONTENT_NATURAL, "chroma after luma", tag);
+    plane = make_plane(100, 60, 1'b1, 8, 64);
+    issue_column(strip_units(plane, 0, 2, 7, 6), CONTENT_EXTREME, "chroma 4:4:4 stripes", tag);
+    wait_idle("luma then chroma");
+  endtask
+
+  task automatic test_sets();
+    plane_t plane;
+    content_t content;
+    int tag;
+    int width;
+    int rows;
+    int denominator;
+    int set1;
+    int same_sets[4];
+    int stripe_sets[6][2];
+
+    // Every set on each candidate, candidate 1 on another set than candidate 0
+    set_gaps(5, 2);
+    for (int set = 0; set < 16; set++) begin
+      case (set % 4)
+        0:       content = CONTENT_FLAT;
+        1:       content = CONTENT_NATURAL;
+        2:       content = CONTENT_NOISE;
+        default: content = CONTENT_NATURAL;
+      endcase
+      width = rng_range(36, 72);
+      rows = rng_range(16, 60);
+      denominator = rng_range(8, 16);
+      plane = make_plane(width, rows, set % 3 == 1, denominator);
+      set1 = (7 * set + 5) % 16;
+      issue_column(strip_units(plane, 0, 2, set, set1), content, $sformatf("sets %0d and %0d", set, set1), tag);
+    end
+    wait_idle("every set on each candidate");
+
+    // One set on both candidates
+    same_sets = '{3, 10, 14, 0};
+    same_sets[3] = rng_range(0, 15);
+    foreach (same_sets[i]) begin
+      width = rng_range(36, 140);
+      rows = rng_range(16, 80);
+      denominator = rng_range(8, 16);
+      plane = make_plane(width, rows, i % 2 == 1, denominator);
+      issue_column(strip_units(plane, 0, 2, same_sets[i], same_sets[i]), i == 2 ? CONTENT_NOISE : CONTENT_NATURAL,
+                   $sformatf("set %0d on both", same_sets[i]), tag);
+    end
+    wait_idle("one set on both candidates");
+
+    // One candidate usable and the other not, both, and neither
+    stripe_sets = '{'{15, 0}, '{6, 15}, '{15, 12}, '{14, 15}, '{15, 15}, '{9, 11}};
+    foreach (stripe_sets[i]) begin
+      width = rng_range(36, 140);
+      rows = rng_range(16, 80);
+      denominator = rng_range(8, 16);
+      plane = make_plane(width, rows, i % 2 == 1, denominator);
+      issue_column(strip_units(plane, 0, 2, stripe_sets[i][0], stripe_sets[i][1]), CONTENT_STRIPES,
+                   $sformatf("sets %0d and %0d", stripe_sets[i][0], stripe_sets[i][1]), tag);
+    end
+    wait_idle("usable and unusable candidates");
+
+    note($sformatf("%0d records with an unsolved Wiener direction, %0d with SET0 equal to SET1", unsolved_wiener,
+                   same_set_records));
+    note($sformatf("records by S0_OK and S1_OK: neither %0d, candidate 0 alone %0d, candidate 1 alone %0d, both %0d",
+                   usable_pairs[0], usable_pairs[1], usable_pairs[2], usable_pairs[3]));
+    if (unsolved_wiener == 0) fail("no unsolved Wiener system among the parameter sets");
+    if (CANDIDATES > 1 && (usable_pairs[0] == 0 || usable_pairs[1] == 0 || usable_pairs[2] == 0 || usable_pairs[3] == 0))
+      fail("a combination of usable and unusable candidates was never expected");
+    if (same_set_records == 0) fail("no record with one set on both candidates");
+    if (sets_seen[0] != 16'hFFFF || (CANDIDATES > 1 && sets_seen[1] != 16'hFFFF))
+      fail($sformatf("parameter sets seen: candidate 0 %016b, candidate 1 %016b", sets_seen[0], sets_seen[1]));
+  endtask
+
+  // Offers each source word only once the pipeline waits for it, which shows as reconstruction
+  // words no longer accepted
+  task automatic pace_source(input int words);
+    longint last;
+    int quiet;
+    for (int k = 0; k < words; k++) begin
+      quiet = 0;
+      last = u_rec.accepted;
+      while (quiet < 16) begin
+        tick();
+        quiet = u_rec.accepted == last ? quiet + 1 : 0;
+        last = u_rec.accepted;
+      end
+      u_src.budget = 1;
+      while (u_src.budget != 0) tick();
+    end
+    u_src.budget = -1;
+  endtask
+
+  task automatic test_backpressure();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+    int row_words;
+    longint rec_base;
+    longint bnd_base;
+    longint src_base;
+
+    plane = make_plane(320, 130, 1'b0, 12);
+    cfg = strip_units(plane, 1, 1, 6, 1);
+    row_words = words_for(cfg.in_cols);
+
+    // Boundary rows held back until long after the window reached the first edge
+    u_bnd.hold = 1'b1;
+    rec_base = u_rec.accepted;
+    bnd_base = u_bnd.accepted;
+    issue_column(cfg, CONTENT_NATURAL, "late boundary rows", tag);
+    while (u_rec.accepted < rec_base + 50 * row_words) tick(8);
+    tick(3000);
+    expect_status(1 << STATUS_RUNNING, 1 << STATUS_RUNNING, "stalled on the boundary rows");
+    u_bnd.hold = 1'b0;
+
+    // Long hold of the boundary stream alone after its first words for the second edge, long
+    // enough for the window to reach that edge
+    while (u_bnd.accepted < bnd_base + columns[tag].bnd_words / 2 + 3) tick(4);
+    u_bnd.hold = 1'b1;
+    tick(5000);
+    res_hold = 1'b1;
+    u_bnd.hold = 1'b0;
+
+    // Reconstruction and source held in mid-row while the last record is held back
+    while (u_rec.accepted < rec_base + 124 * row_words + row_words / 2 && u_rec.words.size() > 0) tick(4);
+    u_rec.hold = 1'b1;
+    tick(900);
+    u_rec.hold = 1'b0;
+    u_src.hold = 1'b1;
+    tick(700);
+    u_src.hold = 1'b0;
+    while (u_rec.words.size() > 0 || u_src.words.size() > 0) tick(16);
+    tick(1500);
+    wait_status(32'h6, 1 << STATUS_SOLVING, "records waiting on res_ready");
+    res_hold = 1'b0;
+    wait_idle("back-pressure");
+
+    // Reconstruction intake in stalls that other streams cause. With the records of two strips
+    // held back, the third waits for the slot of its second unit.
+    plane = make_plane(320, 16, 1'b0, 12);
+    res_hold = 1'b1;
+    issue_column(strip_units(plane, 1, 2, 3, 2), CONTENT_NOISE, "records held back", tag);
+    issue_column(strip_units(plane, 1, 2, 8, 11), CONTENT_NATURAL, "records held back", tag);
+    plane = make_plane(320, 40, 1'b0, 12);
+    cfg = strip_units(plane, 1, 2, 11, 10);
+    prepare_column(cfg, CONTENT_NATURAL, "waiting for a unit slot", tag);
+    src_base = u_src.accepted + u_src.words.size() - columns[tag].src_words;
+    intake_start(cfg, 1'b0, u_rec.words.size() - columns[tag].rec_words,
+                 u_src.words.size() - columns[tag].src_words);
+    start_column(tag);
+    while (u_src.accepted < src_base + 25) tick(8);
+    tick(1500);
+    res_hold = 1'b0;
+    wait_idle("unit slot wait");
+
+    // Source words one at a time. The window waits for the last word of each row while the
+    // upscaler holds column 1 of a later row, whose window moves on right after the row start.
+    plane = make_plane(320, 24, 1'b0, 12);
+    cfg = strip_units(plane, 1, 1, 5, 12, 29);
+    if (!shifts_at_column_one(cfg)) fail("paced strip: the window does not move at column 1");
+    u_src.budget = 0;
+    prepare_column(cfg, CONTENT_NATURAL, "source words one at a time", tag);
+    intake_start(cfg, 1'b1, 0, 0);
+    start_column(tag);
+    pace_source(columns[tag].src_words);
+    wait_idle("source words one at a time");
+    intake_on = 1'b0;
+    note({$sformatf("intake check: %0d stalls of %0d cycles, %0d cycles lacking a word, ", intake_stalls,
+                    intake_stall_cycles, intake_lack_cycles),
+          $sformatf("%0d at a unit slot, %0d after a row start", intake_unit_stalls, intake_row_start_stalls)});
+    if (intake_unit_stalls == 0) fail("intake check: no stall at a unit slot");
+    if (intake_row_start_stalls == 0) fail("intake check: no stall right after a row start");
+    if (intake_lack_cycles == 0) fail("intake check: no row start lacked words in a stall");
+
+    // Records taken in long bursts with long pauses. The pauses start once both columns are
+    // queued, so that no process of the same edge decides when.
+    plane = make_plane(228, 64, 1'b0, 12);
+    issue_column(strip_units(plane, 0, 2, 13, 4), CONTENT_NOISE, "long result pauses", tag);
+    issue_column(strip_units(plane, 2, 2, 1, 8), CONTENT_NATURAL, "long result pauses", tag);
+    fork
+      while (!finished && expected_records.size() > 0) begin
+        res_hold = 1'b1;
+        tick(rng_scale(edge_draw(RANDOM_PAUSE), 600, 1400));
+        res_hold = 1'b0;
+        tick(rng_scale(edge_draw(RANDOM_PAUSE), 3, 40));
+      end
+    join_none
+    wait_idle("long result pauses");
+  endtask
+
+  task automatic test_core_reset();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+    int row_words;
+    longint accepted;
+
+    plane = make_plane(256, 72, 1'b0, 11);
+    cfg = strip_units(plane, 1, 1, 5, 9);
+    row_words = words_for(cfg.in_cols);
+
+    // Minimum reset in mid-traffic. START (without new configuration) and stream words arrive in
+    // the first cycle after it.
+    issue_column(cfg, CONTENT_NATURAL, "cut by a core reset", tag);
+    tick(2500);
+    axi_align();
+    rst_n = 1'b0;
+    tick(5);
+    flush_streams();
+    prepare_column(cfg, CONTENT_NOISE, "right after a core reset", tag);
+    tick(2);
+    rst_n = 1'b1;
+    allow_words(tag);
+    issue_write(ADDR_CTRL, 32'h1);
+    wait_writes();
+    wait_idle("column after a core reset");
+    read_all_registers();
+
+    // Long reset, seen in STATUS
+    axi_align();
+    rst_n = 1'b0;
+    tick(5);
+    flush_streams();
+    expect_status((1 << STATUS_CORE_RESET) | (1 << STATUS_STALLED), 1 << STATUS_CORE_RESET, "during a core reset");
+    tick(30);
+    rst_n = 1'b1;
+    tick(12);
+    expect_status(32'h1F, 0, "after a core reset");
+    check_records_register();
+
+    // Reset while the pipeline is stalled in mid-row and a record of the column before is half sent
+    res_hold = 1'b1;
+    issue_column(cfg, CONTENT_NATURAL, "records held back", tag);
+    accepted = u_rec.accepted + columns[tag].rec_words;
+    issue_column(cfg, CONTENT_NATURAL, "stalled when reset", tag);
+    while (u_rec.accepted < accepted + 20 * row_words + row_words / 2) tick(4);
+    u_rec.hold = 1'b1;
+    tick(400);
+    expect_status((1 << STATUS_RUNNING) | (1 << STATUS_STALLED), (1 << STATUS_RUNNING) | (1 << STATUS_STALLED),
+                  "stalled before the reset");
+    res_budget = 2;
+    res_hold = 1'b0;
+    tick(200);
+    if (res_budget != 0) fail("no record was waiting when the core reset came");
+    accepted = u_rec.accepted;
+    rst_n = 1'b0;
+    tick(5);
+    flush_streams();
+    tick(3);
+    rst_n = 1'b1;
+    u_rec.hold = 1'b0;
+    res_budget = -1;
+    tick(10);
+    if (u_rec.accepted != accepted) fail("reconstruction words accepted through the core reset");
+    expect_status(32'h1F, 0, "after the reset in a stall");
+    issue_column(cfg, CONTENT_EXTREME, "after the reset in a stall", tag);
+    wait_idle("after the reset in a stall");
+  endtask
+
+  task automatic sweep_start_resets();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+    int taken;
+    longint accepted;
+
+    plane = make_plane(24, 10, 1'b0, 12);
+    cfg = strip_units(plane, 0, 1, 9, 0);
+    taken = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        prepare_column(cfg, CONTENT_NOISE, $sformatf("reset %0d at START + %0d", kind, offset), tag);
+        wait_status(32'h7, 0, "idle before the START");
+        write_config(cfg);
+        accepted = u_rec.accepted;
+        axi_align();
+        allow_words(tag);
+        issue_write(ADDR_CTRL, 32'h1);
+        tick(offset);
+        if (kind != 1) rst_n = 1'b0;
+        if (kind != 0) axi_rst_n = 1'b0;
+        tick(5);
+        if (kind != 1) flush_streams();
+        tick(5);
+        rst_n = 1'b1;
+        axi_rst_n = 1'b1;
+        if (kind == 0) wait_writes();
+        if (kind != 1) accepted = u_rec.accepted;
+        tick(60);
+        if (kind == 1 && u_rec.accepted != accepted) begin
+          taken++;
+          wait_idle("column taken before the AXI reset");
+        end else begin
+          expect_status(32'h7, 0, "START cut by a reset");
+          if (u_rec.accepted != accepted) fail("words accepted after a START cut by a reset");
+          flush_streams();
+        end
+      end
+    end
+    note($sformatf("%0d of 12 STARTs survived the AXI reset", taken));
+  endtask
+
+  task automatic test_axi_reset();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+    int dropped;
+    logic [31:0] value;
+    int gap_percent;
+    int gap_longest;
+    int width;
+    int rows;
+    int chroma;
+    int denominator;
+    int set0;
+
+    // AXI reset alone. The running column finishes, and the pending START and a half write are lost.
+    plane = make_plane(256, 72, 1'b0, 11);
+    cfg = strip_units(plane, 1, 1, 4, 7);
+    issue_column(cfg, CONTENT_NATURAL, "running through an AXI reset", tag);
+    tick(1500);
+    issue_column(strip_units(plane, 2, 1, 8, 11), CONTENT_NOISE, "pending at the AXI reset", dropped);
+    expect_status(3, 3, "START while running");
+    issue_write(ADDR_UNIT, 32'h55, 4'hF, 0, 60);
+    tick(20);
+    axi_align();
+    axi_rst_n = 1'b0;
+    tick(8);
+    axi_rst_n = 1'b1;
+    issue_write(ADDR_PLANE, 32'hA51);
+    wait_writes();
+    read_all_registers();
+    while (expected_records.size() > 0 && expected_tags[$] == dropped) begin
+      void'(expected_records.pop_back());
+      void'(alternate_records.pop_back());
+      void'(has_alternate.pop_back());
+      void'(expected_tags.pop_back());
+      void'(expected_units.pop_back());
+    end
+    u_rec.allowed -= columns[dropped].rec_words;
+    u_bnd.allowed -= columns[dropped].bnd_words;
+    u_src.allowed -= columns[dropped].src_words;
+    while (expected_records.size() > 0) tick(16);
+    wait_status(32'h7, 0, "running column after the AXI reset");
+    tick(400);
+    if (u_rec.words.size() != columns[dropped].rec_words)
+      fail("words of the dropped START were accepted");
+    flush_streams();
+
+    // Both resets from random states, in several orders
+    for (int round = 0; round < 3; round++) begin
+      gap_percent = rng_range(0, 40);
+      gap_longest = rng_range(1, 8);
+      set_gaps(gap_percent, gap_longest);
+      res_ready_percent = rng_range(20, 100);
+      width = rng_range(64, 200);
+      rows = rng_range(40, 90);
+      chroma = rng_range(0, 1);
+      denominator = rng_range(8, 16);
+      plane = make_plane(width, rows, chroma[0], denominator);
+      set0 = rng_range(0, 15);
+      issue_column(strip_units(plane, 0, 1, set0, 15 - set0), CONTENT_NOISE, "cut by both resets", tag);
+      issue_write(ADDR_PLANE, rng32());
+      tick(rng_range(300, 2500));
+      axi_align();
+      case (round)
+        0: begin
+          rst_n = 1'b0;
+          axi_rst_n = 1'b0;
+          tick(5);
+          flush_streams();
+          tick(2);
+          rst_n = 1'b1;
+          axi_rst_n = 1'b1;
+        end
+        1: begin
+          rst_n = 1'b0;
+          tick(3);
+          axi_rst_n = 1'b0;
+          tick(2);
+          flush_streams();
+          tick(9);
+          axi_rst_n = 1'b1;
+          tick(3);
+          rst_n = 1'b1;
+        end
+        default: begin
+          axi_rst_n = 1'b0;
+          tick(5);
+          rst_n = 1'b0;
+          tick(5);
+          flush_streams();
+          tick(2);
+          rst_n = 1'b1;
+          tick(4);
+          axi_rst_n = 1'b1;
+        end
+      endcase
+      set_gaps(0, 1);
+      res_ready_percent = 100;
+      tick(8);
+      read_all_registers();
+      expect_status(32'h1F, 0, "after both resets");
+      check_records_register();
+      read_reg(ADDR_SPAN, value);
+      if (value !== 0) fail($sformatf("SPAN_CYCLES %0d after both resets", value));
+      issue_column(cfg, CONTENT_NATURAL, "after both resets", tag);
+      wait_idle("after both resets");
+    end
+
+    sweep_start_resets();
+    issue_column(cfg, CONTENT_NATURAL, "after the sweep", tag);
+    wait_idle("after the sweep");
+  endtask
+
+  task automatic test_scan();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+
+    plane = make_plane(256, 60, 1'b0, 11);
+    cfg = strip_units(plane, 1, 1, 2, 13);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        issue_column(cfg, CONTENT_NATURAL, "cut by scan shift", tag);
+        tick(1500);
+      end
+      res_hold = 1'b1;
+      flush_streams();
+      tick(4);
+      core_checks = 1'b0;
+      axi_checks = 1'b0;
+      result_capture = 1'b0;
+      scan_en = 1'b1;
+      repeat (round == 0 ? 400 : 150) begin
+        scan_in = 8'(rng32());
+        tick();
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+      axi_align();
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      tick(5);
+      flush_streams();
+      tick(3 + 2 * round);
+      if (round == 1) rst_n = 1'b1;
+      tick(2);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      tick(8);
+      core_checks = 1'b1;
+      axi_checks = 1'b1;
+      result_capture = 1'b1;
+      res_hold = 1'b0;
+      read_all_registers();
+      expect_status(32'h1F, 0, "after scan shift and both resets");
+      check_records_register();
+      issue_column(cfg, CONTENT_NATURAL, "after scan shift", tag);
+      wait_idle("after scan shift");
+    end
+  endtask
+
+  // Register checks that need no column
+  task automatic test_registers();
+    logic [31:0] value;
+    longint index;
+    int address;
+    logic [31:0] data;
+    logic [3:0] strobes;
+    int first_delay;
+    int second_delay;
+    logic [11:0] unmapped[$];
+
+    // Reset values and access types
+    read_all_registers();
+    expect_status(32'hFFFF_FFFF, 0, "after reset");
+    check_records_register();
+    read_reg(ADDR_SPAN, value);
+    if (value !== 0) fail($sformatf("SPAN_CYCLES %0d after reset", value));
+    for (int reg_index = 0; reg_index < REGISTERS; reg_index++) begin
+      if (reg_index == 1) continue;
+      write_reg(12'(reg_index * 4), 32'hFFFF_FFFF);
+      read_reg(12'(reg_index * 4), value);
+      data = rng32();
+      strobes = 4'(rng_range(1, 15));
+      write_reg(12'(reg_index * 4), data, strobes);
+      read_reg(12'(reg_index * 4), value);
+      for (int b = 0; b < 4; b++) begin
+        write_reg(12'(reg_index * 4), rng32(), 4'(1 << b));
+        read_reg(12'(reg_index * 4), value);
+      end
+    end
+    write_reg(ADDR_CTRL, 32'hFFFF_FFFE);
+    write_reg(ADDR_CTRL, 32'h0000_0001, 4'b1110);
+    read_reg(ADDR_CTRL, value);
+    expect_status(32'hF, 0, "CTRL written without START");
+    if (starts_written != 0) fail("bench miscounted STARTs");
+    check_records_register();
+
+    // Unmapped addresses, including aliases of mapped ones in the upper address bits
+    unmapped = '{12'h034, 12'h038, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h410, 12'h814, 12'hC18, 12'hFFC};
+    foreach (unmapped[i]) begin
+      write_reg(unmapped[i], rng32());
+      read_reg(unmapped[i], value);
+    end
+    read_all_registers();
+
+    // Address and data on different cycles, in either order, with reads between
+    issue_write(ADDR_WIDTH, rng32(), 4'hF, 0, 12);
+    issue_read(ADDR_WIDTH, 3, index);
+    wait_writes();
+    wait_read(index, value);
+    issue_write(ADDR_ROWS, rng32(), 4'hF, 12, 0);
+    issue_read(ADDR_ROWS, 3, index);
+    wait_writes();
+    wait_read(index, value);
+    for (int delay = 1; delay < 5; delay++) begin
+      write_reg(ADDR_POSITION, rng32(), 4'hF, delay, 0);
+      read_reg(ADDR_POSITION, value);
+      write_reg(ADDR_STEP, rng32(), 4'hF, 0, delay);
+      read_reg(ADDR_STEP, value);
+    end
+
+    // Write and read of one register in one cycle
+    for (int reg_index = 4; reg_index <= 11; reg_index++) begin
+      axi_align();
+      issue_write(12'(reg_index * 4), rng32());
+      issue_read(12'(reg_index * 4), 0, index);
+      wait_writes();
+      wait_read(index, value);
+      if (last_read_edge != last_write_edge)
+        note($sformatf("%s: read taken at edge %0d, write at %0d", reg_name(12'(reg_index * 4)), last_read_edge,
+                       last_write_edge));
+    end
+
+    // Read in the AXI cycle after the write has arrived
+    for (int reg_index = 4; reg_index <= 11; reg_index++) begin
+      axi_align();
+      issue_write(12'(reg_index * 4), rng32());
+      issue_read(12'(reg_index * 4), 1, index);
+      wait_writes();
+      wait_read(index, value);
+      if (last_read_edge != last_write_edge + 2)
+        note($sformatf("%s: read taken at edge %0d, write at %0d", reg_name(12'(reg_index * 4)), last_read_edge,
+                       last_write_edge));
+    end
+
+    // Responses held back; new requests must wait for them
+    b_hold = 1'b1;
+    issue_write(ADDR_UNIT, 32'h12);
+    tick(24);
+    issue_write(ADDR_UNIT, 32'h34);
+    issue_write(ADDR_RESTART, 32'h8000_0007);
+    tick(40);
+    b_hold = 1'b0;
+    wait_writes();
+    r_hold = 1'b1;
+    issue_read(ADDR_UNIT, 0, index);
+    tick(24);
+    issue_read(ADDR_RESTART, 0, index);
+    tick(40);
+    r_hold = 1'b0;
+    wait_read(index, value);
+    read_reg(ADDR_UNIT, value);
+
+    // Random ready patterns and channel orders
+    b_ready_percent = 40;
+    r_ready_percent = 40;
+    for (int i = 0; i < 40; i++) begin
+      do address = rng_range(0, 15); while (address == 1);
+      data = rng32();
+      strobes = 4'(rng32());
+      first_delay = rng_range(0, 3);
+      second_delay = rng_range(0, 3);
+      issue_write(12'(address * 4), data, strobes, first_delay, second_delay);
+      address = rng_range(0, 15);
+      first_delay = rng_range(0, 3);
+      issue_read(12'(address * 4), first_delay, index);
+      if (i % 5 == 4) begin
+        wait_writes();
+        wait_read(index, value);
+      end
+    end
+    wait_writes();
+    wait_read(index, value);
+    b_ready_percent = 100;
+    r_ready_percent = 100;
+    if (starts_written != 0) fail("bench miscounted STARTs");
+  endtask
+
+  // Configuration written around the take of a pending START. Before the take the new value is
+  // used, from the take on the old one.
+  task automatic sweep_take();
+    plane_t plane;
+    column_cfg_t cfg_a;
+    column_cfg_t cfg_b;
+    column_cfg_t cfg_new;
+    int tag_a;
+    int tag_b;
+    longint release_edge;
+    longint take_edge;
+    longint write_edge[$];
+    int outcome[$];
+    int changes;
+    int target;
+
+    plane = make_plane(20, 12, 1'b0, 10);
+    cfg_a = strip_units(plane, 0, 1, 3, 2);
+    cfg_b = cfg_a;
+    cfg_b.set0 = 7;
+    cfg_b.set1 = 10;
+    cfg_new = cfg_b;
+    cfg_new.set0 = 12;
+    cfg_new.set1 = 1;
+    cfg_new.chroma = 1;
+    take_edge = 0;
+    for (int iteration = -1; iteration < 18; iteration++) begin
+      axi_align();
+      rst_n = 1'b0;
+      tick(5);
+      flush_streams();
+      tick(3);
+      rst_n = 1'b1;
+      tick(8);
+      release_edge = edges;
+      prepare_column(cfg_a, CONTENT_NATURAL, "running before the take", tag_a);
+      start_column(tag_a);
+      prepare_either(cfg_b, CONTENT_NATURAL, "taken around a PLANE write", tag_b, 1'b1, cfg_new);
+      start_column(tag_b);
+      if (iteration < 0) begin
+        while (u_rec.accepted <= u_rec.allowed - columns[tag_b].rec_words) tick();
+        take_edge = edges - release_edge;
+      end else begin
+        issue_write(ADDR_PLANE, cfg_register(cfg_new, 4), 4'hF, 0, 0, release_edge + take_edge - 30 + 2 * iteration);
+        wait_writes();
+        write_edge.push_back(last_write_edge - release_edge);
+      end
+      wait_idle("take sweep");
+      if (iteration >= 0) outcome.push_back(column_choice.exists(tag_b) ? column_choice[tag_b] : 0);
+    end
+    changes = 0;
+    foreach (outcome[i]) begin
+      if (outcome[i] == 0) fail("take sweep: no record of the column");
+      if (i > 0 && outcome[i] != outcome[i - 1]) changes++;
+      if (i > 0 && outcome[i] == 2 && outcome[i - 1] == 1)
+        fail($sformatf("take sweep: a PLANE write at cycle %0d reached the snapshot, one at %0d did not",
+                       write_edge[i], write_edge[i - 1]));
+    end
+    target = 0;
+    foreach (outcome[i]) if (outcome[i] == 2) target = i;
+    note($sformatf("take sweep: first word of the column at cycle %0d, last write used at cycle %0d", take_edge,
+                   write_edge[target]));
+    if (changes != 1 || outcome[0] != 2) fail("take sweep did not cross the take");
+  endtask
+
+  task automatic test_axi();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag_a;
+    int tag_b;
+    int tag_c;
+    logic [31:0] value;
+
+    test_registers();
+
+    // START while RUNNING, START while PENDING, configuration written while running
+    plane = make_plane(128, 40, 1'b0, 10);
+    cfg = strip_units(plane, 0, 1, 6, 1);
+    issue_column(cfg, CONTENT_NATURAL, "running", tag_a);
+    prepare_column(strip_units(plane, 1, 1, 15, 14), CONTENT_NOISE, "pending", tag_b);
+    tick(200);
+    start_column(tag_b);
+    expect_status(3, 3, "START while running");
+    write_reg(ADDR_CTRL, 32'h1);
+    expect_status(3, 3, "second START while pending");
+    wait_status(1 << STATUS_PENDING, 0, "take of the pending column");
+    write_config(strip_units(plane, 1, 1, 2, 13));
+    wait_status(32'h3, 0, "both columns");
+    prepare_column(cfg, CONTENT_NOISE, "never started", tag_c);
+    tick(500);
+    if (u_rec.words.size() != columns[tag_c].rec_words) fail("a START while PENDING ran a column");
+    drop_column(tag_c);
+    wait_idle("START while running and pending");
+
+    sweep_take();
+  endtask
+
+  task automatic test_random();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+    int gap_percent;
+    int gap_longest;
+    int ready_percent;
+    int width;
+    int rows;
+    int chroma;
+    int denominator;
+    int tile;
+    int tile_col;
+    int tile_shift;
+    int first;
+    int units;
+    int set0;
+    int set1;
+    int content;
+
+    // One draw a statement, so that every simulator draws the same columns
+    for (int i = 0; i < 6; i++) begin
+      gap_percent = rng_range(0, 50);
+      gap_longest = rng_range(1, 10);
+      ready_percent = rng_range(30, 100);
+      width = rng_range(40, 420);
+      rows = rng_range(20, 90);
+      chroma = rng_range(0, 1);
+      denominator = rng_range(8, 16);
+      tile = rng_percent(30);
+      tile_col = tile != 0 ? rng_range(10, width - 10) : 0;
+      tile_shift = rng_range(-4000, 4000);
+      plane = make_plane(width, rows, chroma[0], denominator, 0, tile_col, tile_shift);
+      first = rng_range(0, plane_unit_cols(plane) - 1);
+      units = rng_range(1, min2(3, plane_unit_cols(plane) - first));
+      set0 = rng_range(0, 15);
+      set1 = rng_range(0, 15);
+      cfg = strip_units(plane, first, units, set0, set1);
+      content = rng_range(0, 3);
+      $display("RANDOM column %0d: gaps %0d%% up to %0d, res_ready %0d%%, width %0d rows %0d chroma %0d %s", i,
+               gap_percent, gap_longest, ready_percent, width, rows, chroma,
+               $sformatf("denominator %0d, tile column %0d shift %0d, units %0d+%0d, sets %0d %0d, %s",
+                         denominator, tile_col, tile_shift, first, units, set0, set1,
+                         $sformatf("restart noise %0d %0d, %s", cfg.restart_col, cfg.restart_position,
+                                   content_name(content_t'(content)))));
+      set_gaps(gap_percent, gap_longest);
+      res_ready_percent = ready_percent;
+      issue_column(cfg, content_t'(content), "random", tag);
+    end
+    wait_idle("random columns");
+  endtask
+
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    rng_seed(seed);
+    for (int which = 0; which < 3; which++) edge_random[which] = rng_start(seed, 4 + which);
+    shadow_reset();
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    tick(12);
+    axi_align();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    tick(8);
+    core_checks = 1'b1;
+    axi_checks = 1'b1;
+    read_all_registers();
+
+    case (test_name)
+      "workload":     test_workload();
+      "gaps":         test_gaps();
+      "edges":        test_edges();
+      "columns": begin
+        test_columns();
+        test_widths();
+        test_narrow();
+      end
+      "chroma":       test_chroma();
+      "sets":         test_sets();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "axi_reset":    test_axi_reset();
+      "scan":         test_scan();
+      "axi":          test_axi();
+      "random":       test_random();
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+
+    wait_idle("end of run");
+    read_all_registers();
+    finish_run();
+  end
+
+endmodule
