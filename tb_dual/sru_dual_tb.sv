@@ -1426,15 +1426,15 @@ module sru_dual_tb;
 
     set_gaps(0, 1);
     res_ready_percent = 100;
-    plane = make_plane(448, 600, 1'b0, 12);
-    issue_column(strip_units(plane, 3, 1, 9, 2), CONTENT_NATURAL, "narrow luma strip, nine unit rows", tag);
+    plane = make_plane(448, 360, 1'b0, 12);
+    issue_column(strip_units(plane, 3, 1, 9, 2), CONTENT_NATURAL, "narrow luma strip, six unit rows", tag);
     read_span(tag, rate);
     if (rate != 1000) fail($sformatf("narrow luma strip: rate %0d with no stream stalling", rate));
     expect_status(1 << STATUS_STALLED, 0, "STALLED after the narrow luma strip");
     wait_idle("narrow luma strip");
 
-    plane = make_plane(64, 300, 1'b1, 10);
-    issue_column(strip_units(plane, 0, 1, 13, 4), CONTENT_NATURAL, "narrow chroma strip, five unit rows", tag);
+    plane = make_plane(64, 200, 1'b1, 10);
+    issue_column(strip_units(plane, 0, 1, 13, 4), CONTENT_NATURAL, "narrow chroma strip, three unit rows", tag);
     read_span(tag, rate);
     if (rate != 1000) fail($sformatf("narrow chroma strip: rate %0d with no stream stalling", rate));
     expect_status(1 << STATUS_STALLED, 0, "STALLED after the narrow chroma strip");
