@@ -490,12 +490,15 @@ module sru_solver
   logic signed [6:0] wv_c_q;
   logic wh_ok_q;
   logic wv_ok_q;
-  logic s_ok_q [CANDIDATES];
-  logic signed [7:0] w0_q [CANDIDATES];
-  logic signed [7:0] w1_q [CANDIDATES];
+  logic s_ok_q;
+  logic signed [7:0] w0_q;
+  logic signed [7:0] w1_q;
   logic second_q;                          // candidate 1 is being fitted or weighed
   logic divide_second_q;
-  logic [STAT_BITS-1:0] errs_second_q;     // candidate 1's predicted error
+  logic s1_ok_q;
+  logic signed [7:0] s1_w0_q;
+  logic signed [7:0] s1_w1_q;
+  logic [STAT_BITS-1:0] errs1_q;           // candidate 1's predicted error
 
   // CONTROL
   place_t place_a;
@@ -513,10 +516,16 @@ module sru_solver
   logic next_taken;
   logic second;
   logic [3:0] set;
+  logic ok_selected;
+  logic signed [7:0] w0_selected;
+  logic signed [7:0] w1_selected;
   logic [6:0] pc_next;
 
   assign second = (CANDIDATES > 1) & second_q;
   assign set = solve_set[second];
+  assign ok_selected = second ? s1_ok_q : s_ok_q;
+  assign w0_selected = second ? s1_w0_q : w0_q;
+  assign w1_selected = second ? s1_w1_q : w1_q;
   assign place_a = locate(vertical_q, second, step_q.a_arg);
   assign place_b = locate(vertical_q, second, step_q.b_arg);
   assign is_mul = (step_q.op == OP_MUL);
@@ -678,7 +687,7 @@ module sru_solver
   logic signed [NORM_BITS-1:0] small_a;
   logic signed [NORM_BITS-1:0] small_b;
 
-  assign k1 = s_ok_q[second] ? (10'sd128 - 10'(w0_q[second]) - 10'(w1_q[second])) : 10'sd0;
+  assign k1 = ok_selected ? (10'sd128 - 10'(w0_selected) - 10'(w1_selected)) : 10'sd0;
 
   function automatic logic signed [NORM_BITS-1:0] small_value(
     input logic [3:0]        index,
@@ -703,9 +712,9 @@ module sru_solver
   endfunction
 
   assign small_a = small_value(step_q.a_arg, vertical_q, wh_a_q, wh_b_q, wh_c_q, wv_a_q, wv_b_q,
-                               wv_c_q, w0_q[second], k1);
+                               wv_c_q, w0_selected, k1);
   assign small_b = small_value(step_q.b_arg, vertical_q, wh_a_q, wh_b_q, wh_c_q, wv_a_q, wv_b_q,
-                               wv_c_q, w0_q[second], k1);
+                               wv_c_q, w0_selected, k1);
 
   logic signed [PRODUCT_BITS-1:0] product;
   logic signed [STAT_BITS-1:0] value_a;
@@ -963,18 +972,6 @@ module sru_solver
     end
   end
 
-  if (CANDIDATES > 1) begin : g_second
-    always_ff @(posedge gclk_step) begin
-      if (rst) begin
-        second_q <= 1'b0;
-      end else if (next_taken) begin
-        second_q <= ~second_q;
-      end
-    end
-  end else begin : g_one
-    assign second_q = 1'b0;
-  end
-
   // OPERANDS AND PARTIAL PRODUCTS
   always_ff @(posedge gclk_operand) begin
     operand_a_q <= value_a;
@@ -1065,7 +1062,6 @@ module sru_solver
       negative_q <= acc_negative;
       divide_dest_q <= step_q.a_arg[2:0];
       divide_vertical_q <= vertical_q;
-      divide_second_q <= second;
       divide_count_q <= 4'd0;
     end else begin
       divide_count_q <= divide_count_q + 4'd1;
@@ -1086,11 +1082,9 @@ module sru_solver
       wv_c_q <= '0;
       wh_ok_q <= 1'b0;
       wv_ok_q <= 1'b0;
-      for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-        s_ok_q[candidate] <= 1'b0;
-        w0_q[candidate] <= '0;
-        w1_q[candidate] <= '0;
-      end
+      s_ok_q <= 1'b0;
+      w0_q <= '0;
+      w1_q <= '0;
     end
     if (execute && step_q.op == OP_STORE_D) begin
       if (step_q.a_arg == OK_WIENER && !vertical_q) begin
@@ -1099,12 +1093,9 @@ module sru_solver
       if (step_q.a_arg == OK_WIENER && vertical_q) begin
         wv_ok_q <= acc_positive;
       end
-      if (step_q.a_arg == OK_CANDIDATE) begin
-        s_ok_q[second] <= acc_positive;
+      if (step_q.a_arg == OK_CANDIDATE && !second) begin
+        s_ok_q <= acc_positive;
       end
-    end
-    if (next_taken && step_q.a_arg[3]) begin
-      errs_second_q <= acc_error;
     end
     if (divide_store) begin
       case ({1'b0, divide_dest_q})
@@ -1130,30 +1121,73 @@ module sru_solver
           end
         end
         DEST_WEIGHT_0: begin
-          w0_q[divide_second] <= s_ok_q[divide_second] ? 8'(clamp(fitted, -96, 31)) : '0;
+          if (!divide_second) begin
+            w0_q <= s_ok_q ? 8'(clamp(fitted, -96, 31)) : '0;
+          end
         end
         default: begin
-          w1_q[divide_second] <= s_ok_q[divide_second]
-                                 ? 8'(clamp(11'sd128 - 11'(w0_q[divide_second]) - fitted, -32, 95)) : '0;
+          if (!divide_second) begin
+            w1_q <= s_ok_q ? 8'(clamp(11'sd128 - 11'(w0_q) - fitted, -32, 95)) : '0;
+          end
         end
       endcase
     end
   end
 
+  // CANDIDATE 1
+  // Its weights, flag and predicted error load as candidate 0's do, while the candidate bit of the
+  // sequencer or of the division in flight is set.
+  if (CANDIDATES > 1) begin : g_second
+    always_ff @(posedge gclk_step) begin
+      if (rst) begin
+        second_q <= 1'b0;
+      end else if (next_taken) begin
+        second_q <= ~second_q;
+      end
+    end
+
+    always_ff @(posedge gclk_divider) begin
+      if (divide_start) begin
+        divide_second_q <= second;
+      end
+    end
+
+    always_ff @(posedge gclk_result) begin
+      if (solve_take) begin
+        s1_ok_q <= 1'b0;
+        s1_w0_q <= '0;
+        s1_w1_q <= '0;
+      end
+      if (execute && step_q.op == OP_STORE_D && step_q.a_arg == OK_CANDIDATE && second) begin
+        s1_ok_q <= acc_positive;
+      end
+      if (divide_store && divide_second && {1'b0, divide_dest_q} == DEST_WEIGHT_0) begin
+        s1_w0_q <= s1_ok_q ? 8'(clamp(fitted, -96, 31)) : '0;
+      end
+      if (divide_store && divide_second && {1'b0, divide_dest_q} == DEST_WEIGHT_1) begin
+        s1_w1_q <= s1_ok_q ? 8'(clamp(11'sd128 - 11'(s1_w0_q) - fitted, -32, 95)) : '0;
+      end
+      if (next_taken && step_q.a_arg[3]) begin
+        errs1_q <= acc_error;
+      end
+    end
+  end else begin : g_one
+    assign second_q = 1'b0;
+    assign divide_second_q = 1'b0;
+    assign s1_ok_q = 1'b0;
+    assign s1_w0_q = '0;
+    assign s1_w1_q = '0;
+    assign errs1_q = '0;
+  end
+
   // RECORD
   // With one candidate the candidate-1 fields are zero and ERRS1 is ERR0.
   logic [STAT_BITS-1:0] errs1;
-  logic [7:0] s1_w0;
-  logic [7:0] s1_w1;
   logic [3:0] s1_set;
-  logic s1_ok;
 
   assign err0 = (CANDIDATES > 1) ? lane_of(word_data, 3'd7) : lane_of(word_data, 3'd4);
-  assign errs1 = (CANDIDATES > 1) ? errs_second_q : err0;
-  assign s1_w0 = (CANDIDATES > 1) ? w0_q[CANDIDATES-1] : 8'd0;
-  assign s1_w1 = (CANDIDATES > 1) ? w1_q[CANDIDATES-1] : 8'd0;
+  assign errs1 = (CANDIDATES > 1) ? errs1_q : err0;
   assign s1_set = (CANDIDATES > 1) ? solve_set[CANDIDATES-1] : 4'd0;
-  assign s1_ok = (CANDIDATES > 1) ? s_ok_q[CANDIDATES-1] : 1'b0;
   assign record_load = execute & (step_q.op == OP_RECORD);
   assign solve_done = record_load;
 
@@ -1162,10 +1196,10 @@ module sru_solver
     acc_error,              // ERRS0
     d_q[STAT_BITS-1:0],     // ERRW
     err0,
-    s1_w1,
-    s1_w0,
-    w1_q[0],
-    w0_q[0],
+    s1_w1_q,
+    s1_w0_q,
+    w1_q,
+    w0_q,
     8'(wv_c_q),
     8'(wv_b_q),
     8'(wv_a_q),
@@ -1175,8 +1209,8 @@ module sru_solver
     s1_set,
     solve_set[0],
     3'd0,
-    s1_ok,
-    s_ok_q[0],
+    s1_ok_q,
+    s_ok_q,
     wv_ok_q,
     wh_ok_q,
     solve_chroma,

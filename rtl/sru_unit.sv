@@ -101,15 +101,26 @@ module sru_unit
     assign wnr_sums[stat] = sum_q;
   end
 
-  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
+  for (genvar stat = 0; stat < SGR_STATS; stat++) begin : g_sgr_capture
+    logic signed [SUM_BITS-1:0] sum_q;
+
+    always_ff @(posedge sgr_gclk[stat / 2]) begin
+      sum_q <= sgr_seg_sums[0][stat][SUM_BITS-1:0];
+    end
+
+    assign sgr_sums[0][stat] = sum_q;
+  end
+
+  // Candidate 1's sums follow candidate 0's on the same gates.
+  if (CANDIDATES > 1) begin : g_candidate1
     for (genvar stat = 0; stat < SGR_STATS; stat++) begin : g_sgr_capture
       logic signed [SUM_BITS-1:0] sum_q;
 
-      always_ff @(posedge sgr_gclk[(candidate * SGR_STATS + stat) / 2]) begin
-        sum_q <= sgr_seg_sums[candidate][stat][SUM_BITS-1:0];
+      always_ff @(posedge sgr_gclk[(SGR_STATS + stat) / 2]) begin
+        sum_q <= sgr_seg_sums[1][stat][SUM_BITS-1:0];
       end
 
-      assign sgr_sums[candidate][stat] = sum_q;
+      assign sgr_sums[1][stat] = sum_q;
     end
   end
 
@@ -480,17 +491,31 @@ module sru_unit
   assign pipe_busy = wnr_pending_q | sgr_pending_q | (update_q != UPDATE_NONE);
 
   // ERR0 REGISTER FILE
-  // With two candidates ERR0 of each slot is kept here, beside the solver. The Wiener update adds
-  // the segment's ERR0 in the cycle of its word-2 write, outside the stall like the memory.
+  // With two candidates ERR0 of each slot is kept here, beside the solver, and updated by the
+  // Wiener update outside the stall like the memory. The sum is formed in the cycle of the word-2
+  // read and written with word 2, two cycles later, so that the slot select and the add do not
+  // share a cycle with the fanout to the sixteen entries.
   if (CANDIDATES > 1) begin : g_err0
     logic [STAT_BITS-1:0] err0 [SLOTS];
+    logic sum_load;
+    logic sum_gclk;
+    logic [STAT_BITS-1:0] sum_q;
     logic err0_write;
-    logic [STAT_BITS-1:0] err0_stored;
-    logic [STAT_BITS-1:0] err0_next;
 
+    assign sum_load = port_ce_q & ~port_we_q & (port_word_q == 2'd2) & ~port_solver_q
+                      & ~port_candidate_q;
     assign err0_write = port_ce_q & port_we_q & (port_word_q == 2'd2) & ~port_candidate_q;
-    assign err0_stored = wnr_tag_q.first ? '0 : err0[port_slot_q];
-    assign err0_next = err0_stored + STAT_BITS'(wnr_sums[WIENER_STATS-1]);
+
+    sru_clock_gate u_sum_gate (
+      .clk     (clk),
+      .en      (sum_load),
+      .test_en (test_en),
+      .gclk    (sum_gclk)
+    );
+
+    always_ff @(posedge sum_gclk) begin
+      sum_q <= (wnr_tag_q.first ? '0 : err0[wnr_tag_q.slot]) + STAT_BITS'(wnr_sums[WIENER_STATS-1]);
+    end
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       logic gclk;
@@ -504,7 +529,7 @@ module sru_unit
       );
 
       always_ff @(posedge gclk) begin
-        err0_q <= err0_next;
+        err0_q <= sum_q;
       end
 
       assign err0[slot] = err0_q;
