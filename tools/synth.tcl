@@ -50,8 +50,12 @@ write_netlist $env(SYNTH_NETLIST)
 write_register_record $out/registers.tsv
 
 # CELLS BY UNIT
-# A unit is the first level of the instance name; glue logic of the top counts as the top.
+# A unit is the first level of the instance name; glue logic of the top counts as the top. A
+# derivative's top holds sru as u_sru, whose units are counted under their own names, as are
+# those inside a generate block.
 proc unit_of {name} {
+    regsub {^u_sru[/.]} $name {} name
+    regsub {^(g_[^/.]+[/.])+} $name {} name
     if {[regexp {^([^/.]+)[/.]} $name -> unit]} {
         return $unit
     }

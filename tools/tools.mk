@@ -11,6 +11,9 @@ TOOL_THREADS ?= 8
 # every output of the level goes under LEVEL_DIR.
 DESIGN_FILE ?= design.json
 LEVEL_DIR   ?= $(TOOLS_ROOT)/build/sru
+ifeq ($(wildcard $(TOOLS_ROOT)/$(DESIGN_FILE)),)
+$(error the design file $(DESIGN_FILE) is missing)
+endif
 design_value = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))$(1))' $(TOOLS_ROOT)/$(DESIGN_FILE))
 design_list  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(1)))' $(TOOLS_ROOT)/$(DESIGN_FILE))
 TOP            := $(call design_value,["top"])
