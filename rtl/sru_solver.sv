@@ -341,9 +341,10 @@ module sru_solver
       default: microcode = control(OP_IDLE, 8'd0);
     endcase
 
-    // TWO CANDIDATES: both fits, the Wiener error, candidate 1's error, candidate 0's error. OP_NEXT
-    // jumps and flips the candidate while the candidate equals its flag. Candidate 1 normalizes
-    // across words 2 and 3 and keeps C0 and C1 in the cache, so each product reads word 2.
+    // TWO CANDIDATES
+    // Both fits, the Wiener error, then candidate 1's error and candidate 0's. OP_NEXT jumps and
+    // flips the candidate while the candidate equals its flag. Candidate 1 normalizes across words
+    // 2 and 3 and keeps C0 and C1 in the cache, so that each of its products reads word 2.
     if (CANDIDATES > 1) begin
       case (pc)
         7'd86:  microcode = control(OP_NEXT, {1'b0, PC_SECOND});
@@ -375,7 +376,8 @@ module sru_solver
     logic       free;      // held beside every word
   } place_t;
 
-  function automatic place_t locate(input logic vertical, input logic second, input logic [3:0] sym);
+  function automatic place_t locate(input logic vertical, input logic second,
+                                    input logic [3:0] sym);
     locate.entry = 2'(sym - SYM_F);
     locate.cached = 1'b0;
     locate.free = 1'b0;
@@ -416,8 +418,10 @@ module sru_solver
     end
   endfunction
 
-  function automatic logic [STAT_BITS-1:0] lane_of(input logic [solver_word_bits(CANDIDATES)-1:0] data,
-                                                   input logic [2:0] lane);
+  function automatic logic [STAT_BITS-1:0] lane_of(
+    input logic [solver_word_bits(CANDIDATES)-1:0] data,
+    input logic [2:0]                              lane
+  );
     lane_of = '0;
     for (int index = 0; index < WORD_LANES; index++) begin
       if (lane == 3'(index)) begin
@@ -868,7 +872,8 @@ module sru_solver
   assign d_write = execute & ((step_q.op == OP_STORE_D) | (step_q.op == OP_CLAMP_D) | op_load_err0);
   assign cache_write = (execute & (step_q.op == OP_LOAD_CACHE) & place_b.cached)
                        ? (4'd1 << place_b.entry) : 4'd0;
-  assign result_write = solve_take | divide_store | (execute & ((step_q.op == OP_STORE_D) | op_next));
+  assign result_write = solve_take | divide_store
+                        | (execute & ((step_q.op == OP_STORE_D) | op_next));
 
   sru_clock_gate u_gate_step (
     .clk     (clk),

@@ -376,10 +376,11 @@ module sru_unit
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [STAT_BITS-1:0] stored;
+    logic [STAT_BITS-1:0] added;
 
     assign stored = (write_first & owned[lane]) ? '0 : sums_rdata[STAT_BITS*lane +: STAT_BITS];
-    assign sums_wdata[STAT_BITS*lane +: STAT_BITS] = stored
-                                                     + (owned[lane] ? STAT_BITS'(addend[lane]) : '0);
+    assign added = owned[lane] ? STAT_BITS'(addend[lane]) : '0;
+    assign sums_wdata[STAT_BITS*lane +: STAT_BITS] = stored + added;
   end
 
   assign sums_wdata[255:STAT_BITS*LANES] = '0;
