@@ -872,8 +872,7 @@ module sru_solver
   assign d_write = execute & ((step_q.op == OP_STORE_D) | (step_q.op == OP_CLAMP_D) | op_load_err0);
   assign cache_write = (execute & (step_q.op == OP_LOAD_CACHE) & place_b.cached)
                        ? (4'd1 << place_b.entry) : 4'd0;
-  assign result_write = solve_take | divide_store
-                        | (execute & ((step_q.op == OP_STORE_D) | op_next));
+  assign result_write = solve_take | divide_store | (execute & (step_q.op == OP_STORE_D));
 
   sru_clock_gate u_gate_step (
     .clk     (clk),
@@ -1143,6 +1142,15 @@ module sru_solver
   // Its weights, flag and predicted error load as candidate 0's do, while the candidate bit of the
   // sequencer or of the division in flight is set.
   if (CANDIDATES > 1) begin : g_second
+    logic gclk_second;
+
+    sru_clock_gate u_gate_second (
+      .clk     (clk),
+      .en      (result_write | (execute & op_next) | rst),
+      .test_en (test_en),
+      .gclk    (gclk_second)
+    );
+
     always_ff @(posedge gclk_step) begin
       if (rst) begin
         second_q <= 1'b0;
@@ -1157,7 +1165,7 @@ module sru_solver
       end
     end
 
-    always_ff @(posedge gclk_result) begin
+    always_ff @(posedge gclk_second) begin
       if (solve_take) begin
         s1_ok_q <= 1'b0;
         s1_w0_q <= '0;
