@@ -1,7 +1,7 @@
-Interface of ``sru``
-====================
+Interface of ``sru`` and ``sru_dual``
+=====================================
 
-The block is driven by three input streams and one output stream on ``clk``, and is configured over an AXI4-Lite slave on ``axi_clk``. Firmware writes the configuration of one processing column, writes START, and the block then accepts the column's rows, upscales them, gathers the restoration statistics and sends one record for every restoration unit of the column. This note gives everything that is visible at the ports. The arithmetic behind the records is in the plan (doc/plan.rst, sections "Upscaling", "Window", "Wiener statistics", "Self-guided statistics" and "Solver").
+The block is driven by three input streams and one output stream on ``clk``, and is configured over an AXI4-Lite slave on ``axi_clk``. Firmware writes the configuration of one processing column, writes START, and the block then accepts the column's rows, upscales them, gathers the restoration statistics and sends one record for every restoration unit of the column. This note gives everything that is visible at the ports. It holds for both macros: ``sru``, with one self-guided candidate, and its derivative ``sru_dual``, with two. They differ only in the record's candidate-1 fields and in the ID register. The arithmetic behind the records is in the plan (doc/plan.rst, sections "Upscaling", "Window", "Wiener statistics", "Self-guided statistics" and "Solver").
 
 Ports
 -----
@@ -11,7 +11,7 @@ All inputs are sampled on the rising edge of their clock. Every output comes str
 ============================ ===== ======= ========= =====================================================
 Port                         Dir   Width   Clock     Description
 ============================ ===== ======= ========= =====================================================
-``clk``                      in    1                 core clock, 833 ps (943 ps in the 1.06 GHz grade)
+``clk``                      in    1                 core clock: ``sru`` 833 ps (943 ps in the 1.06 GHz grade), ``sru_dual`` 943 ps
 ``rst_n``                    in    1                 core reset, active low
 ``axi_clk``                  in    1                 AXI clock, ``clk`` divided by 2
 ``axi_rst_n``                in    1                 AXI reset, active low
@@ -146,10 +146,10 @@ Bits         Field   Meaning
 17           WH_OK   the horizontal Wiener system was solved; 0 gives zero horizontal taps
 18           WV_OK   the vertical Wiener system was solved; 0 gives zero vertical taps
 19           S0_OK   candidate 0 has usable self-guided weights
-20           S1_OK   candidate 1 has usable self-guided weights (0 with one candidate)
+20           S1_OK   candidate 1 has usable self-guided weights (0 in ``sru``)
 23:21                0
 27:24        S0_SET  candidate 0's parameter set
-31:28        S1_SET  candidate 1's parameter set (0 with one candidate)
+31:28        S1_SET  candidate 1's parameter set (0 in ``sru``)
 39:32        WH0     horizontal Wiener tap 0 (outer pair), signed
 47:40        WH1     horizontal Wiener tap 1, signed
 55:48        WH2     horizontal Wiener tap 2 (inner pair), signed
@@ -158,12 +158,12 @@ Bits         Field   Meaning
 79:72        WV2     vertical Wiener tap 2, signed
 87:80        S0_W0   candidate 0 coded weight w0, signed
 95:88        S0_W1   candidate 0 coded weight w1, signed
-103:96       S1_W0   candidate 1 coded weight w0, signed (0 with one candidate)
-111:104      S1_W1   candidate 1 coded weight w1, signed (0 with one candidate)
+103:96       S1_W0   candidate 1 coded weight w0, signed (0 in ``sru``)
+111:104      S1_W1   candidate 1 coded weight w1, signed (0 in ``sru``)
 147:112      ERR0    unfiltered squared error of the unit, unsigned
 183:148      ERRW    predicted squared error with the Wiener filter, unsigned
 219:184      ERRS0   predicted squared error with candidate 0, unsigned
-255:220      ERRS1   predicted squared error with candidate 1, unsigned (ERR0 with one candidate)
+255:220      ERRS1   predicted squared error with candidate 1, unsigned (ERR0 in ``sru``)
 ============ ======= ==========================================================================================
 
 Register map
@@ -174,8 +174,9 @@ The slave decodes 12-bit byte addresses of aligned 32-bit words. Every access ge
 ======= ===================== ====== ============= ===============================================================
 Address Register              Access Reset value   Fields
 ======= ===================== ====== ============= ===============================================================
-0x000   ID                    RO     0x5352_0002   block identifier and version (0x5352_0001 before
-                                                   release 1.2)
+0x000   ID                    RO     see fields    bits 31:16 0x5352, bits 9:8 CANDIDATES less one, bits 7:0
+                                                   version 0x02: 0x5352_0002 in ``sru``, 0x5352_0102 in
+                                                   ``sru_dual`` (0x5352_0001 before release 1.2)
 0x004   CTRL                  WO     0             bit 0 START: writing 1 requests a processing column; reads 0
 0x008   STATUS                RO     see fields    bit 0 PENDING, bit 1 RUNNING, bit 2 SOLVING, bit 3 CORE_RESET,
                                                    bit 4 STALLED (from release 1.2)

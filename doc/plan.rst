@@ -270,7 +270,7 @@ Instance          Macro              Contents
 ``u_unit_sums``   fakeram7_64x256    16 unit slots of four words
 ================= ================== ==================================================================
 
-The block is built with one candidate (CANDIDATES = 1). The first synthesis of the whole RTL (runs/place-1.rst) gave 63,722 cells, of which the candidate took 17,061 and the shared box sums 6,371. A second candidate would add about 17,000 cells and two memories, about 81,000 cells in all, further from the requirement's 50,000 than one candidate, so one was chosen. Two candidates would also need 29 statistics in a slot of 28, and are not built. The record's candidate-1 fields are then zero, with ERRS1 equal to ERR0.
+The block is built with one candidate (CANDIDATES = 1). The first synthesis of the whole RTL (runs/place-1.rst) gave 63,722 cells, of which the candidate took 17,061 and the shared box sums 6,371. A second candidate would add about 17,000 cells and two memories, about 81,000 cells in all, further from the requirement's 50,000 than one candidate, so one was chosen for ``sru``. Its record's candidate-1 fields are zero, with ERRS1 equal to ERR0. Encoder parts that choose between two parameter sets per frame get the derivative ``sru_dual``, with two candidates and seven memories ("Derivative ``sru_dual``" below).
 
 Every macro is single-ported. The row memories pack two columns a word and alternate a read and a write-back, which gives one column a cycle. A row of odd length keeps its last column in registers.
 
@@ -442,3 +442,111 @@ A fourth survived up to release 1.1: the intake's lack decode with its lookahead
 Release 3.0's RTL differs from release 2.0's only in the enables of the upscaler's three lookahead gates, which now also take the lane group's intake-open term, decoded from the second stall copy ``stall_lane``. ``make equiv-release`` compares the two RTLs unit by unit. Each unit of release 3.0 is synthesized alone and proved equal to a reference of the same unit in release 2.0's RTL, and the top is proved with every unit as a black box, so each compare point of every unit is proved. The upscaler is the one point set aside. With its two stall inputs apart it differs from release 2.0 at exactly the three lookahead enables, and only in a cycle in which ``stall`` is low and ``stall_lane`` is high. The top never gives that cycle, because both inputs come from bits of one register in ``sru_stall`` that load the same decode and reset together, so they are equal from the first clock edge. With the two inputs on one wire, as the top drives them, the upscaler is proved equal. The target fails unless every job ends so. No unit was retimed. A proof of the whole design at once, release 2.0's RTL against release 3.0's netlist, ended with no verdict after 22 minutes and is not used.
 
 Release 2.0's RTL differed from release 1.2's only in the two SRAM wrappers, which gate each macro's clock. Its equivalence with release 1.2 rests on the sign-off equivalence of its netlist with its RTL, the RTL diff and the bench (runs/release-2.0.rst). No output depends on the macro clock's edges without an access: a macro without an edge keeps its words, and the capture loads only in the cycle after a read, which always has an edge.
+
+Derivative ``sru_dual``
+-----------------------
+
+``sru_dual`` is the block built with two self-guided candidates (CANDIDATES = 2), for encoder parts that choose between two parameter sets per frame. It is a second flat hard macro beside ``sru``, with the same ports, pin sides and pin order, clocks, resets, modes and port budgets. It is signed off at the specification's targets, ``clk`` at 943 ps and ``axi_clk`` at 1886 ps. Everything above holds for it unless this section says otherwise. ``sru`` keeps its logic, its netlist and its abstract.
+
+The top module ``sru_dual`` (``rtl/sru_dual.sv``) holds one instance ``u_sru`` of ``sru`` with CANDIDATES = 2 and passes every port through. Its design file is ``designs/sru_dual.json`` and its sign-off configuration ``signoff/sru_dual.toml``.
+
+Function
+~~~~~~~~
+
+Candidate 1 (``u_sgr1``) runs both guided-filter passes with SET1 on the same window columns and box sums as candidate 0, and accumulates its own ``H00, H01, H11, C0, C1`` by the rules of "Self-guided statistics". The solver fits both candidates for every unit by the rules of "Self-guided, per candidate", and the record carries candidate 1's result in S1_OK, S1_SET, S1_W0, S1_W1 and ERRS1. Firmware reads the candidate count from ID bits 9:8 (doc/interface.rst, "Register map"), so ``sru`` still reads 0x5352_0002 and ``sru_dual`` reads 0x5352_0102.
+
+The two candidates take the same broadcast column in the same cycle and have the same pipeline, so they end each row segment in the same cycle with the same unit and row tag. The unit sums take one valid and one tag for both, and an RTL assertion checks in every simulation that the two candidates' valids and tags are equal.
+
+Unit sums and slot words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A luma unit has 29 statistics with two candidates, one more than the 28 fields of a four-word slot. ERR0 therefore leaves the slot for a register file of 16 entries of 36 bits in ``sru_unit``, indexed like the slots and written by the segment update outside the stall. The other 28 fill every field of the slot:
+
+================ ===========================================================================================
+Slot word        Statistics with two candidates, statistic ``i`` in bits ``36i+35 : 36i``
+================ ===========================================================================================
+0                WH.MAA, WH.MAB, WH.MAC, WH.MBB, WH.MBC, WH.MCC, WH.VA
+1                WH.VB, WH.VC, WV.MAA, WV.MAB, WV.MAC, WV.MBB, WV.MBC
+2                WV.MCC, WV.VA, WV.VB, WV.VC, S1.H00, S1.H01, S1.H11
+3                S0.H00, S0.H01, S0.H11, S0.C0, S0.C1, S1.C0, S1.C1
+================ ===========================================================================================
+
+Words 2 and 3 hold the sums of two sources. Each update therefore adds into its own fields, clears only its own fields at a unit's first row, and writes the other fields back as it read them. The port serves the Wiener update first, then the candidates', then the solver, as in ``sru``:
+
+============= ====== ==============================================================================
+Update        Cycles Port use
+============= ====== ==============================================================================
+Wiener        7      read 0, read 1, write 0, write 1, read 2, gap, write 2 (fields 0 to 3); the ERR0
+                     entry is written with word 2
+Candidates    4      read 2, read 3, write 2 (fields 4 to 6), write 3 (all fields)
+============= ====== ==============================================================================
+
+The candidates' segment ends 12 cycles after the Wiener segment of the same row, because the self-guided pipeline is deeper, so the two updates never overlap in a word and a read always sees the other source's last write. Both end about 18 cycles after the Wiener segment and hold the port for 11 cycles, within the shortest row segment of 24 cycles (doc/interface.rst, "Configuration"), so an update has always ended before the next segment of any source arrives.
+
+A register file was chosen for ERR0 because the 64-word macro has no free word (16 slots of four words fill it), and a second macro would add an eighth memory, its hold room and its clock gate for 576 bits. The file's entries sit behind one clock gate each, enabled by the Wiener update's word-2 write to that slot. The sum for the entry is formed in the cycle of the word-2 read and registered, so the slot select and the 36-bit add are off the path into the 16 entries. The solver sees ERR0 as a 36-bit lane beside each word that it reads.
+
+The slot configuration gains SET1, written with the rest at a unit's first row.
+
+Solver
+~~~~~~
+
+The solver fits candidate 1 after candidate 0 with the same microcode steps on candidate 1's five sums and SET1, then computes the Wiener error, candidate 1's error and candidate 0's error, and writes the record. Candidate 1's ``H00, H01, H11`` are in word 2 and its ``C0, C1`` in word 3, so the two ``C`` terms are kept in the solver's cache and every product reads a single word.
+
+Solve cycles, from the take of a unit to its record with the result stream free:
+
+=================================================== ========= =========== ========= ===========
+Case                                                Dual luma Dual chroma ``sru``   ``sru``
+                                                                          luma      chroma
+=================================================== ========= =========== ========= ===========
+microcode steps                                     209       122         181       94
+word reads (3 cycles each)                          16 (48)   16 (48)     13 (39)   13 (39)
+waits on the divider and the products               65        76          48        59
+total, no segment updates on the port               322       246         268       192
+worst seen with segment updates, strips of 64+      394       288         323       225
+worst seen with updates every 24 cycles             464       320
+=================================================== ========= =========== ========= ===========
+
+The first rows are fixed by the microcode and do not depend on the data. The last two rows come from a sweep of the updates' phase against a solve, in a simulation of ``sru_unit``, ``sru_solver`` and the memory model, and are not a bound that was proved. Every case is within the budget of 480 cycles per luma unit, which keeps every processing column of 64 or more columns free of slot stalls, including strips of 64 columns with many unit rows, whose slots are reused every second unit row.
+
+Pipeline and stall
+~~~~~~~~~~~~~~~~~~
+
+The window registers four broadcast copies (Wiener, box sums and one per candidate). The stall has eight region copies, one more for candidate 1, which drives candidate 1's gates and the enables of its memories. Candidate 1's broadcast copy and stall copy are placed in its band (Floorplan below).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative (commit 4b5a7b0) gave 86,540 cells and 15,746 flip-flops in 22,080 um2, of which 9,983 um2 are the seven SRAMs. The plan's 85,000 cells was 1.8% short, so the planned size is now about 86,500 cells. Candidate 1 takes 18,229 cells and 2,929 flip-flops with its memory wrappers, the unit sums 5,396 cells (1,949 flip-flops, 576 of them the ERR0 file) and the solver 6,038 (576 flip-flops). The netlist of the RTL freeze gave 86,037 cells and 15,782 flip-flops in 22,076 um2.
+
+At 53% and 1.5:1 on the row, M4 track and reserved M7 grids, the first synthesis gives a core of 249.696 x 168.480 um (1.48:1) and a die of 254.016 x 172.800 um (43,894 um2), with the same 2.16 um margin as ``sru``. The outline is fixed from the derivative's RTL freeze on, and its die area is then a goal of the derivative's sign-off configuration.
+
+Floorplan
+~~~~~~~~~
+
+A fakeram_256x128 is 84 um tall and the core 168.48 um, so no x range may hold a macro against each edge: two stacked macros would leave 0.5 um, less than the hold rooms, and two full-height walls would leave the logic between them no room (design review, D1). Data still flows west to east, now in six bands:
+
+- west: skid buffers along the west pins, the upscaler, and ``u_bnd_rows`` against the north edge, pins west;
+- window: ``u_win_rows`` against the north edge, back to back with ``u_bnd_rows``, pins east into the window unit;
+- candidate 0: ``u_sgr0_a`` (pins east) and ``u_sgr0_b`` (pins west) against the south edge, with candidate 0 between them;
+- centre: window unit, box sums, Wiener statistics and the broadcast registers, between the two candidate bands;
+- candidate 1: ``u_sgr1_a`` (pins east) and ``u_sgr1_b`` (pins west) against the north edge, with candidate 1 between them, over an x range with no macro on the south edge;
+- east: ``u_unit_sums`` against the north edge, pins west, the unit sums, solver, result buffer and AXI registers along the east pins.
+
+The broadcast then reaches both candidates over about one band, and candidate 1 lies against the broadcast and the unit sums that take its segment sums. Candidate 0 keeps ``sru``'s place against the south edge. The band widths (40.0, 24.0, 48.7, 38.5, 49.9 and 48.6 um) follow the cells of each band's units. Pins keep ``sru``'s sides and order on the derivative's edges. Grid, reserved M7 tracks, layers, hold rooms, spare groups and decap follow ``sru``'s rules.
+
+Gating share
+~~~~~~~~~~~~
+
+The gating check of ``sru``, with the same rule, gave 82.51% on the first netlist (12,992 of 15,746 flip-flops behind stall-driven gates) against the 80.8% that the plan expected (design review, D4). Candidate 1, its captures and broadcast copy are gated by the stall, and the ERR0 file (576 flip-flops), its sum register (36) and the solver's new registers (55) are not, as planned. On the freeze's netlist the check also finds the stall in the enables of five input-buffer gates (150 flip-flops) and reads 83.27%, and 82.32% without them, so the share does not rest on those gates.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Candidate 0's group drew 22.5 mW of ``sru``'s 55.0 mW at 833 ps, 10.8 mW of it in its two SRAMs with the 2.5 mW that sign-off adds to each. A second candidate should therefore add about 20 mW at 943 ps, which puts the derivative near 70 mW on the sustained workload. The grid is ``sru``'s, scaled to the larger outline, and the drop is taken with each of the seven SRAMs at 2.5 mW. The measured figures are in runs/release-4.0.rst.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench in tb/ stays the bench of ``sru``. It draws SET1 at random and compares all 256 bits of each record, so the model takes the candidate count as an argument with a default of one, which gives ``sru``'s record: candidate-1 fields zero and ERRS1 equal to ERR0 (design review, D2). The derivative's bench in tb_dual/ uses the locked bench's package and stream sources unchanged, sets the model to two candidates and compares all 256 bits of every record and the ID. Its twelve runs cover what the locked bench's cover, and the ``sets`` run adds every parameter set on each candidate, one set on both, one candidate usable while the other is not and both unusable. The ``columns`` run adds strips of 64 columns with many unit rows, which reuse their slots at the sustained rate and must keep 1000 upscaled samples per 1000 cycles (design review, D3).
+
+``make equiv-release`` proves ``sru``'s RTL equal to release 3.0's, unit by unit, and ``sru``'s netlist is byte-equal to release 3.0's, so its layout and abstract rebuild as released.
