@@ -117,10 +117,11 @@ $(FLOW_DIR)/5_1_grt_report.log: $(FLOW_DIR)/5_1_grt.def $(FLOW_REPORT_SCRIPTS)
 	$(call flow_report,5_1_grt,global_routing)
 
 # The global route's own congestion report is reports/.../congestion.rpt. The picture shows the
-# estimated congestion over the placement.
+# estimated congestion over the placement. Pictures are 1200 pixels wide, because narrower ones
+# leave out the cells of the larger level.
 $(FLOW_DIR)/$(TOP)_grt.png: $(FLOW_DIR)/5_1_grt.def $(FLOW_ROOT)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
-	  IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 'IMAGE_HEATMAP=Estimated Congestion (RUDY)' \
+	  IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=1200 'IMAGE_HEATMAP=Estimated Congestion (RUDY)' \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_grt run \
 	  > $@.log 2>&1
 
@@ -335,12 +336,12 @@ flow-check: $(CHECK_DEF)
 
 flow-picture: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
-	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/$(TOP)_place.png IMAGE_WIDTH=900 \
+	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/$(TOP)_place.png IMAGE_WIDTH=1200 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture run
 
 flow-picture-final: $(FLOW_DIR)/7_eco.def
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) OPENROAD_EXE=$(FLOW_OPENROAD) \
-	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/$(TOP)_final.png IMAGE_WIDTH=900 \
+	  IMAGE_DEF=$< IMAGE_FILE=$(FLOW_DIR)/$(TOP)_final.png IMAGE_WIDTH=1200 \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final run
 
 # Slack after global placement and after detailed placement, with a trial global route.

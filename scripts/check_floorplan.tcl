@@ -7,6 +7,7 @@ set target_aspect 1.5               ;# core width over height
 set aspect_tolerance 0.02           ;# relative
 set outlines {
   sru      {{0 0 221.184 146.880} {2.16 2.16 219.024 144.720}}
+  sru_dual {{0 0 254.016 172.800} {2.16 2.16 251.856 170.640}}
 }
 set min_layer M2
 set max_layer M7
@@ -301,7 +302,8 @@ foreach {unit master_name line side edge orient} $macro_plan {
       [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
 
   lappend keepouts [list $unit [expr {$x1 - $keep_x}] [expr {$y1 - $keep_y}] [expr {$x2 + $keep_x}] [expr {$y2 + $keep_y}]]
-  lappend columns [list $unit $edge [expr {$x1 - $keep_x}] [expr {$x2 + $keep_x}]]
+  set placed_edge [expr {$y1 + $y2 > [$core yMin] + [$core yMax] ? "north" : "south"}]
+  lappend columns [list $unit $placed_edge [expr {$x1 - $keep_x}] [expr {$x2 + $keep_x}]]
 
   # Hold room: the soft blockage in front of the pins, deep enough for five buffers an input
   set inputs 0
