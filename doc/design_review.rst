@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. Release 2.0's change to the clocking plan, the SRAM clock gates, the spare groups' gates and the ECO's restricted shift pass, was reviewed by a reviewer who had no part in it and was given the requirements, the plan and the change, which gave cases P1 to P9. Release 3.0's change for the 833 ps grade, the constraints at 833 ps, synthesis at 943 ps and the lookahead gates' enables, was reviewed the same way against the requirements and the plan, which gave cases T1 to T6. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding came with a failing case, and the plan was corrected for all of them. A second reading of the plan gave six more cases (R1 to R6), and one (R7) came up while writing the specification. The specification was then reviewed the same way, by a reviewer given only the requirements and the specification, which gave cases S1 to S13. After the RTL freeze the stall-driven clock gating of the upscaler's word intake and of three memory captures changed the architecture, and that change was reviewed the same way, by reviewers given only the requirements and the plan, which gave cases G1 to G4. Release 2.0's change to the clocking plan, the SRAM clock gates, the spare groups' gates and the ECO's restricted shift pass, was reviewed by a reviewer who had no part in it and was given the requirements, the plan and the change, which gave cases P1 to P9. Release 3.0's change for the 833 ps grade, the constraints at 833 ps, synthesis at 943 ps and the lookahead gates' enables, was reviewed the same way against the requirements and the plan, which gave cases T1 to T6. Release 4.0's derivative ``sru_dual`` was first read against the requirements and the plan, which gave cases D1 to D5, and its specification (doc/plan.rst, "Derivative ``sru_dual``") was then reviewed by a reviewer who had no part in it and was given only the requirements, the plan and the interface, which gave cases E1 to E7. The table keeps the result, with the run or check that covers each case. Runs are those of the testbench (``+test=NAME``) unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,63 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The plan's budget now names the gate enables and their early clock. Release 3.0 keeps +83.7 ps on them.
      - ``make flow-paths`` (runs/speed-2.rst)
+   * - D1
+     - Candidate 1's memories against the north edge over candidate 0's against the south edge overlap by 2 um in a core about 166 um tall (two 84 um macros), and any taller core leaves two full-height walls with a 13 um gap for both candidates.
+     - serious
+     - No x range holds a macro against each edge. Candidate 1 has a band of its own with its memories against the north edge, east of the centre band, and candidate 0 keeps the south edge west of it.
+     - floorplan check (``macro_columns``: no x range with a north and a south macro); placed timing of the broadcast (runs/dual-1.rst)
+   * - D2
+     - A model that always fits candidate 1 breaks the locked bench of ``sru``, which draws SET1 at random and compares all 256 record bits.
+     - serious
+     - The model takes the candidate count as an argument that defaults to one, with ``sru``'s record. Only the derivative's bench sets two.
+     - locked bench on ``sru`` (``make sim``, sign-off ``bench``)
+   * - D3
+     - The sustained workload never reuses a slot, so a solver too slow with two fits would pass it.
+     - minor
+     - The solver's cycles per unit are counted against the 480-cycle budget, and the derivative's bench runs narrow strips that reuse their slots at the sustained rate.
+     - ``columns`` of the derivative's bench (64-column strips of six luma and three chroma unit rows, rate 1000)
+   * - D4
+     - The gating share of the derivative was estimated at 80.8%, about 130 flip-flops over the floor.
+     - minor
+     - Counted at the first synthesis: 82.51%.
+     - gating check on the first netlist and in the derivative's sign-off
+   * - D5
+     - The size estimate of 83,000 cells left out candidate 1's memory wrappers, its unit-sum captures, SET1 per slot, the fourth broadcast copy and the solver's growth.
+     - minor
+     - Planned at 85,000, then corrected to 86,500 by the first synthesis (86,540 cells).
+     - doc/plan.rst, "Size and outline" of the derivative
+   * - E1
+     - The plan gave "no free word" as the reason for the ERR0 register file, but slots 7 and 15 are never used, so eight words of the macro are free, and the file's entries 7 and 15 are never written.
+     - moderate
+     - The reason is corrected: the free words would hold seven slots' ERR0 in one word, adding a read and a write to every Wiener update and a read to every solve. The file stays at 16 entries, like the slot configuration, and the unused entries are stated.
+     - doc/plan.rst, "Unit sums and slot words" of the derivative
+   * - E2
+     - Candidate 0's band lies between ``u_win_rows`` and the window unit, so the busiest memory's paths cross it, while the plan said that candidate 0 keeps ``sru``'s place and left ``u_unit_sums``'s place open.
+     - moderate
+     - The floorplan text states the crossing and the place of ``u_unit_sums``. The macro plan stands, and the window-row paths are timed after placement.
+     - placed timing of the ``u_win_rows`` paths (runs/dual-1.rst)
+   * - E3
+     - With two fits the solver needs 7 x 322 cycles for a 7-unit column, more than a 2-row plane's column time (2,090 cycles at W = 416), so back-to-back columns of tiny planes reach a slot stall, which the plan's claim that strips of 64 columns never stall denied.
+     - minor
+     - The plan derives when the solver keeps up (strips of 64 columns or more on planes of 5 rows or more, 3 in ``sru``) and the interface names the tiny planes among the causes of STALLED. Records stay exact in a slot stall.
+     - ``columns`` (slot reuse at rate 1000); no run of planes under 5 rows
+   * - E4
+     - The gating check counts five input-buffer gates (150 flip-flops) whose enables reach the stall through the intake but load on arrival in a stall, so it reads 83.27% where 82.32% are shut by the stall.
+     - minor
+     - None in the check: the rule is the specification's and stays unchanged for both levels. The share without those gates stays above the floor, and the README lists the over-count.
+     - gating check (both figures in runs/release-4.0.rst)
+   * - E5
+     - "Spare groups follow sru's rules" does not say how the 8 x 8 tiles fit a die that is not a whole number of tiles on the step grid, nor how far a point may lie from a group.
+     - minor
+     - The derivative's tiles and coverage are stated in the plan.
+     - doc/plan.rst, "Floorplan" of the derivative; spare placement log
+   * - E6
+     - The plan's 85,000 cells conflicted with its own earlier 81,000, and a citation named an interface section that does not exist.
+     - minor
+     - Both corrected.
+     - doc/plan.rst
+   * - E7
+     - "The grid is scaled to the larger outline" does not say the strap pitch, and the plan gave no drop figure for the derivative.
+     - minor
+     - The plan states the grid's pitch and the measured drop.
+     - sign-off ``ir`` of the derivative (runs/release-4.0.rst)

@@ -209,7 +209,7 @@ CORE_RESET the core domain is in reset
 STALLED    the last column held its pipeline while its upscaled samples were under way (from release 1.2)
 ========== ==================================================================================================
 
-STALLED tells firmware whether the last column ran at one upscaled sample per cycle. It is set on a ``clk`` edge that ends a cycle in which the pipeline holds and the column's upscaled samples are under way, from the cycle after its first upscaled sample to the cycle of its last, the cycles that SPAN_CYCLES counts. STALLED is therefore 1 exactly when SPAN_CYCLES exceeds ``H * N``. The pipeline holds in a cycle when, at the edge before it, a stream that the column still needs was seen empty (the reconstruction or source buffer, or the boundary rows of the next stripe edge not yet all written), or the next unit's slot was still waiting for the solver. The slot waits when the result stream holds records back, or when a strip narrower than 64 columns outruns the solver. Holds before the first upscaled sample, while the buffers fill after the take, and after the last one do not set STALLED. It is cleared on the edge that ends the cycle in which the core takes a START, so each column starts with STALLED at 0. A core reset clears it on the edge on which CORE_RESET rises, and it stays 0 until a later column holds. In releases before 1.2 bit 4 reads 0.
+STALLED tells firmware whether the last column ran at one upscaled sample per cycle. It is set on a ``clk`` edge that ends a cycle in which the pipeline holds and the column's upscaled samples are under way, from the cycle after its first upscaled sample to the cycle of its last, the cycles that SPAN_CYCLES counts. STALLED is therefore 1 exactly when SPAN_CYCLES exceeds ``H * N``. The pipeline holds in a cycle when, at the edge before it, a stream that the column still needs was seen empty (the reconstruction or source buffer, or the boundary rows of the next stripe edge not yet all written), or the next unit's slot was still waiting for the solver. The slot waits when the result stream holds records back, or when the units of a strip narrower than 64 columns, or of a plane of fewer than 3 rows (5 rows in ``sru_dual``), come faster than the solver takes them (doc/plan.rst, "Solver" of the derivative). Holds before the first upscaled sample, while the buffers fill after the take, and after the last one do not set STALLED. It is cleared on the edge that ends the cycle in which the core takes a START, so each column starts with STALLED at 0. A core reset clears it on the edge on which CORE_RESET rises, and it stays 0 until a later column holds. In releases before 1.2 bit 4 reads 0.
 
 Configuration fields and their ranges. A column configured outside these ranges gives undefined records, but a core reset always returns the block to idle.
 

@@ -481,9 +481,9 @@ Wiener        7      read 0, read 1, write 0, write 1, read 2, gap, write 2 (fie
 Candidates    4      read 2, read 3, write 2 (fields 4 to 6), write 3 (all fields)
 ============= ====== ==============================================================================
 
-The candidates' segment ends 12 cycles after the Wiener segment of the same row, because the self-guided pipeline is deeper, so the two updates never overlap in a word and a read always sees the other source's last write. Both end about 18 cycles after the Wiener segment and hold the port for 11 cycles, within the shortest row segment of 24 cycles (doc/interface.rst, "Configuration"), so an update has always ended before the next segment of any source arrives.
+The candidates' segment ends 12 cycles after the Wiener segment of the same row, because the self-guided pipeline is deeper, so the two updates never overlap in a word and a read always sees the other source's last write. Both end about 18 cycles after the Wiener segment and hold the port for 11 cycles, within the shortest row segment of 24 cycles (doc/interface.rst, "Register map", configuration fields), so an update has always ended before the next segment of any source arrives.
 
-A register file was chosen for ERR0 because the 64-word macro has no free word (16 slots of four words fill it), and a second macro would add an eighth memory, its hold room and its clock gate for 576 bits. The file's entries sit behind one clock gate each, enabled by the Wiener update's word-2 write to that slot. The sum for the entry is formed in the cycle of the word-2 read and registered, so the slot select and the 36-bit add are off the path into the 16 entries. The solver sees ERR0 as a 36-bit lane beside each word that it reads.
+A strip has at most seven unit columns, so slots 7 and 15 are never used and their eight words are free. Two of them could hold the ERR0 of all 14 used slots, seven to a word, but then every Wiener update would read and write a word that six other slots share, one more read and write on the port (9 of 24 cycles for the Wiener update alone), and the solver would need one more read per unit. A second macro would add an eighth memory, its hold room and its clock gate for 576 bits. The register file keeps the update and the solver's reads as in ``sru``, at the cost of 612 flip-flops outside the stall gates. It has 16 entries, like the slot configuration, so that the slot index needs no decode of its own, and its entries 7 and 15 are never written, as the slot configuration's are not. The file's entries sit behind one clock gate each, enabled by the Wiener update's word-2 write to that slot. The sum for the entry is formed in the cycle of the word-2 read and registered, so the slot select and the 36-bit add are off the path into the 16 entries. The solver sees ERR0 as a 36-bit lane beside each word that it reads.
 
 The slot configuration gains SET1, written with the rest at a unit's first row.
 
@@ -506,7 +506,7 @@ worst seen with segment updates, strips of 64+      394       288         323   
 worst seen with updates every 24 cycles             464       320
 =================================================== ========= =========== ========= ===========
 
-The first rows are fixed by the microcode and do not depend on the data. The last two rows come from a sweep of the updates' phase against a solve, in a simulation of ``sru_unit``, ``sru_solver`` and the memory model, and are not a bound that was proved. Every case is within the budget of 480 cycles per luma unit, which keeps every processing column of 64 or more columns free of slot stalls, including strips of 64 columns with many unit rows, whose slots are reused every second unit row.
+The first rows are fixed by the microcode and do not depend on the data. The last two rows come from a sweep of the updates' phase against a solve, in a simulation of ``sru_unit``, ``sru_solver`` and the memory model, and are not a bound that was proved. Every case is within the budget of 480 cycles per luma unit. The solver keeps up with the pipeline while each column's units take no longer to solve than the column takes to run. A strip of ``W`` columns has at most ``(W + 32) / 64`` units a unit row, so at 64 columns or more each unit comes with at least 59 columns of every row, and a column of ``H`` rows runs ``H + 3`` row times. At 464 cycles a unit that holds from 5 rows up (3 rows up in ``sru``, at 323 cycles), so slot stalls need a strip narrower than 64 columns or a plane of fewer than 5 rows. Strips of 64 columns with many unit rows reuse a slot every second unit row, each unit row at least 32 rows long, so a slot is always free again when it is needed.
 
 Pipeline and stall
 ~~~~~~~~~~~~~~~~~~
@@ -516,7 +516,7 @@ The window registers four broadcast copies (Wiener, box sums and one per candida
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The first synthesis of the derivative (commit 4b5a7b0) gave 86,540 cells and 15,746 flip-flops in 22,080 um2, of which 9,983 um2 are the seven SRAMs. The plan's 85,000 cells was 1.8% short, so the planned size is now about 86,500 cells. Candidate 1 takes 18,229 cells and 2,929 flip-flops with its memory wrappers, the unit sums 5,396 cells (1,949 flip-flops, 576 of them the ERR0 file) and the solver 6,038 (576 flip-flops). The netlist of the RTL freeze gave 86,037 cells and 15,782 flip-flops in 22,076 um2.
+The first synthesis of the derivative (commit 4b5a7b0) gave 86,540 cells and 15,746 flip-flops in 22,080 um2, of which 9,983 um2 are the seven SRAMs. The plan's estimate had grown from about 81,000 cells (Memories) to 85,000 once the second candidate's memory wrappers, the register file, the fourth broadcast copy and the solver's growth were counted. It was 1.8% short, so the planned size is now about 86,500 cells. Candidate 1 takes 18,229 cells and 2,929 flip-flops with its memory wrappers, the unit sums 5,396 cells (1,949 flip-flops, 576 of them the ERR0 file) and the solver 6,038 (576 flip-flops). The netlist of the RTL freeze gave 86,037 cells and 15,782 flip-flops in 22,076 um2.
 
 At 53% and 1.5:1 on the row, M4 track and reserved M7 grids, the first synthesis gives a core of 249.696 x 168.480 um (1.48:1) and a die of 254.016 x 172.800 um (43,894 um2), with the same 2.16 um margin as ``sru``. The outline is fixed from the derivative's RTL freeze on, and its die area is then a goal of the derivative's sign-off configuration.
 
@@ -532,7 +532,7 @@ A fakeram_256x128 is 84 um tall and the core 168.48 um, so no x range may hold a
 - candidate 1: ``u_sgr1_a`` (pins east) and ``u_sgr1_b`` (pins west) against the north edge, with candidate 1 between them, over an x range with no macro on the south edge;
 - east: ``u_unit_sums`` against the north edge, pins west, the unit sums, solver, result buffer and AXI registers along the east pins.
 
-The broadcast then reaches both candidates over about one band, and candidate 1 lies against the broadcast and the unit sums that take its segment sums. Candidate 0 keeps ``sru``'s place against the south edge. The band widths (40.0, 24.0, 48.7, 38.5, 49.9 and 48.6 um) follow the cells of each band's units. Pins keep ``sru``'s sides and order on the derivative's edges. Grid, reserved M7 tracks, layers, hold rooms, spare groups and decap follow ``sru``'s rules.
+The broadcast then reaches both candidates over about one band, and candidate 1 lies against the broadcast and the unit sums that take its segment sums. Candidate 0 keeps ``sru``'s macro orientations and edge, but its band lies west of the centre, between the window-row memory and the window unit. The window unit's reads and write-backs of ``u_win_rows`` therefore cross candidate 0's band, about 50 um, and the placed timing of those paths is reported in runs/dual-1.rst. ``u_unit_sums`` sits at the east end of the east band, pins west, with the unit sums and solver logic between it and candidate 1's B memory. The band widths (40.0, 24.0, 48.7, 38.5, 49.9 and 48.6 um) follow the cells of each band's units. Pins keep ``sru``'s sides and order on the derivative's edges. Grid, reserved M7 tracks, layers, hold rooms, spare groups and decap follow ``sru``'s rules.
 
 Gating share
 ~~~~~~~~~~~~
