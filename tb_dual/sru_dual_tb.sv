@@ -1423,17 +1423,26 @@ module sru_dual_tb;
     plane_t plane;
     int tag;
     int rate;
+    longint source_base;
 
     set_gaps(0, 1);
     res_ready_percent = 100;
-    plane = make_plane(448, 360, 1'b0, 12);
-    issue_column(strip_units(plane, 3, 1, 9, 2), CONTENT_NATURAL, "narrow luma strip, six unit rows", tag);
+
+    // The luma strip starts while the solver still works through the seven units of the strip before
+    plane = make_plane(448, 24, 1'b0, 12);
+    issue_column(strip_units(plane, 0, 7, 5, 11), CONTENT_NOISE, "wide strip, one unit row", tag);
+    plane = make_plane(448, 300, 1'b0, 12);
+    issue_column(strip_units(plane, 3, 1, 9, 2), CONTENT_NATURAL, "narrow luma strip, five unit rows", tag);
+    source_base = u_src.accepted + u_src.words.size() - columns[tag].src_words;
+    while (u_src.accepted < source_base + words_for(64)) tick(4);
+    expect_status((1 << STATUS_RUNNING) | (1 << STATUS_SOLVING), (1 << STATUS_RUNNING) | (1 << STATUS_SOLVING),
+                  "first row of the narrow luma strip");
     read_span(tag, rate);
     if (rate != 1000) fail($sformatf("narrow luma strip: rate %0d with no stream stalling", rate));
     expect_status(1 << STATUS_STALLED, 0, "STALLED after the narrow luma strip");
     wait_idle("narrow luma strip");
 
-    plane = make_plane(64, 200, 1'b1, 10);
+    plane = make_plane(64, 160, 1'b1, 10);
     issue_column(strip_units(plane, 0, 1, 13, 4), CONTENT_NATURAL, "narrow chroma strip, three unit rows", tag);
     read_span(tag, rate);
     if (rate != 1000) fail($sformatf("narrow chroma strip: rate %0d with no stream stalling", rate));
