@@ -297,3 +297,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 17,985
      - release-3.0.rst
+   * - dual-1
+     - 4040ff7
+     - ``sru_dual``: placement timed by class, make LEVEL=sru_dual flow-eco to GDS, whole sign-off at 943 ps: record failed for want of the level's row, which a --record run then wrote
+     - -29.5 placed, +32.3 signed off
+     - -211.5 placed, 0 signed off
+     - +7.1
+     - none
+     - 0
+     - 24,616
+     - dual-1.rst

@@ -77,17 +77,21 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts and the kit's tran
 
 ## Build and test
 
-    make ci          # the test command: bench, coverage, mutants, flow to placement, equivalence, early sign-off,
-                     # floorplan check
-    make signoff     # the layout to GDS, the whole sign-off run and the own checks, at 833 ps
+    make ci          # the test command, for sru and then sru_dual: bench, coverage, mutants, flow to placement,
+                     # equivalence, early sign-off, floorplan check
+    make signoff     # each level in turn: the layout to GDS, its whole sign-off run and the own checks
+    make LEVEL=sru_dual flow-eco
+                     # one level's targets: LEVEL is sru (the default) or sru_dual, and picks the level's design
+                     # file, flow configuration (flow/LEVEL/config.mk), signoff/LEVEL.toml and build/LEVEL
     make flow-paths  # setup paths of a saved stage by class (PATHS_STAGE, PATHS_SDC, PATHS_SLACK)
     signoff run signoff/sru.toml --only slack -D period_ps=943 --out build/so-943-slack
                      # the 1.06 GHz grade's timing; its power: --only power -D period_ps=943
                      # -D workload_period=+period_ns=0.943 --out build/so-943-power
-    make views       # GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/views, read back once
+    make views       # sru's GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/sru/views,
+                     # read back once
     make views-digest  # SHA-256 of each view, the GDS also without its dates
     make views-timing  # slack through the ports of each view, one corner a session
     make equiv-release # release 3.0's RTL against release 2.0's, unit by unit
     make decap-capacitance  # the decap cells' capacitance at TT, simulated from the kit's netlists
-    python3 scripts/power_breakdown.py build/signoff-full --netlist build/signoff-full/layout/final.v
+    python3 scripts/power_breakdown.py build/sru/signoff-full --netlist build/sru/signoff-full/layout/final.v
                      # power by group, unit, SRAM, gate and register bank, from a sign-off run
