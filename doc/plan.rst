@@ -518,7 +518,7 @@ Size and outline
 
 The first synthesis of the derivative (commit 4b5a7b0) gave 86,540 cells and 15,746 flip-flops in 22,080 um2, of which 9,983 um2 are the seven SRAMs. The plan's estimate had grown from about 81,000 cells (Memories) to 85,000 once the second candidate's memory wrappers, the register file, the fourth broadcast copy and the solver's growth were counted. It was 1.8% short, so the planned size is now about 86,500 cells. Candidate 1 takes 18,229 cells and 2,929 flip-flops with its memory wrappers, the unit sums 5,396 cells (1,949 flip-flops, 576 of them the ERR0 file) and the solver 6,038 (576 flip-flops). The netlist of the RTL freeze gave 86,037 cells and 15,782 flip-flops in 22,076 um2.
 
-At 53% and 1.5:1 on the row, M4 track and reserved M7 grids, the first synthesis gives a core of 249.696 x 168.480 um (1.48:1) and a die of 254.016 x 172.800 um (43,894 um2), with the same 2.16 um margin as ``sru``. The outline is fixed from the derivative's RTL freeze on, and its die area is then a goal of the derivative's sign-off configuration.
+At 53% and 1.5:1 on the row, M4 track and reserved M7 grids, the first synthesis gives a core of 249.696 x 168.480 um (1.48:1) and a die of 254.016 x 172.800 um (43,894 um2), with the same 2.16 um margin as ``sru``. The derivative's RTL was frozen at commit fc96dbb, and the outline is fixed from then on. Its die area of 43,894 um2 is a goal of the derivative's sign-off configuration, which no later layout may exceed.
 
 Floorplan
 ~~~~~~~~~

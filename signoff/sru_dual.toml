@@ -95,3 +95,9 @@ reason = "the synchronizer flip-flops stay out of the scan chains, so in shift t
 
 [power]
 workload = "test=workload $workload_period"
+
+# The outline was fixed at the derivative's RTL freeze (doc/plan.rst, "Size and outline" of the
+# derivative), so no later layout may grow it.
+[[goal]]
+figure = "die_area_um2"
+max = 43894
