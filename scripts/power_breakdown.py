@@ -14,7 +14,8 @@ UNITS = [
     ("u_win_rows", "window"),
     ("u_wiener", "Wiener"),
     ("u_box", "box sums"),
-    ("u_sgr", "candidate"),
+    ("u_sgr0", "candidate 0"),
+    ("u_sgr1", "candidate 1"),
     ("u_unit", "unit sums"),
     ("u_solver", "solver"),
     ("u_regs", "registers and AXI"),
@@ -40,11 +41,13 @@ def fail(message):
 
 
 def unit_of(name):
-    base = name.replace("\\", "")
+    # The derivative wraps the block in u_sru and its second candidate in a generate block.
+    base = re.sub(r"^u_sru[._/]", "", name.replace("\\", ""))
+    base = re.sub(r"^g_candidate\d+[._/]", "", base)
     for prefix, unit in UNITS:
         if base.startswith(prefix):
             return unit
-    match = re.match(r"clkbuf_\w*?(u_[a-z]+\d*)", base)
+    match = re.match(r"clkbuf_\w*?(?<![a-z0-9])(u_(?!sru_)[a-z]+\d*)", base)
     if match:
         return unit_of(match.group(1))
     return "top level and repair"
