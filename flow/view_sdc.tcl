@@ -1,8 +1,18 @@
-if {[llength $argv] != 2} {
-  puts stderr "usage: tclsh view_sdc.tcl CONSTRAINTS HANDOFF"
+if {[llength $argv] < 2} {
+  puts stderr "usage: tclsh view_sdc.tcl CONSTRAINTS HANDOFF \[NAME=VALUE ...\]"
   exit 1
 }
 lassign $argv source target
+
+# Values that the constraints take from the environment, such as the level's period
+set values {}
+foreach setting [lrange $argv 2 end] {
+  if {![regexp {^(\w+)=(.*)$} $setting -> name value]} {
+    puts stderr "view_sdc: '$setting' is not NAME=VALUE"
+    exit 1
+  }
+  dict set values $name $value
+}
 
 set input [open $source]
 set lines [split [read $input] "\n"]
@@ -41,14 +51,36 @@ foreach line $lines {
   if {[regexp {^source\s} $line] || [regexp {^set_driving_cell\s} $line]} {
     continue
   }
-  # A value that the environment selects is written out at its default, so that the hand-off
-  # does not depend on the reader's shell.
+  # A value that the environment selects is written out as a number from the command line, so
+  # that the hand-off depends neither on the reader's shell nor on the file's default.
   if {[regexp {^set (\w+) \[expr \{(.*)\}\]$} $line -> name body] && [string match {*::env(*} $body]} {
+    foreach {- used} [regexp -all -inline {::env\((\w+)\)} $body] {
+      if {![dict exists $values $used]} {
+        puts stderr "view_sdc: $source takes $used from the environment, so $used=VALUE must be given"
+        exit 1
+      }
+    }
     set saved [array get ::env]
     array unset ::env
+    if {[catch {expr $body} default]} {
+      set default ""
+    }
+    array set ::env $values
     set value [expr $body]
+    array unset ::env
     array set ::env $saved
+    if {![string is double -strict $value]} {
+      puts stderr "view_sdc: $name in $source comes to '$value', not a number"
+      exit 1
+    }
     set line "set $name $value"
+
+    # The comment above such a line speaks of the default, so it goes where the value differs.
+    if {$value != $default} {
+      while {[llength $output] && [regexp {^#} [lindex $output end]] && ![regexp {^# [A-Z][A-Z ]+$} [lindex $output end]]} {
+        set output [lrange $output 0 end-1]
+      }
+    }
   }
   if {[regexp {^set outside \[at_mean_arrival (\w+)\]\s*$} $line -> clock]} {
     continue

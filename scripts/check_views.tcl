@@ -1,5 +1,4 @@
 # TARGETS
-set outline {221.184 146.880}        ;# die, um, fixed at RTL freeze
 set top_layer M7
 set bus_share 3                      ;# one M7 track in this many is the encoder core's
 set corners {slow typical fast}
@@ -19,7 +18,7 @@ set port_clocks {
 # Clock periods and port budgets (max, min) of each mode, in ps
 set modes {
   func {
-    clocks  {clk 833 axi_clk 1666}
+    clocks  {}
     budgets {
       {rec_* bnd_*}           {clk 380 0}
       {src_*}                 {clk 470 0}
@@ -168,16 +167,60 @@ proc view {name} {
   return $path
 }
 
+# LEVEL
+# The top and clocks come from the level's design file, the outline from its flow configuration.
+set design_top ""
+set outline {}
+check level {
+  set script {
+import json, sys
+design = json.load(open(sys.argv[1]))
+print(design["top"])
+for clock in design["clocks"]:
+    print(clock["port"], round(1000 * clock["period_ns"]))
+}
+  set lines [split [string trim [exec [setting VIEW_PYTHON] -c $script [setting VIEW_DESIGN]]] "\n"]
+  set name [lindex $lines 0]
+  set periods {}
+  foreach line [lrange $lines 1 end] {
+    dict set periods {*}$line
+  }
+  set clocks {}
+  foreach clock {clk axi_clk} {
+    if {![dict exists $periods $clock]} {
+      error "no clock $clock in [setting VIEW_DESIGN]"
+    }
+    lappend clocks $clock [dict get $periods $clock]
+  }
+  if {![regexp -line {^[ \t]*export[ \t]+DIE_AREA[ \t]*=[ \t]*0[ \t]+0[ \t]+([0-9.]+)[ \t]+([0-9.]+)[ \t]*$} [read_text [setting VIEW_CONFIG]] -> width height]} {
+    error "no DIE_AREA from the origin in [setting VIEW_CONFIG]"
+  }
+  if {![regexp {^\w+$} $name]} {
+    error "no top in [setting VIEW_DESIGN]"
+  }
+  dict set modes func clocks $clocks
+  set outline [list $width $height]
+  set design_top $name
+  verdict level 1 "top $design_top, die $width x $height um, [join [lmap {clock period} $clocks {string cat "$clock $period ps"}] {, }] in functional mode"
+}
+if {$design_top eq ""} {
+  puts "check_views: $checks checks, [incr failures] failed"
+  exit 1
+}
+
 # RTL PORTS
-# The ANSI port list of rtl/sru.sv; a port without a direction takes the one before it.
+# The ANSI port list of the top's module; a port without a direction takes the one before it.
 proc rtl_ports {path} {
   set text [read_text $path]
   regsub -all {//[^\n]*} $text {} text
   regsub -all {/\*.*?\*/} $text {} text
-  set start [string first "module sru" $text]
+  set start -1
+  if {[regexp -indices "\\mmodule\\s+$::design_top\\M" $text found]} {
+    set start [lindex $found 0]
+  }
   set end [string first ");" $text $start]
   if {$start < 0 || $end < 0} {
-    error "no module sru in $path"
+    error "no module $::design_top in $path"
   }
   set ports {}
   set direction ""
@@ -221,21 +264,22 @@ check lef_read {
   foreach lef [setting VIEW_LEFS] {
     read_lef $lef
   }
-  without_warnings [list read_lef [view sru.lef]]
+  without_warnings [list read_lef [view $design_top.lef]]
   set db     [ord::get_db]
   set tech   [$db getTech]
   set dbu    [$tech getDbUnitsPerMicron]
-  set master [$db findMaster sru]
+  set master [$db findMaster $design_top]
   if {$master == "NULL"} {
-    error "no macro sru in sru.lef"
+    error "no macro $design_top in $design_top.lef"
   }
-  verdict lef_read [expr {[$master getType] eq "BLOCK"}] \
-    "[llength [setting VIEW_LEFS]] kit LEFs, then macro sru of class [$master getType]"
+  set macros [lmap {- name} [regexp -all -inline -line {^\s*MACRO\s+(\S+)} [read_text [view $design_top.lef]]] {set name}]
+  verdict lef_read [expr {[$master getType] eq "BLOCK" && $macros eq [list $design_top]}] \
+    "[llength [setting VIEW_LEFS]] kit LEFs, then macro $design_top of class [$master getType], macros [join $macros {, }] in $design_top.lef"
 }
 
 if {$master == "NULL"} {
   foreach name {lef_pins lef_outline lef_supply lef_top_layer lef_obstructions lef_reserved_tracks lef_pin_sides} {
-    verdict $name 0 "not checked, because sru.lef could not be read"
+    verdict $name 0 "not checked, because $design_top.lef could not be read"
   }
 } else {
   set lef_ports {}
@@ -458,16 +502,16 @@ if {$master == "NULL"} {
 # arc are listed, because the interface leaves some unused.
 foreach corner $corners {
   check "lib_$corner" {
-    set path [view sru_$corner.lib]
+    set path [view ${design_top}_$corner.lib]
     set read_fault ""
     catch {without_warnings [list read_liberty $path]} read_fault
-    set library [sta::find_liberty sru_$corner]
+    set library [sta::find_liberty ${design_top}_$corner]
     if {$library eq "NULL" || $library eq ""} {
-      error "no library sru_$corner in $path"
+      error "no library ${design_top}_$corner in $path"
     }
-    set cell [$library find_liberty_cell sru]
+    set cell [$library find_liberty_cell $design_top]
     if {$cell eq "NULL" || $cell eq ""} {
-      error "no cell sru in $path"
+      error "no cell $design_top in $path"
     }
     set lib_ports {}
     set ports [$cell liberty_port_iterator]
@@ -536,14 +580,14 @@ foreach corner $corners {
 
 # NETLIST
 check netlist_ports {
-  set text [read_text [view sru.v]]
-  set start [string first "module sru " $text]
-  if {$start < 0} {
-    set start [string first "module sru(" $text]
+  set text [read_text [view $design_top.v]]
+  set start -1
+  if {[regexp -indices "\\mmodule\\s+$design_top\\s*\\(" $text found]} {
+    set start [lindex $found 0]
   }
   set end [string first "endmodule" $text $start]
   if {$start < 0 || $end < 0} {
-    error "no module sru in sru.v"
+    error "no module $design_top in $design_top.v"
   }
   set body [string range $text $start $end]
   set netlist_ports {}
@@ -564,7 +608,7 @@ check netlist_ports {
 # The header and the port section of each corner's parasitics, and an end to the last net.
 foreach corner $corners {
   check "spef_$corner" {
-    set path [view sru_$corner.spef]
+    set path [view ${design_top}_$corner.spef]
     set file [open $path]
     set design ""
     set names {}
@@ -596,14 +640,14 @@ foreach corner $corners {
     close $file
     set ended [regexp {\n\*END$} $tail]
     set faults [compare_ports $rtl $spef_ports]
-    verdict "spef_$corner" [expr {$design eq "sru" && ![llength $faults] && $nets && $ended}] \
+    verdict "spef_$corner" [expr {$design eq $design_top && ![llength $faults] && $nets && $ended}] \
       "design '$design', ports [port_figures $spef_ports $faults], nets [expr {$nets ? "follow" : "missing"}], [expr {$ended ? "complete" : "cut short"}]"
   }
 }
 
 # GDS
 check gds_top {
-  set path [view sru.gds]
+  set path [view $design_top.gds]
   set script {
 import sys
 import klayout.db as db
@@ -615,16 +659,16 @@ for cell in layout.top_cells():
 }
   set tops [split [string trim [exec -ignorestderr [setting VIEW_PYTHON] -c $script $path]] "\n"]
   set names [lmap top $tops {lindex $top 0}]
-  verdict gds_top [expr {$names eq {sru}}] \
+  verdict gds_top [expr {$names eq [list $design_top]}] \
     "top cells [join $names {, }][expr {[llength $tops] == 1 ? " ([lindex $tops 0 1] x [lindex $tops 0 2] um)" : ""}]"
 }
 
 # WRAPPER
-# One sru as a black box, each pin on a port of its own name, so that the hand-off SDCs apply as
-# they stand.
+# One macro of the top as a black box, each pin on a port of its own name, so that the hand-off
+# SDCs apply as they stand.
 set linked 0
 check wrapper_link {
-  set wrapper [file join $view_dir sru_wrapper.v]
+  set wrapper [file join $view_dir ${design_top}_wrapper.v]
   set declarations {}
   set connections {}
   set buses {}
@@ -644,14 +688,14 @@ check wrapper_link {
   }
   set names [lmap connection $connections {regsub {^\.(\w+)\(.*$} $connection {\1}}]
   set file [open $wrapper w]
-  puts $file "module sru_wrapper ([join $names {, }]);"
+  puts $file "module ${design_top}_wrapper ([join $names {, }]);"
   puts $file [join $declarations "\n"]
-  puts $file "  sru u_sru ([join $connections {, }]);"
+  puts $file "  $design_top u_$design_top ([join $connections {, }]);"
   puts $file "endmodule"
   close $file
 
   without_warnings [list read_verilog $wrapper]
-  without_warnings {link_design sru_wrapper}
+  without_warnings [list link_design ${design_top}_wrapper]
   set block [ord::get_db_block]
   set instances [$block getInsts]
   set connected {}
@@ -684,7 +728,7 @@ dict for {mode targets} $modes {
     continue
   }
   check "sdc_$mode" {
-    without_warnings [list read_sdc -mode $mode [view sru_$mode.sdc]]
+    without_warnings [list read_sdc -mode $mode [view ${design_top}_$mode.sdc]]
     if {[sta::cmd_mode_name] ne $mode} {
       error "the timer is in mode [sta::cmd_mode_name], not $mode"
     }
@@ -705,7 +749,7 @@ dict for {mode targets} $modes {
       }
     }
 
-    set written [file join $view_dir work sru_${mode}_read.sdc]
+    set written [file join $view_dir work ${design_top}_${mode}_read.sdc]
     file mkdir [file dirname $written]
     write_sdc $written
     set delays {}
@@ -735,7 +779,7 @@ dict for {mode targets} $modes {
     if {$case ne [dict get $targets scan_en]} {
       lappend faults "scan_en held at '$case' (target [dict get $targets scan_en])"
     }
-    set stated [regexp -all -line {^set_(false_path|max_delay|min_delay|multicycle_path)\M} [read_text [view sru_$mode.sdc]]]
+    set stated [regexp -all -line {^set_(false_path|max_delay|min_delay|multicycle_path)\M} [read_text [view ${design_top}_$mode.sdc]]]
     if {$exceptions != $stated} {
       lappend faults "$exceptions exceptions written back of $stated"
     }
@@ -795,12 +839,12 @@ set supply_cut_pitch 0.078           ;# V7 width and spacing
 set grid_built 0
 if {!$linked || $master == "NULL"} {
   foreach name {grid_build supply_cuts grid_VDD grid_VSS} {
-    verdict $name 0 "not checked, because sru.lef could not be read or the wrapper did not link"
+    verdict $name 0 "not checked, because $design_top.lef could not be read or the wrapper did not link"
   }
 } else {
   check grid_build {
     set block [ord::get_db_block]
-    set instance [$block findInst u_sru]
+    set instance [$block findInst u_$design_top]
     set margin [expr {round($wrapper_margin * $dbu)}]
     set die_width [microns [expr {[$master getWidth] + 2 * $margin}]]
     set die_height [microns [expr {[$master getHeight] + 2 * $margin}]]
@@ -821,7 +865,7 @@ if {!$linked || $master == "NULL"} {
       add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
     }
     add_pdn_connect -grid core -layers $core_layers -cut_pitch $core_cut_pitch
-    define_pdn_grid -name block -macro -instances u_sru -voltage_domains CORE
+    define_pdn_grid -name block -macro -instances u_$design_top -voltage_domains CORE
     add_pdn_connect -grid block -layers [list $top_layer [lindex $core_layers 0]] -cut_pitch $supply_cut_pitch
 
     set failed_vias [file join $view_dir work grid_failed_vias.rpt]
@@ -848,7 +892,7 @@ if {!$linked || $master == "NULL"} {
     }
     set grid_built [expr {[tcl::mathop::* {*}[dict values $straps]] > 0 && [dict size $straps] == 4}]
     verdict grid_build [expr {$grid_built && !$failed}] \
-      "[format "sru at (%.3f, %.3f) in a %.3f x %.3f um wrapper" $wrapper_margin $wrapper_margin $die_width $die_height]; [join $figures {; }]; $failed failed vias"
+      "[format "%s at (%.3f, %.3f) in a %.3f x %.3f um wrapper" $design_top $wrapper_margin $wrapper_margin $die_width $die_height]; [join $figures {; }]; $failed failed vias"
   }
 
   # Each V7 cut is credited to the supply pin shape that holds its M7 landing.
@@ -860,7 +904,7 @@ if {!$linked || $master == "NULL"} {
     set pins {}
     foreach net {VDD VSS} {
       if {![dict exists $supply $net]} {
-        error "no $net pin in sru.lef"
+        error "no $net pin in $design_top.lef"
       }
       foreach mpin [[dict get $supply $net] getMPins] {
         foreach box [$mpin getGeometry] {

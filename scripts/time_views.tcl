@@ -1,23 +1,24 @@
 # Worst setup and hold slack through the ports of one Liberty view in a wrapper, with ideal clocks
 # at the wrapper's ports and the hand-off SDC of one mode. One corner is loaded per session,
 # because with several loaded a model can take another corner's clock-to-output.
-foreach name {VIEW_DIR VIEW_TECH_LEF VIEW_MODE VIEW_CORNER} {
+foreach name {VIEW_DIR VIEW_TOP VIEW_TECH_LEF VIEW_MODE VIEW_CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL timing: $name is not set"
     exit 1
   }
 }
 set dir $::env(VIEW_DIR)
+set top $::env(VIEW_TOP)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
 if {[catch {
   read_lef $::env(VIEW_TECH_LEF)
-  read_lef $dir/sru.lef
-  read_liberty $dir/sru_$corner.lib
-  read_verilog $dir/sru_wrapper.v
-  link_design sru_wrapper
-  read_sdc $dir/sru_$mode.sdc
+  read_lef $dir/$top.lef
+  read_liberty $dir/${top}_$corner.lib
+  read_verilog $dir/${top}_wrapper.v
+  link_design ${top}_wrapper
+  read_sdc $dir/${top}_$mode.sdc
 } message]} {
   puts "FAIL timing $mode $corner: [lindex [split $message "\n"] 0]"
   exit 1
