@@ -23,9 +23,10 @@ def gds_without_dates(path):
     return bytes(data)
 
 
+width = max([16] + [len(path.rsplit('/', 1)[-1]) + 1 for path in sys.argv[1:]])
 for path in sys.argv[1:]:
     content = open(path, 'rb').read()
-    line = f'{path.rsplit("/", 1)[-1]:16} {hashlib.sha256(content).hexdigest()[:16]}'
+    line = f'{path.rsplit("/", 1)[-1]:{width}} {hashlib.sha256(content).hexdigest()[:16]}'
     if path.endswith('.gds'):
         line += f'  without dates {hashlib.sha256(gds_without_dates(path)).hexdigest()[:16]}'
     print(line)
