@@ -204,7 +204,7 @@ for clock in design["clocks"]:
   verdict level 1 "top $design_top, die $width x $height um, [join [lmap {clock period} $clocks {string cat "$clock $period ps"}] {, }] in functional mode"
 }
 if {$design_top eq ""} {
-  puts "check_views: $checks checks, [incr failures] failed"
+  puts "check_views: $checks checks, $failures failed"
   exit 1
 }
 
@@ -253,7 +253,7 @@ check rtl_ports {
   verdict rtl_ports 1 "[dict size $rtl] port bits in [file tail [setting VIEW_RTL]]"
 }
 if {![dict size $rtl]} {
-  puts "check_views: $checks checks, [incr failures] failed"
+  puts "check_views: $checks checks, $failures failed"
   exit 1
 }
 
