@@ -3,7 +3,7 @@ Integration notes
 
 ``sru`` upscales one plane of a reduced-width AV1 reconstruction to full width, gathers Wiener and self-guided statistics for every 64x64 restoration unit and sends one 256-bit record per unit with the fitted filters. Its streams run on ``clk`` at 833 ps (1.2 GHz), or at 943 ps (1.06 GHz) in the slower grade, which is the same layout, and firmware configures it over an AXI4-Lite slave on ``axi_clk``, which is ``clk`` divided by 2. It is a flat hard macro in ASAP7 that uses M1 to M7, and one is placed in each of the chip's four encoder cores.
 
-Release 3.0 is a new layout of release 2.0's function that closes at 833 ps (1.2 GHz) and serves the 1.06 GHz grade as well, with the same outline, pins, pin order and supply straps (section "Release 3.0" below). Layout figures in these notes are release 3.0's (runs/release-3.0.rst) unless another run is named. Releases 1.0, 1.1, 1.2 and 2.0 are commits ca66042, 2dda9fc, 79cc5db and c79e3ae.
+Release 4.0 adds the derivative ``sru_dual``, with two self-guided candidates, as a second macro (section "Derivative ``sru_dual``" below), and keeps ``sru`` as release 3.0 built it, with the same views. Release 3.0 is a new layout of release 2.0's function that closes at 833 ps (1.2 GHz) and serves the 1.06 GHz grade as well, with the same outline, pins, pin order and supply straps (section "Release 3.0" below). Layout figures in these notes are release 3.0's (runs/release-3.0.rst) unless another run is named. Releases 1.0, 1.1, 1.2 and 2.0 are commits ca66042, 2dda9fc, 79cc5db and c79e3ae.
 
 Placement
 ---------
@@ -71,7 +71,7 @@ The block is placed where its data flow runs west to east through the encoder co
 Pins
 ----
 
-Every signal pin is a 0.024 x 0.084 um stub that touches its edge and lies on a track of its layer. The M4 pins are centred on y = 0.012 + k x 0.048 um and the M5 pins on x = 0.012 + k x 0.048 um from the macro's origin. No pin lies on the north edge, and nothing of the block lies above M7. The table is measured from the pins of the ECO layout of commit 98500d9 (295 signal pins and the two supply nets).
+Every signal pin is a 0.024 x 0.084 um stub that touches its edge and lies on a track of its layer. The M4 pins are centred on y = 0.012 + k x 0.048 um and the M5 pins on x = 0.012 + k x 0.048 um from the macro's origin. No pin lies on the north edge, and nothing of the block lies above M7. The table is measured from the LEF abstract of release 3.0, which equals release 2.0's (295 signal pins and the two supply nets). Up to release 3.0 it gave older places for ``bnd_*``, ``rst_n``, ``scan_en``, ``clk`` and ``axi_rst_n``, which the abstracts of releases 2.0 and 3.0 do not hold.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ Every signal pin is a 0.024 x 0.084 um stub that touches its edge and lies on a 
      - M4
      - 33
      - 1
-     - y 112.080 to 127.944
+     - y 105.360 to 121.224
    * - ``rec_*``
      - west
      - M4
@@ -118,25 +118,25 @@ Every signal pin is a 0.024 x 0.084 um stub that touches its edge and lies on a 
      - M5
      - 1
      - 0
-     - x 89.052
+     - x 108.252
    * - ``scan_en``
      - south
      - M5
      - 1
      - 0
-     - x 109.212
+     - x 110.172
    * - ``clk``
      - south
      - M5
      - 1
      - 0
-     - x 121.692
+     - x 122.172
    * - ``axi_rst_n``
      - south
      - M5
      - 1
      - 0
-     - x 126.012
+     - x 125.532
    * - ``axi_clk``
      - south
      - M5
@@ -277,6 +277,121 @@ Chain  Clock       Flip-flops   ``scan_out`` against ``scan_in``
 ====== =========== ============ ================================
 
 To return from shift to functional mode, ``scan_en`` is taken low and both resets are applied for their minimum lengths before the first functional transfer.
+
+Derivative ``sru_dual``
+-----------------------
+
+``sru_dual`` is the block with two self-guided candidates, for encoder cores that choose between two parameter sets per frame. It is a macro of its own beside ``sru``: LEF macro, GDS cell, Liberty cell and netlist module ``sru_dual``, built by ``make LEVEL=sru_dual`` into build/sru_dual, with its views under build/sru_dual/views named ``sru_dual.lef``, ``sru_dual_slow.lib`` and so on. Everything in these notes holds for it except what this section states. Its figures come from its first layout and sign-off run (runs/dual-1.rst) and its views.
+
+Its ports, streams, registers and cycle behaviour are ``sru``'s (doc/interface.rst). The record's candidate-1 fields carry candidate 1's fit, and ID reads 0x5352_0102, whose bits 9:8 give the candidate count less one.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 254.016 x 172.800 um (43,894 um2), with the core inside the same 2.16 um margin (249.696 x 168.480 um). The width is 147 steps of 1.728 um and the height 80 steps of 2.16 um, so the placement grid, orientations and keep-out of ``sru`` apply unchanged. The reserved M7 tracks lie at x = 0.016 + k x 0.192 um for k = 0 to 1,322.
+
+The 295 signal pins are ``sru``'s, on the same sides and layers and in the same order along each edge, spread over the derivative's edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 7 8 8 50
+
+   * - Port group
+     - Side
+     - Layer
+     - Inputs
+     - Outputs
+     - Place along the edge (um)
+   * - ``bnd_*``
+     - west
+     - M4
+     - 33
+     - 1
+     - y 127.440 to 146.472
+   * - ``rec_*``
+     - west
+     - M4
+     - 33
+     - 1
+     - y 58.320 to 77.352
+   * - ``src_*``
+     - west
+     - M4
+     - 33
+     - 1
+     - y 38.736 to 57.768
+   * - ``res_*``
+     - east
+     - M4
+     - 1
+     - 65
+     - y 75.600 to 113.064
+   * - ``s_axi_*``
+     - east
+     - M4
+     - 65
+     - 41
+     - y 2.448 to 75.048
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 143.004
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 152.220
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 152.796
+   * - ``axi_rst_n``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 183.900
+   * - ``axi_clk``
+     - south
+     - M5
+     - 1
+     - 0
+     - x 184.476
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 8
+     - 8
+     - x 16.860 to 237.468. ``scan_out[k]`` lies 0.576 um east of ``scan_in[k]``, except 15.552 um for chain 3 and 1.728 um for chain 4
+   * - ``VDD``
+     - over the core
+     - M7
+     - 47 straps
+     -
+     - x 3.728 + k x 5.376, y 2.151 to 170.649
+   * - ``VSS``
+     - over the core
+     - M7
+     - 47 straps
+     -
+     - x 3.536 + k x 5.376, y 2.151 to 170.649
+
+Power
+~~~~~
+
+The straps keep ``sru``'s width and pitch, so the core's M8 and M9 straps over the block follow the same rules (Power). In the read-back, with M8 at 10.8 um per net, each ``VDD`` strap takes 315 V7 cuts and each ``VSS`` strap 336, and each grid is in one piece. The block's own static drop in its first sign-off run is 0.74% (5.2 mV) on VDD and 0.79% (5.5 mV) on VSS, with each of the seven SRAMs at 2.5 mW, so the core's grid may take the remaining 2.21% of the supply. In the same run it draws 72.93 mW on the sustained workload at TT at 943 ps, 1,806 nJ for the whole workload (runs/dual-1.rst). Both are estimates on typical-only SRAM views. It carries 61 spare groups with ``sru``'s contents and 198.3 pF of decap in 58,615 cells (doc/plan.rst, "Derivative ``sru_dual``").
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+``clk`` runs at 943 ps (1.06 GHz) and ``axi_clk`` at 1886 ps, and the hand-off functional SDC holds 943. The port delays and the 25 ps allowance between the two clock pins are ``sru``'s. The hand-off shift SDC is ``sru``'s, with its reset bound of 833 ps, tighter than the derivative needs. The clock trees are longer than ``sru``'s, because the die is larger and the trees reach more registers: at SS ``clk`` reaches the flip-flops 249.5 to 359.5 ps after its pin and ``axi_clk`` 339.2 to 397.3 ps, against 149.7 to 214.7 and 191.2 to 231.9 ps in ``sru``, by the sessions that write the Liberty views, one corner each. The Liberty views carry these delays in the timing of the ports. ``make views-timing`` gives +163.3 ps of setup at SS (``src_valid``) and +20.0 ps of hold at FF (``s_axi_wdata[13]``) in functional mode, and +63.9 ps of hold at FF (``scan_out[3]``) in shift, estimates with ideal clocks at the wrapper's ports.
+
+The eight chains hold 15,772 flip-flops: 2,222 on chain 0, 2,223 on each of chains 1 to 6 and 212 on chain 7 (``axi_clk``). Chains 1 to 6 hold an odd number of flip-flops and invert, and chains 0 and 7 do not. The four synchronizer flip-flops and the 122 spare flip-flops stay off the chains.
 
 Release 3.0
 -----------
