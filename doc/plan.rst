@@ -549,4 +549,10 @@ Verification
 
 The locked bench in tb/ stays the bench of ``sru``. It draws SET1 at random and compares all 256 bits of each record, so the model takes the candidate count as an argument with a default of one, which gives ``sru``'s record: candidate-1 fields zero and ERRS1 equal to ERR0 (design review, D2). The derivative's bench in tb_dual/ uses the locked bench's package and stream sources unchanged, sets the model to two candidates and compares all 256 bits of every record and the ID. Its twelve runs cover what the locked bench's cover, and the ``sets`` run adds every parameter set on each candidate, one set on both, one candidate usable while the other is not and both unusable. The ``columns`` run adds strips of 64 columns with many unit rows, which reuse their slots at the sustained rate and must keep 1000 upscaled samples per 1000 cycles (design review, D3).
 
+The sign-off mutation check on the derivative catches 28 of 30 mutants and 19 of 20 in control logic. No stimulus at the ports catches the three survivors, so none got a test:
+
+- the unit-sum capture's read flag stuck at 1 reloads the capture in cycles without a read, in which the gated macro gets no edge and keeps its output, and after a write, when nothing uses the capture before the next read (a model check of ``sru_unit`` with free inputs proves it, but for the step that the solver reads a word only while it holds it, which rests on reading ``sru_solver``);
+- a case of the window's row-2 source inverted changes the column only for sources 0 and 6, which no broadcast row selects (k-induction on ``sru_window`` proves it, with the configuration held while the window runs);
+- the upscaler's preload offer of lane 0 stuck at 1 loads preload slot 0 early, and the preload step always writes the slot again before the row turn reads it; bounded model checking holds for 20 cycles, and no proof was reached in 20 minutes.
+
 ``make equiv-release`` proves ``sru``'s RTL equal to release 3.0's, unit by unit, and ``sru``'s netlist is byte-equal to release 3.0's, so its layout and abstract rebuild as released.
