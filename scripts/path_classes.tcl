@@ -28,7 +28,7 @@ set rules {
   {position_loop    end   {*u_upscale/p_pos_q*}}
   {upscaler         end   {*u_upscale/*}}
   {window           end   {*u_window/*}}
-  {boundary_rows    end   {*u_bnd_rows/*}}
+  {boundary_rows    end   {*u_bnd/*}}
   {box_sums         end   {*u_box/*}}
   {wiener           end   {*u_wiener/*}}
   {self_guided      end   {*u_sgr[0-9]/*}}
