@@ -55,7 +55,7 @@ Wiener        1     -12.4    -12.4   16     812.9     ``horizontal_q[20]`` to ``
 box sums      1     -2.2     -2.2    21     791.9     ``g_square[3].square_q[1]`` to ``square_sum_q[20]``
 ============= ===== ======== ======= ====== ========= ======================================================
 
-TNS is -211.5 ps. A trial global route of the same placement moves the worst slack to -27.6 ps. Every failing path lies within one unit and is short of cell delay, not wire (at most 7.9 ps of wire). The paths that the floorplan puts at risk all pass:
+TNS is -211.5 ps. With the parasitics of a trial global route of the same placement (``make LEVEL=sru_dual flow-timing``) the worst slack is -50.8 ps and TNS -371.1 ps, which the repair after the clock tree closes (+26.3 ps). Every failing path lies within one unit and is short of cell delay, not wire (at most 7.9 ps of wire). The paths that the floorplan puts at risk all pass:
 
 ======================================== ===== ========= =============================================
 Paths                                    Ends  WNS (ps)  Worst path
