@@ -1,7 +1,7 @@
 brehat-sru plan
 ===============
 
-``sru`` takes one plane of a reduced-width reconstruction, upscales it to full width with the AV1 normative filter, and gathers Wiener and self-guided statistics for every 64x64 restoration unit. At each unit's end a fixed-point solver fits the filters and sends one record. The block is one flat hard macro in ASAP7 with an 833 ps core clock (1.2 GHz) and a divided clock for AXI4-Lite. The same layout is also the 1.06 GHz grade at 943 ps. The ports, registers and record are specified in doc/interface.rst. This note gives the arithmetic, the pipeline, the memories, the clocking and the floorplan.
+``sru`` takes one plane of a reduced-width reconstruction, upscales it to full width with the AV1 normative filter, and gathers Wiener and self-guided statistics for every 64x64 restoration unit. At each unit's end a fixed-point solver fits the filters and sends one record. The block is one flat hard macro in ASAP7 with an 833 ps core clock (1.2 GHz) and a divided clock for AXI4-Lite. The same layout is also the 1.06 GHz grade at 943 ps. A derivative with two self-guided candidates, ``sru_dual``, is a second macro at 943 ps (the last section). The ports, registers and record are specified in doc/interface.rst. This note gives the arithmetic, the pipeline, the memories, the clocking and the floorplan.
 
 All arithmetic below is on integers. ``>>`` is an arithmetic shift right (floor), ``/`` truncates toward zero, ``clamp(v, lo, hi)`` limits ``v`` to ``[lo, hi]``, and ``Round2(v, n) = (v + 2^(n-1)) >> n`` for ``n > 0``.
 
@@ -549,7 +549,7 @@ Verification
 
 The locked bench in tb/ stays the bench of ``sru``. It draws SET1 at random and compares all 256 bits of each record, so the model takes the candidate count as an argument with a default of one, which gives ``sru``'s record: candidate-1 fields zero and ERRS1 equal to ERR0 (design review, D2). The derivative's bench in tb_dual/ uses the locked bench's package and stream sources unchanged, sets the model to two candidates and compares all 256 bits of every record and the ID. Its twelve runs cover what the locked bench's cover, and the ``sets`` run adds every parameter set on each candidate, one set on both, one candidate usable while the other is not and both unusable. The ``columns`` run adds strips of 64 columns with many unit rows, which reuse their slots at the sustained rate and must keep 1000 upscaled samples per 1000 cycles (design review, D3).
 
-The sign-off mutation check on the derivative catches 28 of 30 mutants and 19 of 20 in control logic. No stimulus at the ports catches the three survivors, so none got a test:
+The sign-off mutation check on the derivative catches 27 or 28 of 30 mutants and 19 of 20 in control logic, by whether its analysis sets aside the solver's saturated quotient 511 with bit 2 inverted (507). No clamp that follows a quotient tells 507 from 511, because each clamp ends within 96 of zero and at most 224 is added to a quotient before its clamp, so that mutant changes no record, by reading the solver, not by a proof. No stimulus at the ports catches the three other survivors either, so none got a test:
 
 - the unit-sum capture's read flag stuck at 1 reloads the capture in cycles without a read, in which the gated macro gets no edge and keeps its output, and after a write, when nothing uses the capture before the next read (a model check of ``sru_unit`` with free inputs proves it, but for the step that the solver reads a word only while it holds it, which rests on reading ``sru_solver``);
 - a case of the window's row-2 source inverted changes the column only for sources 0 and 6, which no broadcast row selects (k-induction on ``sru_window`` proves it, with the configuration held while the window runs);
