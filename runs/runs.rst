@@ -307,3 +307,23 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 24,616
      - dual-1.rst
+   * - release-4.0 (``sru``)
+     - fcfc643
+     - make signoff of both levels from a clean checkout, views with the read-back, release run; layout, netlist and views equal to release 3.0's
+     - +30.1
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 17,985
+     - release-4.0.rst
+   * - release-4.0 (``sru_dual``)
+     - fcfc643
+     - make signoff of both levels from a clean checkout, views with the read-back, release run; layout equal to run dual-1's
+     - +32.3
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 24,616
+     - release-4.0.rst
