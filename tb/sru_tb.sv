@@ -2389,6 +2389,67 @@ module sru_tb;
     cfg = strip_units(plane, 0, 1, 12, 3);
     issue_case(cfg, CONTENT_NATURAL, "ROWS 8191, STRIP_COLS 1", tag);
     wait_idle("tallest plane");
+
+    restart_ends();
+
+    // Tallest 4:2:0 chroma plane, 256 stripe edges. A second plane of 8191 rows takes the run
+    // past the usual watchdog, so the limit is raised for it.
+    watchdog_edges = 650000;
+    plane = make_plane(1, 8191, 1'b1, 8);
+    cfg = strip_units(plane, 0, 1, 9, 4);
+    if (cfg.stripe_height != 32 || cfg.stripe_offset != 4 || edge_count(cfg) != 256)
+      fail($sformatf("tallest chroma plane came out as %s", cfg_text(cfg)));
+    issue_case(cfg, CONTENT_NATURAL, "ROWS 8191 chroma, STRIP_COLS 1", tag);
+    wait_idle("tallest chroma plane");
+  endtask
+
+  // A restart 3 whole samples from column RESTART_COL-1, the upscaler's margin. The taps of the
+  // restart column then reach the first or last sample of the row, or run past a plane edge.
+  function automatic column_cfg_t restart_case(column_cfg_t cfg, int restart_col, int jump, int fraction,
+                                               string reach);
+    int low;
+    int high;
+    cfg = restart_at(cfg, restart_col, jump, fraction);
+    low = tap_reach(cfg, restart_col, 1'b0);
+    high = tap_reach(cfg, restart_col, 1'b1);
+    if (restart_jump(cfg) != jump || (cfg.restart_position & 16383) != fraction)
+      fail($sformatf("restart %0d samples away came out as %s", jump, cfg_text(cfg)));
+    case (reach)
+      "first": if (low != 0) fail($sformatf("restart taps start at %0d in %s", low, cfg_text(cfg)));
+      "last":  if (high != cfg.in_cols - 1) fail($sformatf("restart taps end at %0d in %s", high, cfg_text(cfg)));
+      "left":  if (low >= 0 || cfg.left_edge == 0)
+                 fail($sformatf("restart taps start at %0d in %s", low, cfg_text(cfg)));
+      default: if (high < cfg.in_cols || cfg.right_edge == 0)
+                 fail($sformatf("restart taps end at %0d in %s", high, cfg_text(cfg)));
+    endcase
+    return cfg;
+  endfunction
+
+  task automatic restart_ends();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+
+    plane = make_plane(320, 6, 1'b0, 11);
+    cfg = strip_units(plane, 2, 1, 3, 10);
+    cfg = restart_case(cfg, row_columns(cfg) - 1, 3, 16383, "last");
+    issue_case(cfg, CONTENT_NOISE,
+               $sformatf("RESTART_POSITION +3 samples, fraction 16383, RESTART_COL %0d, taps to sample U-1",
+                         cfg.restart_col), tag);
+    plane = make_plane(320, 5, 1'b0, 13);
+    cfg = strip_units(plane, 1, 1, 8, 2);
+    cfg = restart_case(cfg, 1, -3, 0, "first");
+    issue_case(cfg, CONTENT_NOISE, "RESTART_POSITION -3 samples, fraction 0, RESTART_COL 1, taps from sample 0", tag);
+    plane = make_plane(200, 7, 1'b0, 9);
+    cfg = strip_units(plane, 0, 1, 12, 5);
+    cfg = restart_case(cfg, 3, -3, 0, "left");
+    issue_case(cfg, CONTENT_NATURAL, "RESTART_POSITION -3 samples, fraction 0, left edge, taps before sample 0", tag);
+    plane = make_plane(300, 9, 1'b0, 12);
+    cfg = strip_units(plane, 4, 1, 1, 13);
+    cfg = restart_case(cfg, row_columns(cfg) - 3, 3, 16383, "right");
+    issue_case(cfg, CONTENT_NATURAL, "RESTART_POSITION +3 samples, fraction 16383, right edge, taps past sample U-1",
+               tag);
+    wait_idle("restart margin");
   endtask
 
   // Parameter set ends on tiny planes

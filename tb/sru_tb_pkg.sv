@@ -262,6 +262,46 @@ package sru_tb_pkg;
     return max2(24, row_columns(cfg));
   endfunction
 
+  // Whole samples between RESTART_POSITION and the position of column RESTART_COL-1 without the reload
+  function automatic int restart_jump(column_cfg_t cfg);
+    column_cfg_t plain;
+    plain = cfg;
+    plain.restart_en = 0;
+    return (cfg.restart_position >>> 14) - (sru_model::position_of(plain, cfg.restart_col - 1) >>> 14);
+  endfunction
+
+  // Lowest or highest sample that the taps of column q reach, before the clamp to the row
+  function automatic int tap_reach(column_cfg_t cfg, int q, bit high);
+    return (sru_model::position_of(cfg, q) >>> 14) + (high ? 4 : -3);
+  endfunction
+
+  // Reload at restart_col, jump whole samples away from column restart_col-1, with the given fraction.
+  // The row is then cut to the samples that the taps reach, so that the lowest tap falls on sample 0
+  // and the highest on sample U-1, except at a plane edge, where the row keeps the plane's first or
+  // last sample and the taps run past it.
+  function automatic column_cfg_t restart_at(column_cfg_t cfg, int restart_col, int jump, int fraction);
+    column_cfg_t plain;
+    int low, high, base, top;
+    plain = cfg;
+    plain.restart_en = 0;
+    cfg.restart_en = 1;
+    cfg.restart_col = restart_col;
+    cfg.restart_position = ((sru_model::position_of(plain, restart_col - 1) >>> 14) + jump) * 16384 + fraction;
+
+    low = 1 << 30;
+    high = -(1 << 30);
+    for (int q = 0; q < row_columns(cfg); q++) begin
+      low = min2(low, tap_reach(cfg, q, 1'b0));
+      high = max2(high, tap_reach(cfg, q, 1'b1));
+    end
+    base = cfg.left_edge != 0 ? 0 : low;
+    top = cfg.right_edge != 0 ? cfg.in_cols - 1 : high;
+    cfg.position = cfg.position - base * 16384;
+    cfg.restart_position = cfg.restart_position - base * 16384;
+    cfg.in_cols = top - base + 1;
+    return cfg;
+  endfunction
+
   function automatic int edge_count(column_cfg_t cfg);
     /*verilator no_inline_task*/
     int count;

@@ -1491,6 +1491,7 @@ module sru_dual_tb;
     wait_idle("largest strip");
 
     test_range_luma();
+    test_range_margin();
   endtask
 
   task automatic test_columns();
@@ -2353,6 +2354,11 @@ module sru_dual_tb;
     if (cfg.restart_en != 0 && cfg.restart_col == 1) text = {text, " RESTART_COL 1"};
     if (cfg.restart_en != 0 && cfg.restart_col == row_columns(cfg) - 1)
       text = {text, $sformatf(" RESTART_COL AL+W+AR-1 (%0d)", cfg.restart_col)};
+    if (cfg.restart_en != 0 && (restart_jump(cfg) == 3 || restart_jump(cfg) == -3))
+      text = {text, $sformatf(" RESTART_POSITION %s3 samples from column %0d, fraction %0d, taps %0d to %0d of %0d",
+                              restart_jump(cfg) > 0 ? "+" : "-", cfg.restart_col - 1, cfg.restart_position & 16383,
+                              tap_reach(cfg, cfg.restart_col, 1'b0), tap_reach(cfg, cfg.restart_col, 1'b1),
+                              cfg.in_cols)};
     if (cfg.set0 == 0 || cfg.set0 == 15) text = {text, $sformatf(" SET0 %0d", cfg.set0)};
     if (cfg.set1 == 0 || cfg.set1 == 15) text = {text, $sformatf(" SET1 %0d", cfg.set1)};
     if (cfg.first_unit_col == 0) text = {text, " FIRST_UNIT_COL 0"};
@@ -2444,6 +2450,66 @@ module sru_dual_tb;
     range_column(strip_units(plane, 0, 1, 6, 11), CONTENT_NATURAL, "tallest plane, one column", tag);
     wait_idle("tallest plane");
     expect_full_rate(tag, "tallest plane");
+  endtask
+
+  // A restart 3 whole samples from column RESTART_COL-1, the upscaler's margin. The taps of the
+  // restart column then reach the first or last sample of the row, or run past a plane edge.
+  function automatic column_cfg_t restart_case(column_cfg_t cfg, int restart_col, int jump, int fraction,
+                                               string reach);
+    int low;
+    int high;
+    cfg = restart_at(cfg, restart_col, jump, fraction);
+    low = tap_reach(cfg, restart_col, 1'b0);
+    high = tap_reach(cfg, restart_col, 1'b1);
+    if (restart_jump(cfg) != jump || (cfg.restart_position & 16383) != fraction)
+      fail($sformatf("restart %0d samples away came out as %s", jump, cfg_text(cfg)));
+    case (reach)
+      "first": if (low != 0) fail($sformatf("restart taps start at %0d in %s", low, cfg_text(cfg)));
+      "last":  if (high != cfg.in_cols - 1) fail($sformatf("restart taps end at %0d in %s", high, cfg_text(cfg)));
+      "left":  if (low >= 0 || cfg.left_edge == 0)
+                 fail($sformatf("restart taps start at %0d in %s", low, cfg_text(cfg)));
+      default: if (high < cfg.in_cols || cfg.right_edge == 0)
+                 fail($sformatf("restart taps end at %0d in %s", high, cfg_text(cfg)));
+    endcase
+    return cfg;
+  endfunction
+
+  // Restarts at the margin, then the tallest 4:2:0 chroma plane with 256 stripe edges
+  task automatic test_range_margin();
+    plane_t plane;
+    column_cfg_t cfg;
+    int tag;
+
+    set_gaps(0, 1);
+    res_ready_percent = 100;
+
+    plane = make_plane(320, 6, 1'b0, 11);
+    cfg = strip_units(plane, 2, 1, 3, 10);
+    cfg = restart_case(cfg, row_columns(cfg) - 1, 3, 16383, "last");
+    range_column(cfg, CONTENT_NOISE, "six rows, restart 3 samples up at the last column", tag);
+    plane = make_plane(320, 5, 1'b0, 13);
+    cfg = strip_units(plane, 1, 1, 8, 2);
+    cfg = restart_case(cfg, 1, -3, 0, "first");
+    range_column(cfg, CONTENT_NOISE, "five rows, restart 3 samples down at column 1", tag);
+    plane = make_plane(200, 7, 1'b0, 9);
+    cfg = strip_units(plane, 0, 1, 12, 5);
+    cfg = restart_case(cfg, 3, -3, 0, "left");
+    range_column(cfg, CONTENT_NATURAL, "seven rows, restart 3 samples down, left edge", tag);
+    plane = make_plane(300, 9, 1'b0, 12);
+    cfg = strip_units(plane, 4, 1, 1, 13);
+    cfg = restart_case(cfg, row_columns(cfg) - 3, 3, 16383, "right");
+    range_column(cfg, CONTENT_NATURAL, "nine rows, restart 3 samples up, right edge", tag);
+    wait_idle("restart margin");
+
+    // A second plane of 8191 rows takes the run past the usual watchdog, so the limit is raised for it
+    watchdog_edges = 650000;
+    plane = make_plane(1, 8191, 1'b1, 8);
+    cfg = strip_units(plane, 0, 1, 9, 4);
+    if (cfg.stripe_height != 32 || cfg.stripe_offset != 4 || edge_count(cfg) != 256)
+      fail($sformatf("tallest chroma plane came out as %s", cfg_text(cfg)));
+    range_column(cfg, CONTENT_NATURAL, "chroma, tallest plane, one column", tag);
+    wait_idle("tallest chroma plane");
+    expect_full_rate(tag, "tallest chroma plane");
   endtask
 
   // Chroma planes from one row up, the first edge (row 28) in or near the last row
