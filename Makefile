@@ -52,7 +52,9 @@ ci-level:
 
 # SIGN-OFF
 # Every level is rebuilt and signed off with its own checks, one whole sign-off run at a time.
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. The mutant proofs
+# belong to sru_dual, whose mutation check leaves the two survivors that they settle.
+level_proofs_sru_dual := mutant-proofs
 signoff:
 	status=0; \
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory signoff-level LEVEL=$(level) || status=1;) \
@@ -61,6 +63,6 @@ signoff:
 signoff-level: $(SYNTH_DIR)/$(TOP).v $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds
 	status=0; \
 	$(SIGNOFF_RUN) --out build/$(LEVEL)/signoff-full || status=1; \
-	$(MAKE) -k scan-shift reset_x check-layout solver-budget || status=1; \
+	$(MAKE) -k scan-shift reset_x check-layout solver-budget $(level_proofs_$(LEVEL)) || status=1; \
 	$(MAKE) flow-check CHECK_DEF=$(FLOW_DIR)/7_eco.def CHECK_DIR=$(LEVEL_DIR)/check-eco || status=1; \
 	exit $$status
