@@ -462,8 +462,8 @@ Both benches run every configuration field at both ends of its range (doc/interf
      - edges 6 "range: one row, one column", chroma 5 "range: chroma, one row, one column"
    * - ROWS
      - 8191
-     - edges 43 "ROWS 8191, STRIP_COLS 1"
-     - edges 17 "range: tallest plane, one column"
+     - edges 43 "ROWS 8191, STRIP_COLS 1", edges 48 "ROWS 8191 chroma, STRIP_COLS 1"
+     - edges 17 "range: tallest plane, one column", edges 22 "range: chroma, tallest plane, one column"
    * - STRIP_COLS
      - 1
      - edges 30 "STRIP_COLS 1 and IN_COLS 1, luma 9 rows, both edges", edges 31, 43
@@ -501,9 +501,13 @@ Both benches run every configuration field at both ends of its range (doc/interf
      - edges 38, 39, columns 1 "plane strip 1, restart", gaps 0, random 2, 5
      - edges 10, 11, columns 1 "plane strip 1, restart", gaps 0, random 2, 5
    * - RESTART_POSITION
-     - 3 samples from column ``RESTART_COL-1``
-     - not run (1 sample at most)
-     - not run (1 sample at most)
+     - 3 samples above column ``RESTART_COL-1``
+     - edges 44 "RESTART_POSITION +3 samples, fraction 16383, RESTART_COL 69, taps to sample U-1", edges 47 (right edge)
+     - edges 18 "range: six rows, restart 3 samples up at the last column", edges 21 (right edge)
+   * - RESTART_POSITION
+     - 3 samples below column ``RESTART_COL-1``
+     - edges 45 "RESTART_POSITION -3 samples, fraction 0, RESTART_COL 1, taps from sample 0", edges 46 (left edge)
+     - edges 19 "range: five rows, restart 3 samples down at column 1", edges 20 (left edge)
    * - SET0
      - 0
      - sets 16 "SET0 0 SET1 0, ROWS 1 luma", sets 18 "SET0 0 SET1 15, ROWS 1 chroma"
@@ -534,8 +538,8 @@ Both benches run every configuration field at both ends of its range (doc/interf
      - every luma column
    * - STRIPE_HEIGHT, STRIPE_OFFSET
      - 32 and 4, 4:2:0 chroma
-     - edges 13 to 19, 24 to 27, chroma 0, 1, 3
-     - chroma 0, 1, 3, 5 to 15
+     - edges 13 to 19, 24 to 27, 48, chroma 0, 1, 3
+     - edges 22, chroma 0, 1, 3, 5 to 15
    * - STRIPE_HEIGHT, STRIPE_OFFSET
      - 64 and 8, 4:4:4 chroma
      - edges 28 "ROWS 1 chroma 4:4:4, both edges", edges 29, chroma 4 "chroma 4:4:4 stripes"
@@ -579,12 +583,9 @@ Both benches run every configuration field at both ends of its range (doc/interf
 
 In ``sru`` every column from edges column 6 on and sets columns 16 to 19 prints its ``CASE`` line with 0 records that differ. Edges columns 0 to 5 and the columns of the other runs are compared in the same way and print no ``CASE`` line. ``sru`` has no candidate 1, so SET1 is written and has no effect, and its records carry S1_SET 0 and ERRS1 equal to ERR0, as the model gives with one candidate. In ``sru_dual`` the range columns are listed by their ``RANGE`` lines.
 
-ROWS 8191 ran on both macros on a strip of one column. Each of the two columns had 128 stripe edges and gave 128 records, unit rows 0 to 127, equal to the model's. On ``sru_dual`` SPAN_CYCLES read 196,584 for it, which is 8191 rows of 24 cycles, and STALLED read 0. The row counters of the upscaler and the window are 14 bits wide and end a column at row time ``H+2``, so this plane takes them to 8193, beyond the 13 bits of ROWS.
+ROWS 8191 runs on both macros on a strip of one column, in luma and in 4:2:0 chroma. The luma column has 128 stripe edges and the chroma column 256, and each gives 128 records, unit rows 0 to 127, equal to the model's. On ``sru_dual`` SPAN_CYCLES reads 196,584 for each, which is 8191 rows of 24 cycles, and STALLED reads 0. The row counters of the upscaler and the window are 14 bits wide and end a column at row time ``H+2``, so these planes take them to 8193, beyond the 13 bits of ROWS. The edges run has its own watchdog of 650,000 cycles for these planes, against 400,000 in the other runs.
 
-Two ends are not run on either macro:
-
-- RESTART_POSITION at 3 samples from column ``RESTART_COL-1``. In all twelve restarts of the two benches the whole-sample part of RESTART_POSITION lies 0 or 1 sample above that of column ``RESTART_COL-1``, because the benches draw restart positions close to those that AV1 gives, and AV1's positions of neighbouring columns never differ by more than one sample. The upscaler's margin of 3 samples is therefore never used in full.
-- ROWS 8191 on a 4:2:0 chroma plane, which has 256 stripe edges. Both benches run the tallest plane in luma only.
+RESTART_POSITION is run at both ends of its margin, in luma. Its whole-sample part lies 3 samples above that of column ``RESTART_COL-1`` with the largest fraction (16383), and 3 samples below with a fraction of 0. Each bench checks the configuration that it draws, and fails if the jump, the fraction or the reach of the restart column's taps comes out otherwise. Inside the plane the row is cut so that the restart column's taps end on sample ``U-1`` (restart at the last column, 69) or start on sample 0 (restart at column 1). At a plane edge they run past the row's first or last sample and are clamped. An upscaler that allows a jump of at most one sample between columns passes every other column of both benches, and fails exactly these four columns on each macro, with 4 records that differ.
 
 The model at the ends
 ~~~~~~~~~~~~~~~~~~~~~
