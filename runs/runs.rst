@@ -347,3 +347,23 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 24,591
      - dual-2.rst
+   * - release-4.1 (``sru``)
+     - 92ca851
+     - make signoff of both levels from a clean checkout, views with the read-back, release run; netlist and views equal to release 4.0's
+     - +30.1
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 17,985
+     - release-4.1.rst
+   * - release-4.1 (``sru_dual``)
+     - 92ca851
+     - the same, with both mutant proofs; netlist and layout equal to run dual-2's
+     - +41.3
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 24,591
+     - release-4.1.rst
