@@ -63,7 +63,7 @@ flow-eco:           $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/7_ec
 # The flow leaves scan_en free, so shift paths are timed and repaired with the functional
 # clocks. Sign-off holds it in each mode.
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/config.mk \
-  $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pins.txt
+  $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_ROOT)/flow/pins.txt $(wildcard $(FLOW_ROOT)/flow/$(LEVEL)/pins.txt)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	sed '/^set_case_analysis .*scan_en/d' $(FLOW_SDC) > $(FLOW_RESULTS)/1_2_yosys.sdc

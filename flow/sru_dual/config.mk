@@ -23,8 +23,10 @@ export SRU_MACRO_PLAN = \
   u_sgr1_b    fakeram_256x128 5 west north R0 \
   u_unit_sums fakeram7_64x256 6 west north R0
 
-# PINS
-# The pins keep the sides and order of sru's released abstract, on this outline's edges.
-export SRU_PIN_PLACES = order
-
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# PINS
+# Every signal pin goes back to its place in release 4.0's abstract, which keeps sru's sides and
+# order on this outline's edges, so that a new netlist cannot move a pin that the core connects.
+export SRU_PIN_PLACES = table
+export SRU_PIN_TABLE  = $(FLOW_ROOT)/flow/sru_dual/pins.txt
