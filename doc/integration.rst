@@ -396,7 +396,7 @@ The eight chains hold 16,026 flip-flops: 2,259 on each of chains 0 to 5, 2,260 o
 Release 4.1
 -----------
 
-Release 4.1 changes ``sru_dual`` alone. Its solver keeps the unit-sum word that it works on in a copy of its own, so segment updates of other units no longer make it read the word again, and a luma unit's solve takes at most 394 cycles instead of 515 (doc/plan.rst, "Solver" of the derivative). ID reads 0x5352_0103. Records, registers, ports, pin sides and order, outline and port budgets are release 4.0's, and the layout is built again with release 4.0's floorplan scripts, so every mask of ``sru_dual`` changes. Its LEF abstract keeps the outline, the obstructions and every pin but six. The floorplan lets the pin placer choose places on the derivative's edges and then deals them out in ``sru``'s order (doc/plan.rst, "Derivative ``sru_dual``"), and with the changed netlist it chose other places for six pins of the south edge: ``rst_n`` moved 2.88 um east, and five scan pins of chains 1, 3 and 4 moved 0.576 to 13.824 um (table above). We compared the abstract with release 4.0's, rebuilt from commit fcfc643 with the same SHA-256, line by line, and found no other difference. The encoder core must therefore connect those six pins at their new places; the clock pins, ``scan_en``, ``axi_rst_n`` and every pin of the west and east edges stay where they were. ``sru``'s RTL, netlist and views are release 4.0's, which are release 3.0's.
+Release 4.1 changes ``sru_dual`` alone. Its solver keeps the unit-sum word that it works on in a copy of its own, so segment updates of other units no longer make it read the word again, and a luma unit's solve takes at most 394 cycles instead of 515 (doc/plan.rst, "Solver" of the derivative). ID reads 0x5352_0103. Records, registers, ports, pin sides and order, outline and port budgets are release 4.0's, and the layout is built again with release 4.0's floorplan scripts, so every mask of ``sru_dual`` changes. Its LEF abstract keeps the outline, the obstructions and every pin but six. The floorplan lets the pin placer choose places on the derivative's edges and then deals them out in ``sru``'s order (doc/plan.rst, "Derivative ``sru_dual``"), and with the changed netlist it chose other places for six pins of the south edge: ``rst_n`` moved 2.88 um east, and five scan pins of chains 1, 3 and 4 moved 0.576 to 13.824 um (table above). We compared the abstract with release 4.0's, rebuilt from commit fcfc643 with the same SHA-256, line by line, and found no other difference. The encoder core must therefore connect those six pins at their new places; the clock pins, ``scan_en``, ``axi_rst_n`` and every pin of the west and east edges stay where they were. From commit 0c6c409 the floorplan puts every pin of ``sru_dual`` back to release 4.0's place, and a layout made so has release 4.0's abstract byte for byte (runs/pins-1.rst); a release built from it will give the core its release 4.0 pins again. ``sru``'s RTL, netlist and views are release 4.0's, which are release 3.0's.
 
 Release 3.0
 -----------

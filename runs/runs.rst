@@ -367,3 +367,13 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 24,591
      - release-4.1.rst
+   * - pins-1 (``sru_dual``)
+     - 0c6c409
+     - release 4.0's pin places from a table of its abstract: SIGNOFF PASS with every own script, clean worktree; LEF abstract byte-equal to release 4.0's
+     - +37.7
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 24,553
+     - pins-1.rst

@@ -7,7 +7,7 @@
 
 ![Routed layout of sru_dual in release 4.1, the layout of run dual-2](doc/img/sru_dual_final.png)
 
-**Release 4.1 is commit 92ca851.** It fixes a fault of `sru_dual` found by this release's count of the solver's schedule: segment updates of other units evicted the solver's sums word, and a luma unit could take 515 cycles against the budget of 480 (doc/design_review.rst, E8). The solver now keeps the word in a copy of its own, at most 394 cycles, and ID reads 0x5352_0103 in `sru_dual`. `sru` is unchanged: its netlist and every hand-off view are byte-equal to release 4.0's, which are release 3.0's, and `make equiv-release` proves its RTL equal to release 3.0's. Both testbenches now reach every register range at both ends, measure the solver's cycles of every unit that was already waiting and fail above 480, and make the solver itself cause slot waits (doc/plan.rst, "Range ends" and "Solver cycles and slot waits"). One `make signoff` from a clean checkout of commit 92ca851 rebuilds both layouts and gives **SIGNOFF PASS** for each, with every own script passing and, for `sru_dual`, both mutant proofs. `make views` builds and reads back the views of both, and the release run of the sign-off command passes on each (runs/release-4.1.rst). Both macros meet every target of the specification, and signoff/pending is empty. Six south pins of `sru_dual` moved from release 4.0's places (below, Open). The test command (`.ci/run`, which calls `make ci`) passes for both levels from a clean clone of commit 92ca851 with an empty HOME in 19 min 53 s. The records were written after that commit; the figures are those of its release run.
+**Release 4.1 is commit 92ca851.** It fixes a fault of `sru_dual` found by this release's count of the solver's schedule: segment updates of other units evicted the solver's sums word, and a luma unit could take 515 cycles against the budget of 480 (doc/design_review.rst, E8). The solver now keeps the word in a copy of its own, at most 394 cycles, and ID reads 0x5352_0103 in `sru_dual`. `sru` is unchanged: its netlist and every hand-off view are byte-equal to release 4.0's, which are release 3.0's, and `make equiv-release` proves its RTL equal to release 3.0's. Both testbenches now reach every register range at both ends, measure the solver's cycles of every unit that was already waiting and fail above 480, and make the solver itself cause slot waits (doc/plan.rst, "Range ends" and "Solver cycles and slot waits"). One `make signoff` from a clean checkout of commit 92ca851 rebuilds both layouts and gives **SIGNOFF PASS** for each, with every own script passing and, for `sru_dual`, both mutant proofs. `make views` builds and reads back the views of both, and the release run of the sign-off command passes on each (runs/release-4.1.rst). Both macros meet every target of the specification, and signoff/pending is empty. Six south pins of `sru_dual` moved from release 4.0's places; the flow on HEAD holds them (below, Open). The test command (`.ci/run`, which calls `make ci`) passes for both levels from a clean clone of commit 92ca851 with an empty HOME in 19 min 53 s. The records were written after that commit; the figures are those of its release run.
 
 Earlier releases stay buildable from their commits with the installed tools. Their sign-off stands in their own run records, made against the testbench of their time:
 
@@ -55,7 +55,7 @@ The requirement's size of about 50,000 cells was an estimate made before trial s
 Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, and release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and the release record (runs/release-4.1.rst).
 
 Open:
-- `sru_dual`'s LEF abstract moved six pins of the south edge from release 4.0's places (`rst_n` by 2.88 um, five scan pins of chains 1, 3 and 4 by 0.576 to 13.824 um; sides and order kept, doc/integration.rst, "Release 4.1"). Its floorplan lets the pin placer choose places along each edge, and the changed netlist moved these six. Holding release 4.0's places needs a pin table of its abstract in the flow and a new layout, which this release did not make, so an encoder core that placed release 4.0 must connect those six pins again.
+- `sru_dual`'s LEF abstract in release 4.1 moved six pins of the south edge from release 4.0's places (`rst_n` by 2.88 um, five scan pins of chains 1, 3 and 4 by 0.576 to 13.824 um; sides and order kept, doc/integration.rst, "Release 4.1"), because its floorplan let the pin placer choose places along each edge and the changed netlist moved these six. An encoder core that placed release 4.0 must connect them again if it takes release 4.1. Since commit 0c6c409, after the release, `sru_dual`'s floorplan puts every pin back to release 4.0's place from a table of that abstract, as `sru`'s does. Run pins-1 laid it out so from a clean worktree: **SIGNOFF PASS** with every own script, and a LEF abstract byte-equal to release 4.0's (runs/pins-1.rst). The release record of that layout (`make signoff` of both levels from a clean checkout, the release runs, `make views`) is not made yet.
 
 The weaknesses below stay listed.
 
