@@ -55,7 +55,7 @@ The requirement's size of about 50,000 cells was an estimate made before trial s
 Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, and release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and the release record (runs/release-4.1.rst).
 
 Open:
-- `sru_dual`'s LEF abstract in release 4.1 moved six pins of the south edge from release 4.0's places (`rst_n` by 2.88 um, five scan pins of chains 1, 3 and 4 by 0.576 to 13.824 um; sides and order kept, doc/integration.rst, "Release 4.1"), because its floorplan let the pin placer choose places along each edge and the changed netlist moved these six. An encoder core that placed release 4.0 must connect them again if it takes release 4.1. Since commit 0c6c409, after the release, `sru_dual`'s floorplan puts every pin back to release 4.0's place from a table of that abstract, as `sru`'s does. Run pins-1 laid it out so from a clean worktree: **SIGNOFF PASS** with every own script, and a LEF abstract byte-equal to release 4.0's (runs/pins-1.rst). The release record of that layout (`make signoff` of both levels from a clean checkout, the release runs, `make views`) is not made yet.
+- `sru_dual`'s LEF abstract in release 4.1 moved six pins of the south edge from release 4.0's places (`rst_n` by 2.88 um, five scan pins of chains 1, 3 and 4 by 0.576 to 13.824 um; sides and order kept, doc/integration.rst, "Release 4.1"), because its floorplan let the pin placer choose places along each edge and the changed netlist moved these six. An encoder core that placed release 4.0 must connect them again if it takes release 4.1. Since commit 0c6c409, after the release, `sru_dual`'s floorplan puts every pin back to release 4.0's place from a table of that abstract, as `sru`'s does. Run pins-1 laid it out so from a clean worktree: **SIGNOFF PASS** with every own script, and a LEF abstract byte-equal to release 4.0's (runs/pins-1.rst). The release record of that layout (`make signoff` of both levels from a clean checkout, the release runs, `make views`) is not made yet. `.ci/run` passed from a clean clone of commit e5739be, with the pin table, with an empty HOME in 15 min 53 s.
 
 The weaknesses below stay listed.
 
