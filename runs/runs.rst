@@ -377,3 +377,23 @@ One line per run that decided something. Slack is setup at SS (0.63 V, 100 C) wi
      - 0
      - 24,553
      - pins-1.rst
+   * - release-4.2 (``sru``)
+     - 9f64de1
+     - make signoff of both levels from a clean checkout, views with the read-back, release run; netlist, layout and views equal to release 4.1's
+     - +30.1
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 17,985
+     - release-4.2.rst
+   * - release-4.2 (``sru_dual``)
+     - 9f64de1
+     - the same, with both mutant proofs; layout equal to run pins-1's, LEF abstract byte-equal to release 4.0's
+     - +37.7
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 24,553
+     - release-4.2.rst
