@@ -281,7 +281,7 @@ To return from shift to functional mode, ``scan_en`` is taken low and both reset
 Derivative ``sru_dual``
 -----------------------
 
-``sru_dual`` is the block with two self-guided candidates, for encoder cores that choose between two parameter sets per frame. It is a macro of its own beside ``sru``: LEF macro, GDS cell, Liberty cell and netlist module ``sru_dual``, built by ``make LEVEL=sru_dual`` into build/sru_dual, with its views under build/sru_dual/views named ``sru_dual.lef``, ``sru_dual_slow.lib`` and so on. Everything in these notes holds for it except what this section states. Its figures come from release 4.1's sign-off run and views (runs/release-4.1.rst).
+``sru_dual`` is the block with two self-guided candidates, for encoder cores that choose between two parameter sets per frame. It is a macro of its own beside ``sru``: LEF macro, GDS cell, Liberty cell and netlist module ``sru_dual``, built by ``make LEVEL=sru_dual`` into build/sru_dual, with its views under build/sru_dual/views named ``sru_dual.lef``, ``sru_dual_slow.lib`` and so on. Everything in these notes holds for it except what this section states. Its figures come from release 4.2's sign-off run and views (runs/release-4.2.rst).
 
 Its ports, streams, registers and cycle behaviour are ``sru``'s (doc/interface.rst). The record's candidate-1 fields carry candidate 1's fit, and ID reads 0x5352_0103 from release 4.1 (0x5352_0102 in release 4.0), whose bits 9:8 give the candidate count less one and bits 7:0 the version (doc/interface.rst, "Versions").
 
@@ -337,7 +337,7 @@ The 295 signal pins are ``sru``'s, on the same sides and layers and in the same 
      - M5
      - 1
      - 0
-     - x 145.884 (143.004 in release 4.0)
+     - x 143.004 (145.884 in release 4.1)
    * - ``scan_en``
      - south
      - M5
@@ -367,7 +367,7 @@ The 295 signal pins are ``sru``'s, on the same sides and layers and in the same 
      - M5
      - 8
      - 8
-     - x 16.860 to 237.468. ``scan_out[k]`` lies 0.576 um east of ``scan_in[k]``, except 2.304 um for chain 3 and 1.152 um for chain 4. Release 4.1 moved ``scan_in[1]`` and ``scan_out[1]`` by 0.576 um (to 43.356 and 43.932), ``scan_in[3]`` by 13.824 um (to 129.180), and ``scan_out[3]`` and ``scan_in[4]`` by 0.576 um (to 131.484 and 132.060)
+     - x 16.860 to 237.468. ``scan_out[k]`` lies 0.576 um east of ``scan_in[k]``, except 15.552 um for chain 3 (``scan_in[3]`` at 115.356) and 1.728 um for chain 4, as in release 4.0. Release 4.1 had ``scan_in[1]`` and ``scan_out[1]`` 0.576 um further east (43.356 and 43.932), ``scan_in[3]`` 13.824 um (129.180), and ``scan_out[3]`` and ``scan_in[4]`` 0.576 um (131.484 and 132.060)
    * - ``VDD``
      - over the core
      - M7
@@ -384,19 +384,24 @@ The 295 signal pins are ``sru``'s, on the same sides and layers and in the same 
 Power
 ~~~~~
 
-The straps keep ``sru``'s width and pitch, so the core's M8 and M9 straps over the block follow the same rules (Power). In the read-back, with M8 at 10.8 um per net, each ``VDD`` strap takes 315 V7 cuts and each ``VSS`` strap 336, and each grid is in one piece. The block's own static drop in release 4.1's sign-off run is 0.78% (5.5 mV) on VDD and 1.02% (7.1 mV) on VSS, with each of the seven SRAMs at 2.5 mW, so the core's grid may take the remaining 1.98% of the supply. The worst VSS node lies at a clock-tree buffer east of the die's centre (185.1, 105.3 um). In the same run the block draws 72.87 mW on the sustained workload at TT at 943 ps, 1,802 nJ for the whole workload. Both are estimates on typical-only SRAM views. It carries 61 spare groups with ``sru``'s contents and 198.2 pF of decap in 58,567 cells (doc/plan.rst, "Derivative ``sru_dual``").
+The straps keep ``sru``'s width and pitch, so the core's M8 and M9 straps over the block follow the same rules (Power). In the read-back, with M8 at 10.8 um per net, each ``VDD`` strap takes 315 V7 cuts and each ``VSS`` strap 336, and each grid is in one piece. The block's own static drop in release 4.2's sign-off run is 0.87% (6.1 mV) on VDD and 0.84% (5.9 mV) on VSS, with each of the seven SRAMs at 2.5 mW, so the core's grid may take the remaining 2.13% of the supply. The worst VDD node lies at a clock-tree buffer of candidate 1 (171.3, 122.3 um) and the worst VSS node at a leaf clock buffer near the south edge (85.6, 22.1 um). In the same run the block draws 72.38 mW on the sustained workload at TT at 943 ps, 1,790 nJ for the whole workload. Both are estimates on typical-only SRAM views. It carries 61 spare groups with ``sru``'s contents and 198.7 pF of decap in 58,539 cells (doc/plan.rst, "Derivative ``sru_dual``").
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
 
-``clk`` runs at 943 ps (1.06 GHz) and ``axi_clk`` at 1886 ps, and the hand-off functional SDC holds 943. The port delays and the 25 ps allowance between the two clock pins are ``sru``'s. The hand-off shift SDC is ``sru``'s, with its reset bound of 833 ps, tighter than the derivative needs. The clock trees are longer than ``sru``'s, because the die is larger and the trees reach more registers: at SS ``clk`` reaches the flip-flops and macros 251.7 to 323.7 ps after its pin and ``axi_clk`` 294.7 to 348.6 ps, against 149.7 to 214.7 and 191.2 to 231.9 ps in ``sru``, by the sessions that write the Liberty views, one corner each (release 4.1; 142.2 to 187.4 ps for ``clk`` at FF). The Liberty views carry these delays in the timing of the ports. ``make views-timing`` gives +117.1 ps of setup at SS (``src_valid``) and +23.9 ps of hold at FF (``s_axi_wdata[11]``) in functional mode, and +85.8 ps of hold at FF (``scan_out[3]``) in shift, estimates with ideal clocks at the wrapper's ports.
+``clk`` runs at 943 ps (1.06 GHz) and ``axi_clk`` at 1886 ps, and the hand-off functional SDC holds 943. The port delays and the 25 ps allowance between the two clock pins are ``sru``'s. The hand-off shift SDC is ``sru``'s, with its reset bound of 833 ps, tighter than the derivative needs. The clock trees are longer than ``sru``'s, because the die is larger and the trees reach more registers: at SS ``clk`` reaches the flip-flops and macros 317.7 to 409.9 ps after its pin and ``axi_clk`` 360.3 to 424.0 ps, against 149.7 to 214.7 and 191.2 to 231.9 ps in ``sru``, by the sessions that write the Liberty views, one corner each (release 4.2; 162.1 to 225.0 ps for ``clk`` at FF). Release 4.1's trees reached them 60 to 85 ps earlier (251.7 to 323.7 and 294.7 to 348.6 ps at SS), so a core that balanced its own tree to release 4.1's views must take release 4.2's. The Liberty views carry these delays in the timing of the ports. ``make views-timing`` gives +123.7 ps of setup at SS (``src_valid``) and +23.1 ps of hold at FF (``s_axi_awaddr[5]``) in functional mode, and +86.2 ps of hold at FF (``scan_out[2]``) in shift, estimates with ideal clocks at the wrapper's ports.
 
 The eight chains hold 16,026 flip-flops: 2,259 on each of chains 0 to 5, 2,260 on chain 6 and 212 on chain 7 (``axi_clk``). Chains 0 to 5 hold an odd number of flip-flops and invert, and chains 6 and 7 do not. Release 4.0's chains held 15,772 (2,222 on chain 0, 2,223 on chains 1 to 6), so a test program must take the new lengths and inversions. The four synchronizer flip-flops and the 122 spare flip-flops stay off the chains.
+
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1's function with ``sru_dual``'s pins back at release 4.0's places. Its floorplan takes every signal pin from a table of release 4.0's abstract, and the LEF abstract of ``sru_dual`` is release 4.0's byte for byte (runs/release-4.2.rst, "Views"). A core that placed release 4.0 of ``sru_dual`` connects release 4.2 unchanged, and one that took release 4.1 connects ``rst_n`` and the five scan pins of chains 1, 3 and 4 at their release 4.0 places again (table above). RTL, ID (0x5352_0103), records, registers, port budgets and the hand-off SDCs are release 4.1's. The block was laid out again from release 4.1's netlist, so the GDS, the netlist, the Liberty views and the SPEF change, and the clock insertion delays with them (Clocks and scan). ``sru``'s views are release 4.0's, which are release 3.0's.
 
 Release 4.1
 -----------
 
-Release 4.1 changes ``sru_dual`` alone. Its solver keeps the unit-sum word that it works on in a copy of its own, so segment updates of other units no longer make it read the word again, and a luma unit's solve takes at most 394 cycles instead of 515 (doc/plan.rst, "Solver" of the derivative). ID reads 0x5352_0103. Records, registers, ports, pin sides and order, outline and port budgets are release 4.0's, and the layout is built again with release 4.0's floorplan scripts, so every mask of ``sru_dual`` changes. Its LEF abstract keeps the outline, the obstructions and every pin but six. The floorplan lets the pin placer choose places on the derivative's edges and then deals them out in ``sru``'s order (doc/plan.rst, "Derivative ``sru_dual``"), and with the changed netlist it chose other places for six pins of the south edge: ``rst_n`` moved 2.88 um east, and five scan pins of chains 1, 3 and 4 moved 0.576 to 13.824 um (table above). We compared the abstract with release 4.0's, rebuilt from commit fcfc643 with the same SHA-256, line by line, and found no other difference. The encoder core must therefore connect those six pins at their new places; the clock pins, ``scan_en``, ``axi_rst_n`` and every pin of the west and east edges stay where they were. From commit 0c6c409 the floorplan puts every pin of ``sru_dual`` back to release 4.0's place, and a layout made so has release 4.0's abstract byte for byte (runs/pins-1.rst); a release built from it will give the core its release 4.0 pins again. ``sru``'s RTL, netlist and views are release 4.0's, which are release 3.0's.
+Release 4.1 changes ``sru_dual`` alone. Its solver keeps the unit-sum word that it works on in a copy of its own, so segment updates of other units no longer make it read the word again, and a luma unit's solve takes at most 394 cycles instead of 515 (doc/plan.rst, "Solver" of the derivative). ID reads 0x5352_0103. Records, registers, ports, pin sides and order, outline and port budgets are release 4.0's, and the layout is built again with release 4.0's floorplan scripts, so every mask of ``sru_dual`` changes. Its LEF abstract keeps the outline, the obstructions and every pin but six. The floorplan lets the pin placer choose places on the derivative's edges and then deals them out in ``sru``'s order (doc/plan.rst, "Derivative ``sru_dual``"), and with the changed netlist it chose other places for six pins of the south edge: ``rst_n`` moved 2.88 um east, and five scan pins of chains 1, 3 and 4 moved 0.576 to 13.824 um (table above). We compared the abstract with release 4.0's, rebuilt from commit fcfc643 with the same SHA-256, line by line, and found no other difference. The encoder core must therefore connect those six pins at their new places; the clock pins, ``scan_en``, ``axi_rst_n`` and every pin of the west and east edges stay where they were. Release 4.2 puts them back (above). ``sru``'s RTL, netlist and views are release 4.0's, which are release 3.0's.
 
 Release 3.0
 -----------

@@ -713,7 +713,7 @@ A fakeram_256x128 is 84 um tall and the core 168.48 um, so no x range may hold a
 - candidate 1: ``u_sgr1_a`` (pins east) and ``u_sgr1_b`` (pins west) against the north edge, with candidate 1 between them, over an x range with no macro on the south edge;
 - east: ``u_unit_sums`` against the north edge, pins west, the unit sums, solver, result buffer and AXI registers along the east pins.
 
-The broadcast then reaches both candidates over about one band, and candidate 1 lies against the broadcast and the unit sums that take its segment sums. Candidate 0 keeps ``sru``'s macro orientations and edge, but its band lies west of the centre, between the window-row memory and the window unit. The window unit's reads and write-backs of ``u_win_rows`` therefore cross candidate 0's band, about 50 um, and the placed timing of those paths is reported in runs/dual-1.rst. ``u_unit_sums`` sits at the east end of the east band, pins west, with the unit sums and solver logic between it and candidate 1's B memory. The band widths (40.0, 24.0, 48.7, 38.5, 49.9 and 48.6 um) follow the cells of each band's units. Pins keep ``sru``'s sides and order on the derivative's edges. Their places along each edge are the pin placer's, dealt out in that order, so a new netlist can move them: release 4.1's moved six pins of the south edge (doc/integration.rst, "Release 4.1"). From commit 0c6c409 the floorplan takes them from a table of release 4.0's abstract (flow/sru_dual/pins.txt), as ``sru``'s does from its own, and run pins-1 gave release 4.0's abstract byte for byte. Grid, reserved M7 tracks, layers, hold rooms and decap follow ``sru``'s rules. The spare groups follow them on the derivative's own 8 x 8 tiles of 31.752 x 21.600 um, whose width is not a whole number of 1.728 um steps (147 steps over eight tiles), so each group is placed at its tile's centre on the free sites nearest it, as in ``sru``. Fourteen centres fall on an SRAM or its hold room and move to the nearest standard-cell area, and three of them land within half a tile height of another group and are left out, which leaves 61 groups (1,342 cells, 176.1 um2, 1.0% of the free area). Every point of the standard-cell area then lies within 28.7 um of a group (Manhattan distance), against 23.1 um in ``sru``, because the tiles are larger (runs/dual-1.rst).
+The broadcast then reaches both candidates over about one band, and candidate 1 lies against the broadcast and the unit sums that take its segment sums. Candidate 0 keeps ``sru``'s macro orientations and edge, but its band lies west of the centre, between the window-row memory and the window unit. The window unit's reads and write-backs of ``u_win_rows`` therefore cross candidate 0's band, about 50 um, and the placed timing of those paths is reported in runs/dual-1.rst. ``u_unit_sums`` sits at the east end of the east band, pins west, with the unit sums and solver logic between it and candidate 1's B memory. The band widths (40.0, 24.0, 48.7, 38.5, 49.9 and 48.6 um) follow the cells of each band's units. Pins keep ``sru``'s sides and order on the derivative's edges. Their places along each edge are the pin placer's, dealt out in that order, so a new netlist can move them: release 4.1's moved six pins of the south edge (doc/integration.rst, "Release 4.1"). From commit 0c6c409 the floorplan takes them from a table of release 4.0's abstract (flow/sru_dual/pins.txt), as ``sru``'s does from its own, and run pins-1 and release 4.2 gave release 4.0's abstract byte for byte (runs/release-4.2.rst). Grid, reserved M7 tracks, layers, hold rooms and decap follow ``sru``'s rules. The spare groups follow them on the derivative's own 8 x 8 tiles of 31.752 x 21.600 um, whose width is not a whole number of 1.728 um steps (147 steps over eight tiles), so each group is placed at its tile's centre on the free sites nearest it, as in ``sru``. Fourteen centres fall on an SRAM or its hold room and move to the nearest standard-cell area, and three of them land within half a tile height of another group and are left out, which leaves 61 groups (1,342 cells, 176.1 um2, 1.0% of the free area). Every point of the standard-cell area then lies within 28.7 um of a group (Manhattan distance), against 23.1 um in ``sru``, because the tiles are larger (runs/dual-1.rst).
 
 Gating share
 ~~~~~~~~~~~~
@@ -723,7 +723,7 @@ The gating check of ``sru``, with the same rule, gave 82.51% on the first netlis
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Candidate 0's group drew 22.5 mW of ``sru``'s 55.0 mW at 833 ps, 10.8 mW of it in its two SRAMs with the 2.5 mW that sign-off adds to each. A second candidate should therefore add about 20 mW at 943 ps, which puts the derivative near 70 mW on the sustained workload. Its first sign-off run measured 72.93 mW and 1,806 nJ for the workload at TT, estimates on the SRAMs' typical-only views (runs/dual-1.rst). The grid keeps ``sru``'s widths and pitches over the larger outline: M7 straps of 0.032 um at 5.376 um per net (47 per net, against 41 in ``sru``), M5 and M6 straps about 5.4 um apart, and the M1 and M2 rails. With each of the seven SRAMs at 2.5 mW the static drop is 0.74% on VDD and 0.79% on VSS (5.2 and 5.5 mV) in that run, against 3% per rail. Release 4.1, with the solver's word copy and a new layout, measured 72.87 mW and 1,802 nJ, and 0.78% on VDD and 1.02% on VSS (5.5 and 7.1 mV), the worst VSS node at a clock-tree buffer (runs/release-4.1.rst).
+Candidate 0's group drew 22.5 mW of ``sru``'s 55.0 mW at 833 ps, 10.8 mW of it in its two SRAMs with the 2.5 mW that sign-off adds to each. A second candidate should therefore add about 20 mW at 943 ps, which puts the derivative near 70 mW on the sustained workload. Its first sign-off run measured 72.93 mW and 1,806 nJ for the workload at TT, estimates on the SRAMs' typical-only views (runs/dual-1.rst). The grid keeps ``sru``'s widths and pitches over the larger outline: M7 straps of 0.032 um at 5.376 um per net (47 per net, against 41 in ``sru``), M5 and M6 straps about 5.4 um apart, and the M1 and M2 rails. With each of the seven SRAMs at 2.5 mW the static drop is 0.74% on VDD and 0.79% on VSS (5.2 and 5.5 mV) in that run, against 3% per rail. Release 4.1, with the solver's word copy and a new layout, measured 72.87 mW and 1,802 nJ, and 0.78% on VDD and 1.02% on VSS (5.5 and 7.1 mV), the worst VSS node at a clock-tree buffer (runs/release-4.1.rst). Release 4.2, the same netlist laid out again with release 4.0's pin places, measured 72.38 mW and 1,790 nJ, and 0.87% on VDD and 0.84% on VSS (6.1 and 5.9 mV), both worst nodes at clock-tree buffers (runs/release-4.2.rst).
 
 Verification
 ~~~~~~~~~~~~
