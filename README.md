@@ -5,9 +5,9 @@
 - `sru`, with one self-guided candidate and five SRAMs: 221.2 x 146.9 um, about 65,000 cells after synthesis, closed at 833 ps (1.2 GHz), and the same layout is the 1.06 GHz grade at 943 ps;
 - `sru_dual`, with two self-guided candidates and seven SRAMs, for encoder parts that choose between two parameter sets per frame: 254.0 x 172.8 um, about 86,000 cells after synthesis, at 943 ps (1.06 GHz).
 
-![Routed layout of sru_dual in release 4.1, the layout of run dual-2](doc/img/sru_dual_final.png)
+![Routed layout of sru_dual in release 4.2](doc/img/sru_dual_final.png)
 
-**Release 4.1 is commit 92ca851.** It fixes a fault of `sru_dual` found by this release's count of the solver's schedule: segment updates of other units evicted the solver's sums word, and a luma unit could take 515 cycles against the budget of 480 (doc/design_review.rst, E8). The solver now keeps the word in a copy of its own, at most 394 cycles, and ID reads 0x5352_0103 in `sru_dual`. `sru` is unchanged: its netlist and every hand-off view are byte-equal to release 4.0's, which are release 3.0's, and `make equiv-release` proves its RTL equal to release 3.0's. Both testbenches now reach every register range at both ends, measure the solver's cycles of every unit that was already waiting and fail above 480, and make the solver itself cause slot waits (doc/plan.rst, "Range ends" and "Solver cycles and slot waits"). One `make signoff` from a clean checkout of commit 92ca851 rebuilds both layouts and gives **SIGNOFF PASS** for each, with every own script passing and, for `sru_dual`, both mutant proofs. `make views` builds and reads back the views of both, and the release run of the sign-off command passes on each (runs/release-4.1.rst). Both macros meet every target of the specification, and signoff/pending is empty. Six south pins of `sru_dual` moved from release 4.0's places; the flow on HEAD holds them (below, Open). The test command (`.ci/run`, which calls `make ci`) passes for both levels from a clean clone of commit 92ca851 with an empty HOME in 19 min 53 s. The records were written after that commit; the figures are those of its release run.
+**Release 4.2 is commit 9f64de1.** It is release 4.1's function with `sru_dual`'s pins back at release 4.0's places: release 4.1's layout of `sru_dual` had moved six south pins, because its floorplan let the pin placer choose places along each edge, and the floorplan now takes every pin from a table of release 4.0's abstract, as `sru`'s does from its own. `sru_dual`'s LEF abstract is release 4.0's byte for byte, so a core that placed release 4.0 connects it unchanged (doc/integration.rst, "Release 4.2"). RTL, benches and both synthesized netlists are release 4.1's: `sru_dual`'s solver keeps its unit-sum word in a copy of its own and takes at most 394 cycles a luma unit (doc/design_review.rst, E8), ID reads 0x5352_0103, and both testbenches reach every register range at both ends, measure the solver's cycles of every unit that was already waiting and fail above 480, and make the solver itself cause slot waits (doc/plan.rst, "Range ends" and "Solver cycles and slot waits"). `sru` is unchanged: its netlist and every hand-off view are byte-equal to release 4.0's, which are release 3.0's, and `make equiv-release` proves its RTL equal to release 3.0's. One `make signoff` from a clean checkout of commit 9f64de1 rebuilds both layouts and gives **SIGNOFF PASS** for each, with every own script passing and, for `sru_dual`, both mutant proofs. `make views` builds and reads back the views of both, and the release run of the sign-off command passes on each (runs/release-4.2.rst). Both macros meet every target of the specification, and signoff/pending is empty. The test command (`.ci/run`, which calls `make ci`) passes for both levels from a clean clone of commit 9f64de1 with an empty HOME in 21 min 57 s, while the release runs used 8 cores beside it. The records were written after that commit; the figures are those of its release run.
 
 Earlier releases stay buildable from their commits with the installed tools. Their sign-off stands in their own run records, made against the testbench of their time:
 
@@ -19,26 +19,27 @@ Earlier releases stay buildable from their commits with the installed tools. The
 | 2.0 | c79e3ae | `make signoff` (943 ps) | runs/release-2.0.rst |
 | 3.0 | 8f48352 | `make signoff` (`sru` at 833 ps) | runs/release-3.0.rst |
 | 4.0 | fcfc643 | `make signoff` (`sru` and `sru_dual`) | runs/release-4.0.rst |
+| 4.1 | 92ca851 | `make signoff` (`sru_dual`'s abstract moved six south pins from release 4.0's places) | runs/release-4.1.rst |
 
 ## Targets and results
 
-Figures come from release 4.1's runs (run release-4.1, a clean checkout of commit 92ca851 with an empty build folder) unless a run is named. `sru`'s layout is release 3.0's, and its 943 ps figures come from a timing run and a power run of their own on release 3.0's build. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates. The sign-off command checks static drop only, and no dynamic drop analysis was run.
+Figures come from release 4.2's runs (run release-4.2, a clean checkout of commit 9f64de1 with an empty build folder) unless a run is named. `sru`'s layout is release 3.0's, and its 943 ps figures come from a timing run and a power run of their own on release 3.0's build. Power, IR drop and the SRAM paths rest on typical-only SRAM views and are estimates. The sign-off command checks static drop only, and no dynamic drop analysis was run.
 
 | Target | Specification | `sru` | `sru_dual` |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C | slack >= 0 | +30.1 ps at 833 ps (TT +116.9, FF +160.0); +140.1 ps at 943 ps | +41.3 ps at 943 ps (TT +171.4, FF +227.4) |
-| Hold at SS and FF | slack >= 0 | +13.3 ps at SS, +5.7 ps at FF | +21.9 ps at SS, +7.8 ps at FF |
+| Setup at SS 0.63 V 100 C | slack >= 0 | +30.1 ps at 833 ps (TT +116.9, FF +160.0); +140.1 ps at 943 ps | +37.7 ps at 943 ps (TT +167.2, FF +224.3) |
+| Hold at SS and FF | slack >= 0 | +13.3 ps at SS, +5.7 ps at FF | +16.4 ps at SS, +6.7 ps at FF |
 | AXI clock, divided by 2 from clk | met in one core period | 1666 ps (1886 ps in the 1.06 GHz grade), with the 25 ps of pin skew on every crossing | 1886 ps, the same |
-| Scan shift at 200 MHz | met | setup +763.7 ps, hold +5.7 ps; all 8 chains shift | setup +762.9 ps, hold +7.8 ps; all 8 chains shift |
+| Scan shift at 200 MHz | met | setup +763.7 ps, hold +5.7 ps; all 8 chains shift | setup +765.0 ps, hold +6.7 ps; all 8 chains shift |
 | Port delays (380, 470, 420, 940 ps) | met | met | met |
 | Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | 1000, and 1000 on narrow strips that reuse slots |
 | Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass, on the RTL and both netlists, every register range at both ends | the same |
 | Solver cycles per unit, luma | at most 480 (plan) | 427 by the schedule count, 397 measured | 394 by the schedule count, 351 measured |
-| Static IR drop per rail, SRAMs at 2.5 mW | within 3% | 0.84% VDD, 0.86% VSS | 0.78% VDD, 1.02% VSS |
-| SLVT share | at most 28% of cells | 7.41% | 4.68% |
+| Static IR drop per rail, SRAMs at 2.5 mW | within 3% | 0.84% VDD, 0.86% VSS | 0.87% VDD, 0.84% VSS |
+| SLVT share | at most 28% of cells | 7.41% | 4.32% |
 | Flops behind stall-driven clock gates | at least 80% | 80.51% (9,705 of 12,055) | 80.96% (13,076 of 16,152) |
 | Outline, starting utilization, aspect | about 1.5:1 at 53% | 221.184 x 146.880 um, 53.1%, 1.52:1 | 254.016 x 172.800 um, 53.2%, 1.48:1 |
-| Inputs west, results and AXI east | as the plan | every floorplan check passes (39) | every floorplan check passes (45), same pin order as `sru` |
+| Inputs west, results and AXI east | as the plan | every floorplan check passes (39) | every floorplan check passes (45), same pin order as `sru`, pins at release 4.0's places |
 | M1 to M7, one M7 track in three reserved | as the plan | no signal on a reserved track, nothing above M7; the core's M8 reaches every M7 supply pin | the same |
 | DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean | the same |
 | Size | about 50,000 cells plus five SRAMs; for `sru_dual` the plan's about 85,000 and seven | 64,973 cells after synthesis | 86,199 cells after synthesis |
@@ -46,16 +47,15 @@ Figures come from release 4.1's runs (run release-4.1, a clean checkout of commi
 | Mutants | 85% of all, 70% in control | 27 of 30, 20 of 20 | 28 of 30 (one set aside by the sign-off rule), 19 of 20; the two survivors 24 and 108 proved to change no output |
 | Four-state reset | no control output unknown after reset | passes | passes |
 | Goals of the sign-off configurations | period 833 ps and 1,300 nJ (`sru`); die area at most 43,894 um2 (`sru_dual`) | 833 ps, 1,186 nJ at 833 ps | 43,894 um2 |
-| Power and energy on the workload, TT, 943 ps | | 50.10 mW, 1,224 nJ (54.97 mW, 1,186 nJ at 833 ps) | 72.87 mW, 1,802 nJ |
+| Power and energy on the workload, TT, 943 ps | | 50.10 mW, 1,224 nJ (54.97 mW, 1,186 nJ at 833 ps) | 72.38 mW, 1,790 nJ |
 
 The requirement's size of about 50,000 cells was an estimate made before trial synthesis. One candidate is the nearest setting of the sizing parameter, and the plan's corrected size for it is about 64,500 cells (doc/plan.rst, "Memories"); with two candidates the plan's size is about 86,500 cells (doc/plan.rst, "Derivative sru_dual").
 
 ## What is closed and open
 
-Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, and release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and the release record (runs/release-4.1.rst).
+Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and its record (runs/release-4.1.rst), and release 4.2: `sru_dual`'s pins held at release 4.0's places by a table of that abstract (runs/pins-1.rst), with its record (runs/release-4.2.rst).
 
-Open:
-- `sru_dual`'s LEF abstract in release 4.1 moved six pins of the south edge from release 4.0's places (`rst_n` by 2.88 um, five scan pins of chains 1, 3 and 4 by 0.576 to 13.824 um; sides and order kept, doc/integration.rst, "Release 4.1"), because its floorplan let the pin placer choose places along each edge and the changed netlist moved these six. An encoder core that placed release 4.0 must connect them again if it takes release 4.1. Since commit 0c6c409, after the release, `sru_dual`'s floorplan puts every pin back to release 4.0's place from a table of that abstract, as `sru`'s does. Run pins-1 laid it out so from a clean worktree: **SIGNOFF PASS** with every own script, and a LEF abstract byte-equal to release 4.0's (runs/pins-1.rst). The release record of that layout (`make signoff` of both levels from a clean checkout, the release runs, `make views`) is not made yet. `.ci/run` passed from a clean clone of commit e5739be, with the pin table, with an empty HOME in 15 min 53 s.
+Open: no target of the specification is missed. Release 4.1's abstract of `sru_dual` moved six pins from release 4.0's places; release 4.2 puts them back, so an encoder core should take release 4.2, not release 4.1.
 
 The weaknesses below stay listed.
 
@@ -66,9 +66,9 @@ Known weaknesses, none of them a miss of a target:
 - Mutants survive that no test at the ports can catch: three in `sru`, one of them reported by an RTL assertion in RTL runs (doc/plan.rst, "Verification"), and four in `sru_dual`. Two of those are settled by model checks of their units, which no make target runs, one of them resting in one step on a reading of the solver's RTL. The other two, the early load of an upscaler preload slot (k-induction) and the solver's saturated quotient with a bit inverted (a sequential equivalence check), are proved by `make mutant-proofs`, which `make signoff` runs and CI does not (doc/plan.rst, "Derivative sru_dual").
 - With the SRAM clocks gated, the repeated read after a stall returns a word that the macro already shows, so no test sees it. A mutant there would survive. None was drawn in `sru` (doc/plan.rst, "Verification"), and the unit-sum capture's survivor in `sru_dual` hides behind the same property of the macro models.
 - `sru`'s stall-driven gating share is 80.51%, 61 flops above the target. Gates on a handshake, whose enables reach the stall only through the intake's take, count or not by how synthesis and repair build the intake (runs/speed-1.rst, "Gating share"). In `sru_dual` the check counts five input-buffer gates (150 flops) that way, and the share without them is 82.32% (doc/design_review.rst, E4).
-- The worst hold at FF is +5.7 ps in `sru` and +7.8 ps in `sru_dual`.
+- The worst hold at FF is +5.7 ps in `sru` and +6.7 ps in `sru_dual`.
 - `sru_dual`'s solver bounds (394 cycles luma, 317 chroma, against 480) come from a count of the microcode's schedule over every pattern of segment updates (`make solver-budget`), on a cycle model of the unit's port that is written from the RTL, not generated from it. The benches measure solves at the ports only where a unit was already waiting, up to 351 cycles in `sru_dual` and 397 in `sru`; steady rows do not reach the count's worst patterns (doc/plan.rst, "Solver cycles and slot waits").
-- `sru_dual`'s clock trees reach the flip-flops and macros 252 to 324 ps after the `clk` pin at SS, about 100 ps later than `sru`'s (doc/integration.rst, "Derivative sru_dual").
+- `sru_dual`'s clock trees reach the flip-flops and macros 318 to 410 ps after the `clk` pin at SS, about 170 to 195 ps later than `sru`'s, and 60 to 85 ps later than release 4.1's layout of the same netlist, whose tree builder made more leaf buffers; why the held pins' placement gave the longer tree was not traced (doc/integration.rst, "Derivative sru_dual"; runs/release-4.2.rst, "Views").
 - Timing of the views in a wrapper (`make views-timing`) uses ideal clocks at the wrapper's ports and typical-only SRAM views, so its slacks are estimates.
 - The decap that the free area holds (145 pF in `sru`, 198 pF in `sru_dual`) is far below what the clock edge's burst would need on local charge alone; the droop then rests on the encoder core's grid. No dynamic drop analysis was run (doc/plan.rst, "Decoupling capacitance").
 - STALLED counts holds only between a column's first and last upscaled sample, not while the buffers fill after the take (doc/interface.rst, "STATUS fields"); a column that waits at its start still reads 0.
