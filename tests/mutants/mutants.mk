@@ -13,8 +13,15 @@ PRELOAD_DEPTH  ?= 3
 PRELOAD_DIR    := $(MUTANTS_DIR)/preload
 PRELOAD_DIFFER := 'g_lane[0].g_preload[0].pair_q[0]' 'g_lane[0].g_window[0].word_q'
 
-.PHONY: mutant-proofs mutant-proof-preload
-mutant-proofs: mutant-proof-quotient mutant-proof-preload
+# The window's row-2 case match for source 0 inverted. The window and its mutant take the same
+# inputs, and k-induction proves that their ports agree from reset. Induction closes at depth 2,
+# and depth 10 lets the base case reach the first centre row of a column of two-column rows.
+WINDOW_MUTANT  ?= window
+WINDOW_DEPTH   ?= 10
+WINDOW_DIR     := $(MUTANTS_DIR)/window
+
+.PHONY: mutant-proofs mutant-proof-preload mutant-proof-window
+mutant-proofs: mutant-proof-quotient mutant-proof-preload mutant-proof-window
 
 mutant-proof-preload:
 	rm -rf $(PRELOAD_DIR) && mkdir -p $(PRELOAD_DIR)
@@ -30,3 +37,17 @@ mutant-proof-preload:
 	status=0; ( cd $(PRELOAD_DIR) && $(SBY) -f preload.sby > sby.log 2>&1 ) || status=$$?; \
 	grep -a 'summary: \|DONE' $(PRELOAD_DIR)/sby.log | tail -6; \
 	test $$status -eq 0 && grep -aq 'DONE (PASS' $(PRELOAD_DIR)/sby.log
+
+mutant-proof-window:
+	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
+	python3 tests/mutants/mutate.py $(WINDOW_MUTANT) $(CURDIR) $(WINDOW_DIR)/mutant --rename sru_window_mutant
+	$(YOSYS) -q -l $(WINDOW_DIR)/registers.log -p "read_verilog -DSYNTHESIS tb/models/asap7_icg.v; \
+	  read_slang --top sru_window -G CANDIDATES=2 --ignore-assertions rtl/sru_pkg.sv rtl/sru_clock_gate.sv rtl/sru_window.sv; \
+	  hierarchy -top sru_window; proc; flatten; opt_clean; memory_collect; \
+	  write_json $(WINDOW_DIR)/registers.json"
+	python3 tests/mutants/register_pairs.py $(WINDOW_DIR)/registers.json sru_window $(WINDOW_DIR)/register_pairs.svh
+	sed -e 's|@ROOT@|$(CURDIR)|g' -e 's|@WORK@|$(WINDOW_DIR)|g' -e 's|@DEPTH@|$(WINDOW_DEPTH)|g' \
+	  tests/mutants/window.sby > $(WINDOW_DIR)/window.sby
+	status=0; ( cd $(WINDOW_DIR) && $(SBY) -f window.sby > sby.log 2>&1 ) || status=$$?; \
+	grep -a 'summary: \|DONE' $(WINDOW_DIR)/sby.log | tail -6; \
+	test $$status -eq 0 && grep -aq 'DONE (PASS' $(WINDOW_DIR)/sby.log

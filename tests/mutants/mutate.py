@@ -38,6 +38,16 @@ MUTANTS = {
           end
 """),
     ]),
+    # Row 2's case match for source 0 inverted, as the sign-off netlist draws it: source 0 falls
+    # through to the default word and every unmatched source takes source 0's word.
+    "window": ("rtl/sru_window.sv", [
+        ("4'd0: window[k] = stored[9:0];", "4'd0: window[k] = (k == 2) ? in_up0 : stored[9:0];"),
+        ("default: window[k] = in_up0;", "default: window[k] = (k == 2) ? stored[9:0] : in_up0;"),
+    ]),
+    # row 2 taking the default word for source 3, which the first centre row selects
+    "window_source3": ("rtl/sru_window.sv", [
+        ("4'd3: window[k] = stored[39:30];", "4'd3: window[k] = (k == 2) ? in_up0 : stored[39:30];"),
+    ]),
 }
 
 
