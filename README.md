@@ -53,7 +53,7 @@ The requirement's size of about 50,000 cells was an estimate made before trial s
 
 ## What is closed and open
 
-Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and its record (runs/release-4.1.rst), and release 4.2: `sru_dual`'s pins held at release 4.0's places by a table of that abstract (runs/pins-1.rst), with its record (runs/release-4.2.rst).
+Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and its record (runs/release-4.1.rst), and release 4.2: `sru_dual`'s pins held at release 4.0's places by a table of that abstract (runs/pins-1.rst), with its record (runs/release-4.2.rst). After release 4.2, `make mutant-proofs` also proves `sru_dual`'s survivor 18, the window's row-2 case match, by k-induction (runs/proof-window-1.rst).
 
 Open: no target of the specification is missed. Release 4.1's abstract of `sru_dual` moved six pins from release 4.0's places; release 4.2 puts them back, so an encoder core should take release 4.2, not release 4.1.
 
@@ -63,7 +63,7 @@ signoff/pending is empty.
 
 Known weaknesses, none of them a miss of a target:
 - Lane 0's window word 0 of the upscaler is read only when a row's start position lies below -6 samples, which no bench draws, and a copy of the RTL that never loads it still passed the `edges` run of `sru_dual`'s bench (the only run tried), so the benches may never exercise that word (doc/plan.rst, "Derivative sru_dual").
-- Mutants survive that no test at the ports can catch: three in `sru`, one of them reported by an RTL assertion in RTL runs (doc/plan.rst, "Verification"), and four in `sru_dual`. Two of those are settled by model checks of their units, which no make target runs, one of them resting in one step on a reading of the solver's RTL. The other two, the early load of an upscaler preload slot (k-induction) and the solver's saturated quotient with a bit inverted (a sequential equivalence check), are proved by `make mutant-proofs`, which `make signoff` runs and CI does not (doc/plan.rst, "Derivative sru_dual").
+- Mutants survive that no test at the ports can catch: three in `sru`, one of them reported by an RTL assertion in RTL runs (doc/plan.rst, "Verification"), and four in `sru_dual`. One of those, the unit-sum capture's read flag stuck at 1, which the sign-off rule sets aside, is settled by a model check of its unit that no make target runs, resting in one step on a reading of the solver's RTL. The other three, the early load of an upscaler preload slot and the window's row-2 case match for source 0 (k-induction each) and the solver's saturated quotient with a bit inverted (a sequential equivalence check), are proved by `make mutant-proofs`, which `make signoff` runs and CI does not (doc/plan.rst, "Derivative sru_dual"). The window's proof came after release 4.2 (commit 13beb0d) and was run with the other two by `make mutant-proofs`, not in a whole `make signoff` (runs/proof-window-1.rst).
 - With the SRAM clocks gated, the repeated read after a stall returns a word that the macro already shows, so no test sees it. A mutant there would survive. None was drawn in `sru` (doc/plan.rst, "Verification"), and the unit-sum capture's survivor in `sru_dual` hides behind the same property of the macro models.
 - `sru`'s stall-driven gating share is 80.51%, 61 flops above the target. Gates on a handshake, whose enables reach the stall only through the intake's take, count or not by how synthesis and repair build the intake (runs/speed-1.rst, "Gating share"). In `sru_dual` the check counts five input-buffer gates (150 flops) that way, and the share without them is 82.32% (doc/design_review.rst, E4).
 - The worst hold at FF is +5.7 ps in `sru` and +6.7 ps in `sru_dual`.
