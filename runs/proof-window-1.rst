@@ -48,4 +48,14 @@ The window's proof runs at depth 10 in 81 s; the induction closes at depth 2, an
 
 With the assumption on samples removed, the real mutant fails at step 1, so the proof rests on it.
 
-Not run: a whole ``make signoff`` with this target in it. Release 4.2's sign-off ran the quotient and preload proofs only.
+Then ``make signoff`` of both levels ran from another clean clone of commit e4dc57c, beside the locked limits and with an empty build folder, in 81.6 minutes on 8 jobs while the test command ran beside it. It exited 0 with SIGNOFF PASS for ``sru`` and ``sru_dual``, every own script passing, and all three proofs of ``sru_dual``:
+
+::
+
+    SIGNOFF PASS sru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sru_dual: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SBY  0:11:42 [preload] DONE (PASS, rc=0)
+    SBY  0:13:10 [window] DONE (PASS, rc=0)
+    check_floorplan: 45 checks, 0 failed
+
+``sru_dual``'s DEF after the ECO stage equals release 4.2's, so the layout is unchanged. The test command (``.ci/run``) passed from a third clean clone of commit e4dc57c with an empty HOME in 23 min 20 s.
