@@ -218,7 +218,7 @@ In scan shift both clocks run at 200 MHz from the tester, in phase and at the sa
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each reaches only the first stage of a two-flop synchronizer of plain flip-flops in its domain, so either can be driven from any source and in any phase of the clocks. Assertion and release both take effect two edges late. A reset ends on the second edge of its domain's clock after the pin rises. The interface specification, section "Clocks and resets", gives the full behaviour.
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each reaches only the first stage of a two-flop synchronizer of plain flip-flops in its domain, so either can be driven from any source and in any phase of the clocks. The synchronizer passes assertion and release two edges late, and a reset ends on the third edge of its domain's clock after the pin rises. The interface specification, section "Clocks and resets", gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ The three input streams are independent. The block never makes one stream wait f
 - The boundary rows of a column's first stripe edge are accepted once the column has started.
 - The boundary rows of each later edge are accepted only after the window has left the previous edge (after centre row ``e+2`` of that edge), because the block stores one edge's rows at a time.
 
-Each input stream has a three-word skid buffer with a registered ready, and the buffers go on accepting while the pipeline waits. Within a column the block forms one upscaled sample every ``clk`` cycle, across row starts, stripe edges and plane edges, as long as every stream delivers in time and the result stream takes records. A row of ``N = AL + W + AR`` cycles needs ``ceil(U/3)`` reconstruction words and ``ceil(W/3)`` source words, and a column takes ``H + 3`` row times and a few cycles to start and drain. On the bench's sustained workload the block makes 1000 upscaled samples per 1000 cycles (``bench_upscaled_per_kcycle`` in the record of sign-off run signoff-2). In the chip the rate of each column can be read back from SPAN_CYCLES (the interface specification, section "Throughput").
+Each input stream has a three-word skid buffer with a registered ready, and the buffers go on accepting while the pipeline waits. Within a column the block forms one upscaled sample every ``clk`` cycle, across row starts, stripe edges and plane edges, as long as every stream delivers in time, the rows are cut as the interface specification states (section "Input streams"), and no unit slot waits for the solver or the result stream. A row of ``N = AL + W + AR`` cycles needs ``ceil(U/3)`` reconstruction words and ``ceil(W/3)`` source words, and a column takes ``H + 3`` row times and at most 83 cycles more to start and drain (the interface specification, section "Throughput"). On the bench's sustained workload the block makes 1000 upscaled samples per 1000 cycles (``bench_upscaled_per_kcycle`` in the record of sign-off run signoff-2). In the chip the rate of each column can be read back from SPAN_CYCLES when firmware writes the next START only after reading RUNNING as 0 (the interface specification, section "Throughput").
 
 The result stream sends one record of four 64-bit beats per restoration unit, beat 0 first. Records of a column leave in unit-row order and, within a unit row, in unit-column order, and records of successive columns leave in the order of their STARTs. ``res_data`` holds its value while ``res_valid`` is high and ``res_ready`` is low. A consumer that holds ``res_ready`` low stops the solver at once, and the pipeline and then the input streams stop only when the next unit needs a slot that the solver has not yet freed. No record is lost. The record layout is given in the interface specification, section "Result stream".
 

@@ -69,7 +69,8 @@ Reset              Minimum length (low)         Effect
                                                 and so is a START written while CORE_RESET reads 1. The
                                                 configuration registers keep their values. A record that was
                                                 leaving is abandoned, so the result consumer must be reset with
-                                                ``rst_n`` to find the next beat 0.
+                                                ``rst_n`` to find the next beat 0. RECORDS and SPAN_CYCLES are
+                                                cleared.
 ``axi_rst_n``      4 ``axi_clk`` cycles         Returns every RW register to its reset value and drops the AXI
                                                 ready and valid outputs from the second ``axi_clk`` edge after
                                                 ``axi_rst_n`` falls. A column already taken by the core runs to
@@ -81,7 +82,7 @@ Reset              Minimum length (low)         Effect
                                                 not cleared.
 ================== ============================ ===================================================================
 
-A reset ends on the second clock edge after its pin rises, and from the next cycle the block accepts transfers. The lengths cover the two synchronizer stages, the cycle that opens the clock gates, the edge that resets the gated registers, and one ``axi_clk`` edge seen by each domain while the other is in reset. Shorter pulses are not supported. Both resets can be asserted together in any order. After both end, the block is in its reset state whatever it was doing before. The first cycle after a reset has ended may carry a transfer on any port. Returning from scan shift to functional mode requires both resets.
+A reset ends on the third clock edge after its pin rises, and from the next cycle the block accepts transfers. The lengths cover the two synchronizer stages, the cycle that opens the clock gates, the edge that resets the gated registers, and one ``axi_clk`` edge seen by each domain while the other is in reset. Shorter pulses are not supported. Both resets can be asserted together in any order. After both end, the block is in its reset state whatever it was doing before. The first cycle after a reset has ended may carry a transfer on any port. Returning from scan shift to functional mode requires both resets.
 
 Input streams
 -------------
@@ -90,7 +91,7 @@ Every input word carries three 10-bit samples: the first in bits 9:0, the second
 
 Let ``H`` be ROWS, ``U`` be IN_COLS, ``W`` be STRIP_COLS, ``SH`` be STRIPE_HEIGHT and ``SO`` be STRIPE_OFFSET.
 
-At the plane's right edge the reconstruction and boundary rows run to the decoded width of the plane, ``(MiCols * 4 >> ss_x) - 1``, because the AV1 upscaler reads the decoded padding there (AV1 Bitstream and Decoding Process Specification, section 7.16, ``maxX``). ``U`` counts those samples.
+At the plane's right edge the reconstruction and boundary rows run to the last sample that the taps of the strip's columns reach, or to the plane's last decoded sample, ``(MiCols * 4 >> ss_x) - 1``, where that comes first (AV1 Bitstream and Decoding Process Specification, section 7.16, ``maxX``). Elsewhere a row runs from the first sample that the taps reach (sample 0 at the left plane edge) to the last. ``U`` counts the row's samples. A row that carries further samples is processed the same way but can lose cycles at its row starts.
 
 ==================== ================================================================================================
 Stream               Content of one processing column, in order
@@ -126,7 +127,7 @@ To find the column due next, note that the window takes source word ``j`` of cen
 Throughput
 ~~~~~~~~~~
 
-Within a processing column the block forms one upscaled column every clock cycle, including across row starts, stripe edges and plane edges, as long as every stream delivers in time and the result stream takes records. A row costs ``N = AL + W + AR`` cycles (apron widths below), and a column costs ``H + 3`` row times plus a few cycles to start and to drain. Each row needs ``ceil(U/3)`` reconstruction words and ``ceil(W/3)`` source words in its ``N`` cycles.
+Within a processing column the block forms one upscaled column every clock cycle, including across row starts, stripe edges and plane edges, as long as every stream delivers in time, the rows are cut as "Input streams" states, and no unit slot waits for the solver or the result stream ("STATUS fields"). A row costs ``N = AL + W + AR`` cycles (apron widths below), and a column costs ``H + 3`` row times plus its start and drain. Under these conditions, and with the next column's START already pending, the next column's first word is accepted ``(H + 3) * N + 83 + B`` cycles after the column's first word, where ``B`` is the column's word at which each row's five words start ("Reconstruction words in a stall"). Rows that start as "Input streams" states give ``B`` of 0 or less, so the interval is at most ``(H + 3) * N + 83`` cycles, and ``(H + 3) * N + 80`` for AV1's positions at the plane's left edge. Each row needs ``ceil(U/3)`` reconstruction words and ``ceil(W/3)`` source words in its ``N`` cycles.
 
 SPAN_CYCLES counts the cycles from the first upscaled sample of the reconstruction rows to the last, modulo ``2^32``, so ``floor(1000 * H * (AL + W + AR) / SPAN_CYCLES)`` is the sustained rate in upscaled samples per thousand cycles. It is 1000 when no stream stalls the column. It is cleared when a column is taken and is valid once RUNNING has fallen.
 
@@ -169,7 +170,7 @@ Bits         Field   Meaning
 Register map
 ------------
 
-The slave decodes 12-bit byte addresses of aligned 32-bit words. Every access gets an OKAY response. Reads of unmapped addresses return 0, and writes to them or to read-only registers have no effect. Write strobes select the bytes written.
+The slave decodes 12-bit byte addresses of aligned 32-bit words, and address bits 1:0 are ignored. Every access gets an OKAY response. Reads of unmapped addresses return 0, and writes to them or to read-only registers have no effect. Write strobes select the bytes written.
 
 ======= ===================== ====== ============= ===============================================================
 Address Register              Access Reset value   Fields
@@ -202,14 +203,18 @@ STATUS fields:
 ========== ==================================================================================================
 Field      Meaning
 ========== ==================================================================================================
-PENDING    a START has been accepted and the core has not yet taken it
+PENDING    a START has been accepted and its take has not yet cleared it ("START and the configuration
+           snapshot")
 RUNNING    the core is processing a column (from the take until the last pixel's statistics are stored)
 SOLVING    units are waiting for the solver, the solver is busy, or a record is waiting to leave
-CORE_RESET the core domain is in reset
+CORE_RESET the core domain is in reset, set on the third ``clk`` edge after ``rst_n`` falls and cleared on the edge
+           on which the core reset ends
 STALLED    the last column held its pipeline while its upscaled samples were under way (from release 1.2)
 ========== ==================================================================================================
 
-STALLED tells firmware whether the last column ran at one upscaled sample per cycle. It is set on a ``clk`` edge that ends a cycle in which the pipeline holds and the column's upscaled samples are under way, from the cycle after its first upscaled sample to the cycle of its last, the cycles that SPAN_CYCLES counts. STALLED is therefore 1 exactly when SPAN_CYCLES exceeds ``H * N``. The pipeline holds in a cycle when, at the edge before it, a stream that the column still needs was seen empty (the reconstruction or source buffer, or the boundary rows of the next stripe edge not yet all written), or the next unit's slot was still waiting for the solver. The slot waits when the result stream holds records back, or when the units of a strip narrower than 64 columns, or of a plane of fewer than 3 rows (4 rows in ``sru_dual``), come faster than the solver takes them (doc/plan.rst, "Solver" of the derivative). Such a wait can fall in a later column than the one whose units caused it, while the solver works through their backlog. Holds before the first upscaled sample, while the buffers fill after the take, and after the last one do not set STALLED. It is cleared on the edge that ends the cycle in which the core takes a START, so each column starts with STALLED at 0. A core reset clears it on the edge on which CORE_RESET rises, and it stays 0 until a later column holds. In releases before 1.2 bit 4 reads 0.
+A read shows RUNNING, SOLVING, CORE_RESET and the record count as the core had them up to two ``clk`` cycles before the read's edge.
+
+STALLED tells firmware whether the last column ran at one upscaled sample per cycle. It is set on a ``clk`` edge that ends a cycle in which the pipeline holds and the column's upscaled samples are under way, from the cycle after its first upscaled sample to the cycle of its last, the cycles that SPAN_CYCLES counts. STALLED is therefore 1 exactly when SPAN_CYCLES exceeds ``H * N``. The pipeline holds in a cycle when, at the edge before it, a stream that the column still needs was seen empty (the reconstruction or source buffer, or the boundary rows of the next stripe edge not yet all written), or the next unit's slot was still waiting for the solver. The slot waits when the result stream holds records back, or when the solver has not yet solved the last unit that held the slot. The solver takes units in order, and the units of a unit row reach it together when the unit row ends. Short columns that follow a unit row of several units can therefore wait while it works through them. A strip at least 64 columns wide with at least 3 rows (4 in ``sru_dual``) never waits on its own units. Holds before the first upscaled sample, while the buffers fill after the take, and after the last one do not set STALLED. It is cleared on the edge that ends the cycle in which the core takes a START, so each column starts with STALLED at 0. A core reset clears it on the edge on which CORE_RESET rises, and it stays 0 until a later column holds. In releases before 1.2 bit 4 reads 0.
 
 Configuration fields and their ranges. A column configured outside these ranges gives undefined records, but a core reset always returns the block to idle.
 
@@ -227,7 +232,9 @@ ROWS ``H``          plane height in rows, 1 to 8191
 STRIPE_HEIGHT       64 for luma and 4:4:4 chroma, 32 for 4:2:0 chroma
 STRIPE_OFFSET       8 for luma and 4:4:4 chroma, 4 for 4:2:0 chroma; also the unit-row offset
 FIRST_UNIT_COL      unit column of the strip's first unit in the plane
-POSITION            position of the row's first upscaled column (apron included), relative to sample 0
+POSITION            position of the row's first upscaled column (apron included), relative to sample 0, any
+                    value of the field. At the plane's left edge AV1 gives -16384 to -1, one sample below
+                    initialSubpelX (AV1 Bitstream and Decoding Process Specification, section 7.16, ``srcX``)
 STEP                8192 to 16384
 RESTART_COL         upscaled column of the row, apron included, at which a tile column starts, 1 to
                     ``AL+W+AR``-1
@@ -241,7 +248,7 @@ The aprons are derived from the edge flags. The left apron ``AL`` is 0 at the pl
 START and the configuration snapshot
 ------------------------------------
 
-A write of 1 to START sets PENDING unless PENDING is already set, in which case the write is ignored. Firmware therefore writes START only after reading PENDING as 0. The core takes a pending START when it is idle and its pipeline has drained, copies every configuration register into its own shadow copy in that cycle, and clears PENDING. The snapshot is taken at the take, so a configuration write between START and the take affects the pending column, and a later write affects only the next one. The solver and the result stream go on with earlier units while a new column runs.
+A write of 1 to START sets PENDING unless PENDING is already set, in which case the write is ignored. Firmware therefore writes START only after reading PENDING as 0. The core takes a pending START when it is idle and its pipeline has drained, and copies every configuration register into its own shadow copy in that cycle. PENDING clears on the first ``axi_clk`` edge after that cycle, and a STATUS read on that edge still shows it. The snapshot is taken at the take, so a configuration write between START and the take affects the pending column, and a later write affects only the next one. The solver and the result stream go on with earlier units while a new column runs.
 
 Requests that meet
 ------------------
@@ -255,7 +262,8 @@ STATUS read on the edge that sets or clears       The read returns STALLED as it
 STALLED                                           the edge that sets it, and the last column's value on the
                                                   edge that ends the take (from release 1.2).
 START while PENDING is set                        Ignored. PENDING stays set and the earlier request runs once.
-                                                  This includes a START in the cycle of the take.
+                                                  This includes a START in the cycle of the take and on the
+                                                  first ``axi_clk`` edge after it.
 START while RUNNING and not PENDING               Sets PENDING. The column starts after the running one ends.
 Configuration write while RUNNING                 Stored. The running column keeps its snapshot.
 Configuration write in the cycle of the take      The snapshot holds the value before the write.

@@ -229,7 +229,7 @@ Row segments and slots
 
 Rows are at least 24 columns long (doc/interface.rst), so row segments of one consumer are at least 24 cycles apart, which bounds the time that each update may take. Each consumer sums its terms over a row segment, the pixels of one centre row within one unit, and hands the segment sums to ``sru_unit`` at the segment's end. ``sru_unit`` latches them and adds them into the unit's slot by a read-modify-write that runs on its own enable, independent of the stall, so that a stall can never leave a half-done update. The solver uses the memory port only between these sequences. The first row of a unit writes its segment instead of adding it.
 
-The unit-sum memory has 16 slots of four 252-bit words. The slot of a unit is its local unit column and the parity of a running unit-row count, which goes on across processing columns, so a new strip never lands on slots that are still being solved. The plane kind, parameter sets and unit indices of each slot are written into a 16-entry register file at the unit's first row, and the solver reads only those.
+The unit-sum memory has 16 slots of four 252-bit words. The slot of a unit is its local unit column and the parity of a running unit-row count, which goes on across processing columns, so two consecutive unit rows never share a slot, in one strip or across two. A unit whose slot still holds a unit that the solver has not solved waits for it (Solver cycles and slot waits). The plane kind, parameter sets and unit indices of each slot are written into a 16-entry register file at the unit's first row, and the solver reads only those.
 
 ================ ===========================================================================================
 Slot word        Statistics, statistic ``i`` in bits ``36i+35 : 36i``
@@ -613,9 +613,9 @@ Unit columns. The strip's own count ``max(1, (W + 32) >> 6)`` in ``unit_cols`` e
 Solver cycles and slot waits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both benches measure the solver's time for every unit at the ports. With ``res_ready`` high, a record's first beat is valid in the cycle after the solver loads it, and a unit that was already waiting is taken right after, so the interval between two first beats is the later unit's solve time. A unit is known to be waiting once its column is complete, which a later column's first accepted word shows, because the take of a column needs the pipeline drained. Such a solve is measured exactly, and the bench fails when it exceeds 480 cycles, luma or chroma, on both macros. Every other unit gets an upper bound from its last pixel, which is printed but not judged, because it also holds the pipeline's latency and the wait for the previous record.
+Both benches measure the solver's time for every unit at the ports. With ``res_ready`` high, a record's first beat is valid in the cycle after the solver loads it, and the solver takes a unit that was already waiting in the cycle after that load, so two first beats lie the later unit's solve time plus one cycle apart. A unit is known to be waiting once its column is complete, which a later column's first accepted word shows, because the take of a column needs the pipeline drained. That interval is measured exactly, and the bench fails when it exceeds 480 cycles, luma or chroma, on both macros. Every other unit gets an upper bound from its last pixel, which is printed but not judged, because it also holds the pipeline's latency and the wait for the previous record.
 
-The ``columns`` run of each bench solves a unit exactly while a narrow luma plane of 64 rows streams in behind it, one segment a row every 24, 25, 26 and 27 cycles (W = 20, 23, 24 and 25), and a chroma unit under rows every 25 cycles. The bench checks that the rows start before the take and end after the record, and that SPAN_CYCLES equals ``H * N``, so the rows came at that period. ``sru_dual`` measures 336, 340, 338 and 351 cycles in luma and 265 in chroma, and ``sru`` 397, 392, 375, 378 and 250 (run release-4.1). The schedule count with steady rows gives 336 to 356 for ``sru_dual`` and 384 to 400 for ``sru``. Release 4.0's RTL fails the ``sru_dual`` case at 25 cycles with 483 (design review, E8). The worst patterns of the count need gaps of 24 to 40 cycles that follow the solver's own steps, which steady rows do not give, so the benches stay below the bounds in "Solver" of the derivative.
+The ``columns`` run of each bench solves a unit exactly while a narrow luma plane of 64 rows streams in behind it, one segment a row every 24, 25, 26 and 27 cycles (W = 20, 23, 24 and 25), and a chroma unit under rows every 25 cycles. The bench checks that the rows start before the take and end after the record, and that SPAN_CYCLES equals ``H * N``, so the rows came at that period. Between first beats ``sru_dual`` measures 336, 340, 338 and 351 cycles in luma and 265 in chroma, and ``sru`` 397, 392, 375, 378 and 250 (run release-4.1). The schedule count with steady rows gives 336 to 356 for ``sru_dual`` and 384 to 400 for ``sru``. Release 4.0's RTL fails the ``sru_dual`` case at 25 cycles with 483 (design review, E8). The worst patterns of the count need gaps of 24 to 40 cycles that follow the solver's own steps, which steady rows do not give, so the benches stay below the bounds in "Solver" of the derivative.
 
 The same run makes the solver itself hold the pipeline (design review, E3). Planes of 1 to 8 rows at W = 416 follow each other with the result stream always ready. In ``sru_dual`` a 4-row plane after eleven 1-row planes waits for a slot inside its span (STALLED 1, SPAN_CYCLES 2104 against ``H * N`` = 1676, 428 cycles lost), and in ``sru`` planes of 4, 5 and 8 rows after sixteen 1-row planes lose 173, 173 and 161 cycles. Every record stays exact, and each bench prints the cycles lost, SPAN_CYCLES less ``H * N``.
 
@@ -629,7 +629,7 @@ The top module ``sru_dual`` (``rtl/sru_dual.sv``) holds one instance ``u_sru`` o
 Function
 ~~~~~~~~
 
-Candidate 1 (``u_sgr1``) runs both guided-filter passes with SET1 on the same window columns and box sums as candidate 0, and accumulates its own ``H00, H01, H11, C0, C1`` by the rules of "Self-guided statistics". The solver fits both candidates for every unit by the rules of "Self-guided, per candidate", and the record carries candidate 1's result in S1_OK, S1_SET, S1_W0, S1_W1 and ERRS1. Firmware reads the candidate count from ID bits 9:8 (doc/interface.rst, "Register map"), so ``sru`` still reads 0x5352_0002 and ``sru_dual`` reads 0x5352_0102.
+Candidate 1 (``u_sgr1``) runs both guided-filter passes with SET1 on the same window columns and box sums as candidate 0, and accumulates its own ``H00, H01, H11, C0, C1`` by the rules of "Self-guided statistics". The solver fits both candidates for every unit by the rules of "Self-guided, per candidate", and the record carries candidate 1's result in S1_OK, S1_SET, S1_W0, S1_W1 and ERRS1. Firmware reads the candidate count from ID bits 9:8 (doc/interface.rst, "Register map"), so ``sru`` still reads 0x5352_0002 and ``sru_dual`` reads 0x5352_0103 (the interface specification, section "Versions").
 
 The two candidates take the same broadcast column in the same cycle and have the same pipeline, so they end each row segment in the same cycle with the same unit and row tag. The unit sums take one valid and one tag for both, and an RTL assertion checks in every simulation that the two candidates' valids and tags are equal.
 
@@ -687,7 +687,7 @@ the same, release 4.0's unit without the copy       515       364         427   
 
 The first rows are fixed by the microcode and do not depend on the data. The bounds are counted by ``make solver-budget`` (scripts/solver_budget.py), not swept. The script reads the microcode table and the helper steps from ``sru_solver``, and steps a cycle model of the unit's port arbitration, the capture and the copy, the divider and the product interlocks, from the take to the record load. Segments of the Wiener source come at least 24 cycles apart, the least row segment after padding, and each candidate segment follows its Wiener segment by 12 cycles. The search covers every arrival pattern in two families: in lockstep, where the candidate segment follows at exactly 12 cycles, and with a pipeline stall between any two segments, where the two sources alternate at any spacing allowed. It starts from every port state that the 80 cycles before the take can leave, which covers every update still under way, because an update is over within 20 cycles of its segment. The longest path is replayed cycle by cycle before it is reported, and the check fails when a case exceeds 480 cycles. On release 4.0's unit it reports 512 cycles in lockstep and 515 with stalls for a luma unit of ``sru_dual``, where the earlier sweep had found 464. The cycle model of the port is written from the RTL of ``sru_unit``, not generated from it, so the bounds hold as far as the model does. The benches measure the same solve time at the ports (Verification), and their exact figures lie within these bounds.
 
-Every case is within the budget of 480 cycles per unit. The solver keeps up with the pipeline while each column's units take no longer to solve than the column takes to run. A strip of ``W`` columns has at most ``(W + 32) / 64`` units a unit row, so at 64 columns or more each unit comes with at least 59 columns of every row, and a column of ``H`` rows runs ``H + 3`` row times. At 376 cycles a unit (327 in ``sru``), seven units a unit row hold from 4 rows up (3 in ``sru``), so slot stalls need a strip narrower than 64 columns or a plane of fewer than 4 rows. The backlog of such planes can reach a later column, so back-to-back planes of a few rows wait for a slot after the first ones (design review, E3). Strips of 64 columns with many unit rows reuse a slot every second unit row, each unit row at least 32 rows long, so a slot is always free again when it is needed.
+Every case is within the budget of 480 cycles per unit. The solver keeps up with the pipeline while each column's units take no longer to solve than the column takes to run. A strip of ``W`` columns has at most ``(W + 32) / 64`` units a unit row, so at 64 columns or more each unit comes with at least 59 columns of every row, and a column of ``H`` rows runs ``H + 3`` row times. At 376 cycles a unit (327 in ``sru``), seven units a unit row hold from 4 rows up (3 in ``sru``), so a strip at least 64 columns wide with at least 4 rows (3 in ``sru``) never waits on its own units. The solver takes units in order, and the units of a unit row reach it together when the unit row ends. Short columns that follow a unit row of several units can therefore wait for a slot while the solver works through them, and back-to-back planes of a few rows wait after the first ones (design review, E3). Strips of 64 columns with many unit rows reuse a slot every second unit row, each unit row at least 32 rows long, so a slot is always free again when it is needed.
 
 Pipeline and stall
 ~~~~~~~~~~~~~~~~~~
@@ -741,7 +741,7 @@ Layers and rule. Clock nets route on M4 to M7, as in ``sru``. The ten trunk nets
 Gating share
 ~~~~~~~~~~~~
 
-The gating check of ``sru``, with the same rule, gave 82.51% on the first netlist (12,992 of 15,746 flip-flops behind stall-driven gates) against the 80.8% that the plan expected (design review, D4). Candidate 1, its captures and broadcast copy are gated by the stall, and the ERR0 file (576 flip-flops), its sum register (36) and the solver's new registers (55) are not, as planned. On the freeze's netlist the check also finds the stall in the enables of five input-buffer gates (150 flip-flops) and reads 83.27%, and 82.32% without them, so the share does not rest on those gates. Release 4.1's word copy adds 252 flip-flops behind gates that the capture's load enables, not the stall, and its sign-off reads 80.96% (13,076 of 16,152).
+The gating check of ``sru``, with the same rule, gave 82.51% on the first netlist (12,992 of 15,746 flip-flops behind stall-driven gates) against the 80.8% that the plan expected (design review, D4). Candidate 1, its captures and broadcast copy are gated by the stall, and the ERR0 file (576 flip-flops), its sum register (36) and the solver's new registers (55) are not, as planned. On the freeze's netlist the check also finds the stall in the enables of five input-buffer gates (150 flip-flops) and reads 83.27%, and 82.32% without them. Release 4.1's word copy adds 252 flip-flops behind gates that the capture's load enables, not the stall, and its sign-off reads 80.96% (13,076 of 16,152). Release 4.3 reads 81.14% (13,106 of 16,152). Without the five input-buffer gates' 150 flip-flops its share is at most 80.21% (12,956 of 16,152), under a quarter of a point above the target. Which gates hold the 30 flip-flops that release 4.3 counts beyond release 4.2 on the same netlist was not traced.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -759,6 +759,6 @@ The sign-off mutation check on the derivative catches 27 or 28 of 30 mutants and
 - row 2's case match for source 0 inverted in the window (mutant 18) gives row 2 the upscaled row for source 0 and the first stored row for source 6, and no centre row gives row 2 either source. ``make mutant-proof-window`` proves by k-induction at depth 10 that ``sru_window`` and its mutant agree at every port from reset (``successful proof by k-induction``, about 2 minutes; the induction closes at depth 2). Both copies take the same inputs. A column's samples come only after its start, H+3 rows of N columns with N at least 2, the configuration holds while the window is busy, ``scan_en`` is low, and every other input is free. The proof asserts that every register is equal in both copies and that, while a column is sent, the window's row, column and first and last stored rows follow from the sender's row and column. Row 2 taking the upscaled row for source 3 instead fails the proof at step 9, on the first centre row of a column of two-column rows;
 - the upscaler's preload offer of lane 0 stuck at 1 (mutant 108 from release 4.1, 107 before) loads preload slot 0 early, and the preload step always writes the slot again before the row turn reads it. In the netlist it changes only the load enable of that slot, not its data. ``make mutant-proof-preload`` proves by k-induction at depth 3 that ``sru_upscale`` and its mutant agree at every output from reset (``successful proof by k-induction``, about 7 minutes). The two copies run side by side with the real stall decode of ``sru_stall`` and a column start only through the take. The configuration changes only at reset and at the take, ``scan_en`` is low, and every other input is free. The proof asserts that every other register is equal in both copies, with a dozen further invariants on preload slot 0, window word 0 and the preload counters. Leaving slot 3 of lane 0 never loaded makes the proof fail in its base case. Leaving slot 0 of lane 0 never loaded fails the ``edges`` run of both benches (runs/word0-1.rst).
 
-Lane 0's window word 0 holds samples 0 to 2 of the window, and the taps reach it when the window offset is 2 or less. A row start sets the base to ``floor((p0-6)/3)``, where ``p0 = POSITION >> 14``, limited to -4 (doc/interface.rst, "Reconstruction words in a stall"), so its first offset is 3 to 5 for every start from -6 samples up, and a row start reads word 0 only from -7 down. The specification's upscaling process reduces initialSubpelX to 0 to 16383 (AV1 Bitstream and Decoding Process Specification, section 7.16), and positions grow along the row. A strip at the plane's left edge therefore starts at whole sample 0, and a strip inside the plane at 3 or more, because its row begins no later than the first sample that column 0's taps reach. No legal configuration starts below 0. Word 0 is read all the same after a restart that steps back, since RESTART_POSITION may lie up to 3 samples below column RESTART_COL-1, and both benches draw that restart (``edges`` columns 45 and 46 of ``sru``, 19 and 20 of ``sru_dual``). A copy of the RTL that never loads preload slot 0 of lane 0 fails both ``edges`` runs there (runs/word0-1.rst). The word is thus neither a bench gap nor unused. What no legal configuration uses is a start below -6 samples: the limit of the first base to -4, and the clamp of a negative offset to 0, which acts only below -9. A later functional change can drop both, once the interface gives POSITION a range from 0.
+Lane 0's window word 0 holds samples 0 to 2 of the window, and the taps reach it when the window offset is 2 or less. A row start sets the base to ``floor((p0-6)/3)``, where ``p0 = POSITION >> 14``, limited to -4 (the interface specification, section "Reconstruction words in a stall"), so its first offset is 3 to 5 for every start from -6 samples up, and a row start reads word 0 only from -7 down. Word 0 is also read after a restart that steps back, since RESTART_POSITION may lie up to 3 samples below column RESTART_COL-1, and both benches draw that restart (``edges`` columns 45 and 46 of ``sru``, 19 and 20 of ``sru_dual``). A copy of the RTL that never loads preload slot 0 of lane 0 fails both ``edges`` runs there (runs/word0-1.rst). AV1 places the first column of a strip at the plane's left edge at -1 sample plus a fraction (AV1 Bitstream and Decoding Process Specification, section 7.16, ``srcX``), and POSITION has no lower limit, so the limit of the first base to -4 and the clamp of a negative offset to 0, which acts only below -9, serve legal starts below -6 samples. The benches draw no row start below 0. Their left-edge strips start at POSITION 0 to 16383, one sample above AV1's, because the planes that they derive leave out the ``-(1 << 14)`` of ``srcX``. A scratch copy of both benches with that term, run on the RTL of commit 27b3dc8, passed all 24 runs with 396 left-edge columns at AV1's positions. The copy was not kept. No run of the benches or of the copy starts a row below -1 sample.
 
 ``make equiv-release`` proves ``sru``'s RTL equal to release 3.0's, unit by unit, and ``sru``'s netlist is byte-equal to release 3.0's, so its layout and abstract rebuild as released.

@@ -35,7 +35,7 @@ Figures come from release 4.3's runs (run release-4.3, a clean checkout of commi
 | Port delays (380, 470, 420, 940 ps) | met | met | met |
 | Sustained rate | 1000 upscaled samples per 1000 cycles | 1000 | 1000, and 1000 on narrow strips that reuse slots |
 | Bit-exact records, random gaps | every record equals the model's | 12 of 12 runs pass, on the RTL and both netlists, every register range at both ends | the same |
-| Solver cycles per unit, luma | at most 480 (plan) | 427 by the schedule count, 397 measured | 394 by the schedule count, 351 measured |
+| Solver cycles per unit, luma | at most 480 (plan) | 427 by the schedule count, 397 between first beats | 394 by the schedule count, 351 between first beats |
 | Static IR drop per rail, SRAMs at 2.5 mW | within 3% | 0.84% VDD, 0.86% VSS | 0.94% VDD, 0.92% VSS |
 | SLVT share | at most 28% of cells | 7.41% | 4.27% |
 | Flops behind stall-driven clock gates | at least 80% | 80.51% (9,705 of 12,055) | 81.14% (13,106 of 16,152) |
@@ -55,7 +55,7 @@ The requirement's size of about 50,000 cells was an estimate made before trial s
 
 ## What is closed and open
 
-Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and its record (runs/release-4.1.rst), and release 4.2: `sru_dual`'s pins held at release 4.0's places by a table of that abstract (runs/pins-1.rst), with its record (runs/release-4.2.rst). After release 4.2, `make mutant-proofs` also proves `sru_dual`'s survivor 18, the window's row-2 case match, by k-induction (runs/proof-window-1.rst), and survivor 12, the unit-sum capture's read flag (runs/proof-capture-1.rst). Release 4.3: the cause of release 4.2's long clock tree (runs/clock-1.rst), the clock structure of `sru_dual` with its budget and review (doc/design_review.rst, K1 to K9), its attempts and repeatability (runs/clock-2.rst), and its record (runs/release-4.3.rst).
+Closed: the specification, the reference model for one and two candidates, the RTL at one and two candidates, both testbenches, constraints for both modes, synthesis, the fixed outlines and pins, power grids, scan, clock trees, routing, GDS, the ECO stage, the stall-driven clock gating, spare cells, decap, the hand-off views with their read-back check and the core grid's reach (`make views`), the integration notes, releases 1.0 to 4.0, release 4.1: the solver's word copy in `sru_dual` and its review (doc/design_review.rst, E8), the solver's worst case derived from the microcode and the port's arbitration (`make solver-budget`, in CI and in each level's sign-off), every register range at both ends on both macros, the solver measured under segment updates, E3 covered by a run, the proofs of `sru_dual`'s survivors 24 and 108 (`make mutant-proofs`, part of `make signoff`), and its record (runs/release-4.1.rst), and release 4.2: `sru_dual`'s pins held at release 4.0's places by a table of that abstract (runs/pins-1.rst), with its record (runs/release-4.2.rst). After release 4.2, `make mutant-proofs` also proves `sru_dual`'s survivor 18, the window's row-2 case match, by k-induction (runs/proof-window-1.rst), and survivor 12, the unit-sum capture's read flag (runs/proof-capture-1.rst). Release 4.3: the cause of release 4.2's long clock tree (runs/clock-1.rst), the clock structure of `sru_dual` with its budget and review (doc/design_review.rst, K1 to K9), its attempts and repeatability (runs/clock-2.rst), and its record (runs/release-4.3.rst). After release 4.3, the interface specification, the plan and the integration notes give the end of PENDING after a take, the end of a reset, slot waits, right-edge rows, the start and drain of a column and AV1's left-edge start as the logic behaves, with RTL, benches and layouts unchanged.
 
 Open: no target of the specification is missed. A core balanced to release 4.2's views of `sru_dual` must take release 4.3's, whose clocks arrive about 115 ps earlier at SS (doc/integration.rst, "Release 4.3"). A layout of the same structure with release 4.1's pin places, in a scratch build, kept the insertion within 4.5 ps but missed the clock slew limit at TT on 72 pins (70.8 ps against 60), so the structure's final slew pass, which works on placement parasitics, does not hold the limit in every layout (runs/clock-2.rst, "Repeatability").
 
@@ -64,12 +64,12 @@ The weaknesses below stay listed.
 signoff/pending is empty.
 
 Known weaknesses, none of them a miss of a target:
-- The upscaler keeps logic that no legal configuration uses: the limit of a row's first window base to -4 and the clamp of a negative window offset, which act only for a row that starts below -6 samples. The lowest start that the AV1 upscaling process gives is 0 samples, at the plane's left edge, and a later functional change can drop both once the interface gives POSITION a range from 0. Lane 0's window word 0 itself is read after a restart that steps back, which both benches draw, and a copy of the RTL that never loads it fails both `edges` runs (doc/plan.rst, "Derivative sru_dual"; runs/word0-1.rst).
+- The benches draw no row start below 0 samples. Their left-edge strips start at POSITION 0 to 16383, one sample above AV1's -16384 to -1, because the planes that they derive leave out the `-(1 << 14)` of the specification's `srcX`. A scratch copy of both benches with that term passed all 24 runs on the RTL of commit 27b3dc8 and was not kept. Starts below -6 samples are legal, since POSITION has no lower limit, and only they reach the limit of a row's first window base to -4 and the clamp of a negative window offset, and no run draws them (doc/plan.rst, "Derivative sru_dual", "Verification").
 - Mutants survive that no test at the ports can catch: three in `sru`, one of them reported by an RTL assertion in RTL runs (doc/plan.rst, "Verification"), and four in `sru_dual`. `make mutant-proofs`, which `make signoff` runs and CI does not, proves that none of the four changes an output: the solver's saturated quotient with a bit inverted (a sequential equivalence check), and by k-induction the early load of an upscaler preload slot, the window's row-2 case match for source 0 and the unit-sum capture's read flag stuck at 1, which the sign-off rule sets aside (doc/plan.rst, "Derivative sru_dual"). The window's proof came after release 4.2 (commit 13beb0d) and passed with the two before it in a whole `make signoff` of both levels from a clean clone of commit e4dc57c, which gave SIGNOFF PASS for both with every own script (runs/proof-window-1.rst). The capture's proof (commit b1a48d7) compares the solver's word in every cycle, so it rests on no reading of the solver's RTL, and it passed with the other three in `make mutant-proofs` from a clean clone in 13 min 50 s, and again in release 4.3's `make signoff` (runs/proof-capture-1.rst, runs/release-4.3.rst).
 - With the SRAM clocks gated, the repeated read after a stall returns a word that the macro already shows, so no test sees it. A mutant there would survive. None was drawn in `sru` (doc/plan.rst, "Verification"), and the unit-sum capture's survivor in `sru_dual` hides behind the same property of the macro models.
-- `sru`'s stall-driven gating share is 80.51%, 61 flops above the target. Gates on a handshake, whose enables reach the stall only through the intake's take, count or not by how synthesis and repair build the intake (runs/speed-1.rst, "Gating share"). In `sru_dual` the check counts five input-buffer gates (150 flops) that way, and the share without them is 82.32% (doc/design_review.rst, E4).
+- `sru`'s stall-driven gating share is 80.51%, 61 flops above the target. Gates on a handshake, whose enables reach the stall only through the intake's take, count or not by how synthesis and repair build the intake (runs/speed-1.rst, "Gating share"). In `sru_dual` the check counts five input-buffer gates (150 flops) that way, and without them release 4.3's share is at most 80.21%, under a quarter of a point above the target (doc/plan.rst, "Derivative sru_dual", "Gating share").
 - The worst hold at FF is +5.7 ps in `sru` and +7.1 ps in `sru_dual`.
-- `sru_dual`'s solver bounds (394 cycles luma, 317 chroma, against 480) come from a count of the microcode's schedule over every pattern of segment updates (`make solver-budget`), on a cycle model of the unit's port that is written from the RTL, not generated from it. The benches measure solves at the ports only where a unit was already waiting, up to 351 cycles in `sru_dual` and 397 in `sru`; steady rows do not reach the count's worst patterns (doc/plan.rst, "Solver cycles and slot waits").
+- `sru_dual`'s solver bounds (394 cycles luma, 317 chroma, against 480) come from a count of the microcode's schedule over every pattern of segment updates (`make solver-budget`), on a cycle model of the unit's port that is written from the RTL, not generated from it. The benches measure a solve at the ports, as the interval of two first beats, only where a unit was already waiting, up to 351 cycles in `sru_dual` and 397 in `sru`; steady rows do not reach the count's worst patterns (doc/plan.rst, "Solver cycles and slot waits").
 - `sru_dual`'s clock skew is 80.1 ps against 42.2 ps in release 4.2: gates that drive their flip-flops themselves go back to their own size after the tree builder has balanced them, and taps are balanced by their means only (runs/clock-2.rst).
 - The power of `sru_dual` on the workload is 0.11 mW under release 4.2's figure, a thin margin that another layout can lose.
 - `sru_dual`'s clock trunk runs vertically on M7 beside tracks reserved for the core's buses; clock nets kept on M4 to M6 missed the clock slew limit, so the integration notes give the runs' places (doc/design_review.rst, K1).
