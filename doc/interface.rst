@@ -91,7 +91,7 @@ Every input word carries three 10-bit samples: the first in bits 9:0, the second
 
 Let ``H`` be ROWS, ``U`` be IN_COLS, ``W`` be STRIP_COLS, ``SH`` be STRIPE_HEIGHT and ``SO`` be STRIPE_OFFSET.
 
-At the plane's right edge the reconstruction and boundary rows run to the last sample that the taps of the strip's columns reach, or to the plane's last decoded sample, ``(MiCols * 4 >> ss_x) - 1``, where that comes first (AV1 Bitstream and Decoding Process Specification, section 7.16, ``maxX``). Elsewhere a row runs from the first sample that the taps reach (sample 0 at the left plane edge) to the last. ``U`` counts the row's samples. A row that carries further samples is processed the same way but can lose cycles at its row starts.
+A row runs from the first sample that the taps of its upscaled columns reach, or from sample 0 where they reach below it, to the last sample that they reach, leaving out apron columns beyond a plane edge. At the plane's right edge it ends at the plane's last decoded sample, ``(MiCols * 4 >> ss_x) - 1``, where that comes first (AV1 Bitstream and Decoding Process Specification, section 7.16, ``maxX``). ``U`` counts the row's samples. A row that carries further samples is processed the same way but can lose cycles at its row starts.
 
 ==================== ================================================================================================
 Stream               Content of one processing column, in order
